@@ -1,0 +1,304 @@
+==========================================
+Willowherb-TSU specification
+==========================================
+
+1 Design
+========
+
+Willowherb-TSU is the transposing layout-conversion store unit of one shader
+core. It takes 128-bit descriptors from the core's async-copy path, reads
+each 2 KB tile from the 32-bank shared memory, converts it in one of four
+slices and writes it to the L2 fabric as 128-byte lines. A slice converts a
+tile in 64 cycles, so four slices take the shared memory's full read rate of
+128 B per cycle.
+
+The top, ``tsu_top``, holds the descriptor queue, the read scheduler, the
+return router, the write combiner and the APB registers. The slice,
+``tsu_slice``, is hardened once and placed four times as ``u_slice0`` to
+``u_slice3``. Its width is the package parameter ``LANES`` (32 byte lanes).
+The ports and their timing are in the interface document.
+
+2 Clocks, resets and modes
+==========================
+
+Table 1 lists the clocks. They are asynchronous to each other.
+
+.. table:: Table 1. Clocks
+
+   ==========  ==================  ==========  ==========================
+   Clock       Functional period   Shift       Registers
+   ==========  ==================  ==========  ==========================
+   clk         0.6667 ns           10 ns       datapath at both levels
+   apb_pclk    10 ns               10 ns       APB register file at the top
+   ==========  ==================  ==========  ==========================
+
+Two modes are timed. In ``func``, ``scan_en`` is 0. In ``shift``, both clock
+pins carry the 100 MHz shift clock and ``scan_en`` is a timed input.
+
+2.1 Resets
+----------
+
+``rst_n`` resets the ``clk`` domain and ``apb_presetn`` the ``apb_pclk``
+domain. Each is asynchronous at its pin and passes a two-flop synchronizer in
+its own domain. All other flops reset synchronously, and every clock gate is
+enabled during its domain's reset.
+
+Table 2 gives each reset's minimum length and effect.
+
+.. table:: Table 2. Resets
+
+   ============  ==================  ==========================================================
+   Reset         Minimum low time    Effect
+   ============  ==================  ==========================================================
+   rst_n         16 clk cycles       Empties the descriptor queue, every slice and the line
+                                     buffer, clears the credit count and the ``clk``-domain
+                                     counters. Queued and running descriptors are dropped with
+                                     no completion. ``desc_ready`` and ``fab_valid`` are low
+                                     from the third cycle after ``rst_n`` is sampled low until
+                                     release cycle 8.
+   apb_presetn   4 apb_pclk cycles   Returns CTRL to its reset value and ends an APB transfer
+                                     in progress without a response. ``apb_pready`` is low
+                                     while the reset lasts.
+   ============  ==================  ==========================================================
+
+A reset of one domain alone leaves the other running. While the ``clk``
+domain is in reset, an APB read of a register in that domain completes with
+``apb_pslverr`` high and ``apb_prdata`` zero, and a write to one is ignored
+with ``apb_pslverr`` high. During an ``apb_presetn`` reset alone the ``clk``
+domain sees DISPATCH_EN at its reset value of 1 and keeps working.
+
+Both resets may be asserted together, in either order, from any state.
+
+3 Operation
+===========
+
+A descriptor names a 2 KB source tile in shared memory, a conversion mode and
+the line address of the first output line. The unit queues it, gives it to a
+free slice, reads the tile, converts it and writes 16 lines of 128 bytes.
+When the last line has left, the unit reports the descriptor's tag.
+
+Descriptors start in the order in which they are accepted. Lines of one
+descriptor leave in line order, 0 to 15. Lines of different descriptors
+interleave, and completions can come out of order. The order in which two
+descriptors write the same line address is free until the first of them has
+completed: software must wait for ``desc_done`` of a descriptor before it
+queues another that writes an overlapping destination.
+
+4 Descriptor format
+===================
+
+Table 3 gives the fields of ``desc_data``.
+
+.. table:: Table 3. Descriptor fields
+
+   ==========  ============  ================================================
+   Bits        Field         Meaning
+   ==========  ============  ================================================
+   1:0         MODE          0 T8, 1 T16, 2 T32, 3 CHB
+   7:2         (reserved)    must be 0
+   15:8        TAG           returned on ``desc_done_tag``
+   22:16       SRC_TILE      source tile; its first byte is at 2048 * SRC_TILE
+   31:23       (reserved)    must be 0
+   72:32       DST_LINE      line address of output line 0
+   79:73       (reserved)    must be 0
+   95:80       DST_PITCH     lines between consecutive output lines
+   127:96      (reserved)    must be 0
+   ==========  ============  ================================================
+
+Output line L (0 to 15) goes to ``fab_addr`` = (DST_LINE + L * DST_PITCH)
+mod 2^41. A descriptor with any reserved bit set is malformed. It reads and
+writes nothing, completes with ``desc_done_error`` high, and counts in
+MALFORMED_COUNT.
+
+5 Conversion
+============
+
+5.1 Tile and modes
+------------------
+
+The source tile is 64 rows of 32 bytes. Byte b of row r, I[r][b], is the
+shared-memory byte at 2048 * SRC_TILE + 32 r + b. Row r lies in bank group
+r mod 4, in bank 8 (r mod 4) + b / 4 at word address 16 * SRC_TILE + r / 4.
+The four rows 4q to 4q+3 form row quad q.
+
+The output is 2,048 bytes O[0] to O[2047], and line L holds O[128 L] to
+O[128 L + 127]. Table 4 defines each mode.
+
+.. table:: Table 4. Conversion modes
+
+   =====  ===================================  ================================
+   Mode   Output byte                          Ranges
+   =====  ===================================  ================================
+   T8     O[64 c + r] = I[r][c]                c 0..31, r 0..63
+   T16    O[128 e + 2 r + j] = I[r][2 e + j]   e 0..15, r 0..63, j 0..1
+   T32    O[256 e + 4 r + j] = I[r][4 e + j]   e 0..7, r 0..63, j 0..3
+   CHB    O[512 k + 8 r + j] = I[r][8 k + j]   k 0..3, r 0..63, j 0..7
+   =====  ===================================  ================================
+
+T8, T16 and T32 transpose a 64-row matrix of 8, 16 and 32-bit elements. CHB
+regroups each row's four 8-byte channel blocks so that one block of all 64
+rows is contiguous.
+
+5.2 Read order
+--------------
+
+A slice reads one word from each of the eight banks of the bank group that it
+owns in the cycle, and takes the same row quad from a bank for four
+consecutive cycles, one rotation, so that it receives a 4 x 4 byte block from
+each bank. Table 5 gives the row quad that bank k (0 to 7 within the group)
+reads in rotation j (0 to 15).
+
+.. table:: Table 5. Row quad read by bank k in rotation j
+
+   ===============  ======================
+   Mode             Row quad
+   ===============  ======================
+   T8, T16, T32     (j + k) mod 16
+   CHB              (j + k / 2) mod 16
+   ===============  ======================
+
+A word that is not granted is read again in a repair rotation that repeats
+the row quads of the rotation it belongs to and requests only the missing
+words. The repair rotation follows the rotation in which the slice learns of
+the refusal.
+
+5.3 Staging map
+---------------
+
+A slice holds two tiles in eight 64 x 64 staging banks, one half (addresses
+0 to 31, or 32 to 63) a tile, alternating from tile to tile. A staging word
+is 8 bytes and carries a poison bit. Each rotation yields 16 staging words,
+two from each bank's 4 x 4 block (x = 0, 1), and each of the 64 output
+sectors of 32 bytes of a tile is gathered from one word in each of up to
+eight banks. In Table 6, m is the row within the quad (0 to 3), k the bank
+within the group, q the row quad, and the staging bank and address are taken
+within the tile's half.
+
+.. table:: Table 6. Staging words
+
+   =====  ===================================  ===============  ===============================
+   Mode   Word (q, k, x), byte n (0 to 7)      Staging bank     Address
+   =====  ===================================  ===============  ===============================
+   T8     I[4q + n mod 4][4k + 2x + n / 4]     (q + 2k + x)     2q + k / 4
+   T16    I[4q + n / 2][4k + 2x + n mod 2]     (q + 2k + x)     2q + k / 4
+   T32    I[4q + 2x + n / 4][4k + n mod 4]     (q + 2k + 2x)    4 (q / 2) + 2x + k / 4
+   CHB    I[4q + m][8c + n]                    (m + 2c + 2q)    2q + c mod 2
+   =====  ===================================  ===============  ===============================
+
+Staging banks are taken mod 8. In CHB a rotation yields, for each channel
+block c (0 to 3, from banks 2c and 2c+1) and each row m of the quad, one word
+(q, c, m), in place of (q, k, x). For every mode, the 16 words of one rotation fall exactly two to a
+staging bank, so a rotation is written in two cycles, and the words of one
+output sector fall in distinct banks, so a sector is gathered in one cycle.
+The reference model checks both for every rotation and sector.
+
+A half is refilled only after the gather has read it. The gather of a half
+that the next tile but one will refill is never paused once that tile has
+started reading, and the pause threshold counts those lines as in flight.
+
+5.4 Error codes
+---------------
+
+The shared-memory word is a (39,32) Hsiao code. The column of data bit j
+(0 to 31) is the j-th smallest 7-bit value with exactly three bits set
+(0x07, 0x0B, 0x0D, 0x0E, 0x13, and so on). Check bit i is the XOR of the data
+bits whose column has bit i set. The syndrome is the received check bits XOR
+the check bits of the received data:
+
+* zero: no error;
+* equal to the column of data bit j: bit j is flipped back, and the word is
+  corrected;
+* one bit set: a check bit was flipped, the data is correct, and the word is
+  corrected;
+* any other value: the word is uncorrectable, and its data is used as
+  received.
+
+The fabric word is a (72,64) Hsiao code built the same way over 8 check bits.
+The columns of data bits 0 to 55 are the 8-bit values with three bits set in
+ascending order, and those of data bits 56 to 63 the eight smallest values
+with five bits set, in ascending order.
+
+An output 64-bit word is poisoned if any shared-memory word that gives it a
+byte was uncorrectable. A poisoned word carries its check bits inverted, so
+that a reader finds an uncorrectable error in it. A descriptor with any
+uncorrectable word completes with ``desc_done_error`` high.
+
+Every granted word counts once in ECC_CORRECTED or ECC_UNCORRECTABLE if it
+was corrected or uncorrectable. A word read again after a refusal counts only
+when it is granted.
+
+6 Line assembly and the fabric
+==============================
+
+A slice emits its 64 sectors of a tile in line order, four sectors a line,
+one a cycle unless paused. The write combiner holds each slice's first three
+sectors of a line in flops and writes the whole line into the 64-line buffer
+with the fourth, in the slice's slot (t mod 4 = s). Lines leave the buffer in
+order, one a cycle while credits remain, with their address from the
+descriptor.
+
+When the buffer's free space falls below the lines still in flight, the
+combiner pauses the slices. A slice stops its gather at the next line
+boundary and starts no new tile until the staging half it needs is free. No
+slice starts a tile while the buffer holds more than 8 lines, so that a
+backlog after a credit stall drains before further tiles are read, and later
+tiles again meet the latency limit.
+
+7 Latency and throughput
+========================
+
+With credits available and grants given, the first line of a tile leaves on
+``fab_valid`` at most 28 cycles after the cycle in which the tile's last
+granted word is on ``smem_rdata``. With credits always available, every grant
+given and a descriptor always waiting, the unit sends one line every cycle,
+128 B per cycle, once running.
+
+Table 7 counts the cycles from the grant of a tile's last read to the first
+line. Four cycles are kept for wire pipeline stages at the top.
+
+.. table:: Table 7. Latency
+
+   ======================================================  ======
+   Step                                                    Cycles
+   ======================================================  ======
+   return data after the grant                             3
+   west input register, router register                    2
+   slice input register, syndrome, correction, deskew      3
+   permutation and two staging write cycles                3
+   staging read, gather, ECC generation, output register   3
+   combiner input register and the line's other sectors    4
+   wait for the slice's line slot, worst case              3
+   line buffer write and read, fabric output register      3
+   Total (limit 28)                                        24
+   ======================================================  ======
+
+8 Registers
+===========
+
+The APB registers are 32 bits wide at word addresses, and ``apb_paddr[1:0]``
+is ignored. Registers marked ``clk`` are read as a snapshot of the ``clk``
+domain, taken under a request and acknowledge handshake, and written through
+it. Counters saturate at 0xFFFFFFFF. Table 8 gives the map.
+
+.. table:: Table 8. Register map
+
+   =======  ===================  ======  ========  ==========  ==================================
+   Offset   Name                 Access  Domain    Reset       Fields
+   =======  ===================  ======  ========  ==========  ==================================
+   0x000    ID                   RO      apb_pclk  0x54535501  identification
+   0x004    CTRL                 RW      apb_pclk  0x00000001  [0] DISPATCH_EN: tiles may start
+   0x008    STATUS               RO      clk       0           [7:0] queued descriptors,
+                                                               [11:8] slice s busy,
+                                                               [22:16] lines in the buffer
+   0x00C    CREDITS              RO      clk       0           [7:0] fabric credits held
+   0x010    ECC_CORRECTED        RO, WC  clk       0           corrected words
+   0x014    ECC_UNCORRECTABLE    RO, WC  clk       0           uncorrectable words
+   0x018    DONE_COUNT           RO      clk       0           completed descriptors
+   0x01C    MALFORMED_COUNT      RO      clk       0           malformed descriptors
+   =======  ===================  ======  ========  ==========  ==================================
+
+WC: any write clears the counter; a clear wins over an event in the same
+cycle. A write to a read-only register, or an access to an offset not listed,
+completes with ``apb_pslverr`` high, ``apb_prdata`` zero and no effect. CTRL
+bits other than bit 0 read 0. With DISPATCH_EN at 0, queued descriptors wait
+and tiles already started finish.
