@@ -159,8 +159,10 @@ reads in rotation j (0 to 15).
 
 A word that is not granted is read again in a repair rotation that repeats
 the row quads of the rotation it belongs to and requests only the missing
-words. The repair rotation follows the rotation in which the slice learns of
-the refusal.
+words. A refusal is known six cycles after its request. One repair rotation
+is made for each rotation that had refusals, at the first rotation boundary
+after its last refusal is known, ahead of further new rotations. The original
+rotation's staging writes leave the refused bytes untouched (byte masks).
 
 5.3 Staging map
 ---------------
@@ -192,9 +194,18 @@ staging bank, so a rotation is written in two cycles, and the words of one
 output sector fall in distinct banks, so a sector is gathered in one cycle.
 The reference model checks both for every rotation and sector.
 
-A half is refilled only after the gather has read it. The gather of a half
-that the next tile but one will refill is never paused once that tile has
-started reading, and the pause threshold counts those lines as in flight.
+A tile that refills a half (tile n+2 of tile n) may start its reads once the
+gather of tile n has at most three lines not yet started. From the cycle after
+that start, the gather of tile n is no longer paused, and the pause threshold
+counts those lines as in flight. This rule is safe because the last request of
+a rotation reaches its first staging write 13 cycles later (11 to 14 are
+safe); a shorter path lets the refill overwrite words that the gather has not
+read, and a longer one costs the full rate.
+
+Each word's poison bit is written, not ORed, by the staging write of its own
+rotation, also when all its bytes were refused, and a repair rotation ORs into
+it. The bits of a half are never cleared in bulk, because lines of the old
+tile are still read from that half when its refill starts.
 
 5.4 Error codes
 ---------------
@@ -213,7 +224,9 @@ the check bits of the received data:
 * any other value: the word is uncorrectable, and its data is used as
   received.
 
-The fabric word is a (72,64) Hsiao code built the same way over 8 check bits.
+Check bit i lies in bit 32+i of a shared-memory word. The fabric word is a
+(72,64) Hsiao code built the same way over 8 check bits, with check bit i in
+bit 64+i of the word.
 The columns of data bits 0 to 55 are the 8-bit values with three bits set in
 ascending order, and those of data bits 56 to 63 the eight smallest values
 with five bits set, in ascending order.

@@ -1,0 +1,228 @@
+==========================================
+Willowherb-TSU design review
+==========================================
+
+1 Scope
+=======
+
+The architecture of Willowherb-TSU was reviewed before design work by
+working concrete cases through it: area and pin counts against the
+floorplan, timing budgets across boundaries and corners, the clock and power
+plans, and the design's own hazards. Every finding comes with a case that
+fails. The architecture was then fixed, and the specification and the
+interface document carry the fixes. A second pass over the revised plan gave
+five more cases, listed as R2-1 to R2-5.
+
+Severity is serious where the case loses data, deadlocks the unit, breaks a
+locked target or makes sign-off impossible, and minor where it costs area or
+a later decision. The last column names the testbench run, reference model
+test, sign-off run or project script that covers the case. Testbench runs are
+named by their ``+test`` value. Model tests are functions of the model's test
+file (run by ``make model-check``).
+
+2 Architecture review
+=====================
+
+Table 1 lists the findings of the architecture review.
+
+.. list-table:: Table 1. Architecture review findings
+   :header-rows: 1
+   :widths: 6 26 8 36 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - From an all-ones start with ``rst_n`` low, a slice's root clock gate
+       stays closed, so its synchronous reset never acts and phantom sectors
+       and completions appear. The ``tile_`` input register under the same
+       gate never takes the first descriptor.
+     - serious
+     - Every clock gate's enable includes its domain's synchronized reset.
+       The root enable also includes a tile offered at the port. The
+       ``tile_`` input register, the enable register and the credit counter
+       run on the ungated clock, and the slot phase comes from the top with
+       each tile.
+     - * four-state reset simulation from all-ones and random starts
+       * reset_core and reset_both (first descriptor to each slice after
+         reset)
+       * idle (credits returned while idle)
+   * - DR-2
+     - A pulse of ``rst_n`` alone clears the credit count while the fabric
+       still counts its credits as given, so the line buffer fills and
+       ``sec_pause`` stops every slice for good.
+     - serious
+     - ``rst_n`` resets both ends of the fabric link. Pulses during reset are
+       ignored and the fabric returns its initial credits after reset. The
+       interface document states the rule and the reset's minimum length.
+     - reset_core, idle and in mid-traffic, with every credit accounted for
+       after traffic resumes
+   * - DR-3
+     - A stuck bit gives a correctable error every ``clk`` cycle, about 15
+       per APB cycle, and a synchronizer into an ``apb_pclk`` counter passes
+       one per two APB cycles. A multi-bit count sampled raw reads torn
+       values (0x3F to 0x40 read as 0x7F).
+     - serious
+     - Saturating counters stay in the ``clk`` domain and are read as a
+       snapshot under a request and acknowledge handshake. A read while
+       ``rst_n`` alone is asserted completes with ``apb_pslverr`` high and
+       zero data.
+     - * ecc (persistent single-bit errors in several banks at full rate,
+         counters compared with the expected count)
+       * apb (reads during traffic and during ``rst_n``)
+   * - DR-4
+     - With ``scan_en`` held constant in both modes its net is never timed,
+       and the scan inputs and outputs are unconstrained endpoints.
+     - serious
+     - ``scan_en`` is 0 by case analysis in ``func`` only and a timed input
+       in ``shift``. Every scan port has a delay of 50% of the 10 ns shift
+       period in ``shift``. In ``func``, ``scan_in`` and ``scan_out`` are
+       false paths with a written reason in the constraints, because the
+       tester uses them only in shift. The slice's scan ports carry input
+       and output delays in both modes.
+     - * signoff --early, func and shift, at both levels
+       * scan shift simulation through every chain
+   * - DR-5
+     - If ``sec_pause`` stops the gather of tile n after tile n+2 has started
+       its reads, tile n+2's first rotation writes staging words that the
+       last lines of tile n have still to read. Blocking every tile start
+       until the half is read instead gives 109 B per cycle.
+     - serious
+     - Once the tile that refills a half has started, the gather finishes
+       that half without pausing, and the pause threshold counts those lines
+       (at most three a slice) as in flight. The refill may start once at
+       most three lines of the half are not yet started.
+     - * model tests test_schedule_pause_every_cycle,
+         test_schedule_mixed_modes, test_schedule_pause_rule_that_stops,
+         test_schedule_start_rule_one_line_more and
+         test_schedule_write_latency_window
+       * backpressure (credits withheld at every phase of a tile)
+   * - DR-6
+     - With 40% budgets at the shared-memory port, a grant that answers the
+       same cycle's request can't be met, and an owner tag taken at a late
+       grant routes every beat to the wrong slice.
+     - serious
+     - The grant comes in the cycle after the request and the data three
+       cycles after the grant. The scheduler records the owner at the request
+       and delays it four cycles.
+     - * grants (registered grants, random refusals)
+       * port budgets in the sign-off run of ``tsu_top``
+   * - DR-7
+     - About 940 of the 1,195 ``fab_`` signals of the moved write port would
+       need 641 vertical tracks in a plain 10 um east channel, where nothing
+       can be placed.
+     - serious
+     - A 24 um strip on the east edge (x 342 to 366, y 142 to 284) is kept
+       free of cells in the base, which gives about 1,500 vertical tracks.
+       The ECO places its buffers there (see R2-2).
+     - * floorplan check script (strip empty in the base)
+       * ECO run (disturbed instances counted, routing clean)
+   * - DR-8
+     - The 18 line-buffer banks hold exactly the 1,152 data bits, so the
+       line address, tag, error and poison marks have no place.
+     - minor
+     - A 64-entry flop FIFO beside the line buffer holds them, counted in the
+       top's budget.
+     - every run checks ``fab_addr`` and the completion tags (workload and
+       queue in particular)
+   * - DR-9
+     - An uncorrectable T8 word spreads its bytes over four output rows that
+       are gathered up to 64 cycles later, and the staging banks are exactly
+       64 bits wide.
+     - minor
+     - One poison bit a staging word (512 flops a slice) is written with the
+       word's rotation and ORed by its repair.
+     - * ecc (exactly the affected words poisoned, ``desc_done_error``
+         set)
+       * model tests test_uncorrectable_poisons_its_words,
+         test_poison_bulk_clear and test_poison_fully_refused_word
+   * - DR-10
+     - At 16 lanes a bank group is four banks, and the rotation
+       (s + t) mod 4 never reaches banks 16 to 31.
+     - minor
+     - At 16 lanes the rotation runs over eight groups. The map is written
+       into the specification and the model only if 16 lanes are chosen.
+       ``LANES`` is 32, so no 16-lane map exists.
+     - model tests test_all_map_checks and test_rotation_banks, at 32 lanes
+   * - DR-11
+     - A slice of 111,000 to 120,000 cells passes the size ceiling but can't
+       be signed off on this machine.
+     - minor
+     - The ceiling stays at twice the estimate, and ``LANES`` goes to 16 if
+       the slice's first synthesis gives more than about 100,000 cells.
+     - first synthesis of ``tsu_slice``, recorded with its run
+   * - (not taken)
+     - The slice outline would hold too few cells, at 0.3 to 0.5 um2 an
+       instance.
+     - none
+     - Not taken. The kit's cells are far smaller (INVx1 0.044 um2,
+       SDFHx1 0.365 um2). About 8,000 scan flops, 52,000 other cells and
+       1,873 um2 of banks need about 16,900 um2 at 56% utilization, a square
+       of about 130 um, which the specification now gives.
+     - * first synthesis of ``tsu_slice``
+       * floorplan check script (utilization)
+
+3 Second review
+===============
+
+Table 2 lists the cases found in the revised plan and how the specification
+now settles them.
+
+.. list-table:: Table 2. Second review cases
+   :header-rows: 1
+   :widths: 6 26 8 36 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R2-1
+     - The fabric returns its initial credits just after ``rst_n`` rises,
+       while the credit counter is still held in reset, so they are lost and
+       the unit never sends a line.
+     - serious
+     - Release cycle 8 is the first cycle in which a ``fab_credit`` pulse
+       counts. Pulses before it are ignored, and the fabric returns its
+       initial credits from release cycle 8 on (interface, section 4).
+     - reset_core, with a credit in exactly release cycle 8
+   * - R2-2
+     - Moving the fabric output register into the east strip in the ECO
+       would move about 1,200 clocked registers away from the clock leaves
+       of a frozen tree.
+     - serious
+     - The fabric output register stays at the north-east corner in the
+       base, within reach of both edges. The ECO adds only data buffers and
+       routes, and moves the pins.
+     - frozen clock-tree check of the ECO run (not yet run)
+   * - R2-3
+     - A refused shared-memory read leaves a hole in a rotation that the
+       deskew and the two staging write cycles have no slot for.
+     - serious
+     - A repair rotation repeats the row quads of the rotation and requests
+       only the missing words, with the other words masked. A word's poison
+       bit is written by its rotation and only ORed by a repair, never
+       cleared for the whole half when its refill starts (specification,
+       sections 5.2 and 5.3).
+     - * grants
+       * model tests test_repair_rotation, test_repair_with_pauses,
+         test_repair_without_masking and test_poison_fully_refused_word
+   * - R2-4
+     - After one credit stall at full load the line buffer keeps its
+       backlog, so every later tile misses the 28-cycle latency.
+     - serious
+     - No slice starts a tile while the line buffer holds more than 8 lines,
+       so the backlog drains before further tiles are read (specification,
+       section 6).
+     - backpressure, latency checked well after a credit gap
+   * - R2-5
+     - Two descriptors that write the same destination may complete their
+       lines in either order.
+     - minor
+     - None in hardware. The order is free until ``desc_done``, and software
+       waits for it before it queues an overlapping descriptor
+       (specification, section 3).
+     - * none beyond the specification's statement
+       * queue checks each descriptor's lines on their own
