@@ -79,9 +79,9 @@ A request in cycle t is answered by ``smem_gnt[b]`` in cycle t+1. A grant in
 cycle t+1 returns the word in cycle t+4, three cycles after the grant. A
 request that is not granted is dropped, and no data follows it. A grant
 without a request in the cycle before is an error of the memory and is
-ignored. In cycle t, bank group g is requested only by slice s with
-g = (s + t) mod 4, where t is the top's cycle counter (reset to 0 at release
-cycle 0 and counting modulo 4).
+ignored. In each cycle every bank group is requested by at most one slice,
+and the owner of each group changes every cycle in rotation, so that a slice
+owns each group once in every four cycles.
 
 A shared-memory word holds 32 data bits in bits 31 to 0 and 7 check bits in
 bits 38 to 32, coded as section 5.4 of the specification gives. Byte address A
@@ -99,7 +99,7 @@ of the line is data byte i mod 8 of word i / 8.
 
 Each transfer uses one credit. The unit holds a credit count of 8 bits, which
 is 0 after reset. A ``fab_credit`` pulse (one cycle high) in cycle t adds one
-credit, which a transfer can use from cycle t+3 on. The fabric must not hold
+credit, which a transfer can use from cycle t+4 on. The fabric must not hold
 more than 255 credits at the unit at once. Credits are counted from release
 cycle 8: a pulse in release cycles 0 to 7, or while ``rst_n`` is low, is
 ignored, and the fabric must return its initial credits from release cycle 8
@@ -119,7 +119,8 @@ is in section 4 of the specification.
 tag on ``desc_done_tag`` and ``desc_done_error`` high if any of its reads had
 an uncorrectable error or the descriptor was malformed. A descriptor is
 complete when the last of its 16 lines has left on ``fab_valid``; ``desc_done``
-follows that transfer by at most 8 cycles. Completions can come out of the
+follows that transfer by at most 8 cycles, and ``desc_done_tag`` is zero
+while ``desc_done`` is low. Completions can come out of the
 order of the descriptors. A malformed descriptor writes no line and completes
 with the error bit set.
 
@@ -154,6 +155,7 @@ receiving register in cycle x+1. All slice ports are on ``clk``.
    tile_mode            2      in                 conversion mode
    tile_src             7      in                 source tile index in shared memory
    tile_phase           2      in                 top cycle counter value in the capture cycle
+   tile_slot            2      in                 the slice's own index s, captured with tile_valid
    tile_take            1      out   0            the offered tile was taken from the input register
    tile_done            1      out   0            the tile's last sector has left
    tile_error           1      out   0            with tile_done: an uncorrectable read

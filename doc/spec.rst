@@ -79,7 +79,11 @@ When the last line has left, the unit reports the descriptor's tag.
 
 Descriptors start in the order in which they are accepted. Lines of one
 descriptor leave in line order, 0 to 15. Lines of different descriptors
-interleave, and completions can come out of order. The order in which two
+interleave, and completions can come out of order. The queue holds 128
+descriptors in its RAMs beside a short write stage and one prefetched
+descriptor a slice, and dispatches in order: the head goes to an idle slice
+first, else to the lowest-numbered slice whose tile input register is free.
+With DISPATCH_EN at 0 the head waits, malformed descriptors included. The order in which two
 descriptors write the same line address is free until the first of them has
 completed: software must wait for ``desc_done`` of a descriptor before it
 queues another that writes an overlapping destination.
@@ -252,10 +256,12 @@ descriptor.
 
 When the buffer's free space falls below the lines still in flight, the
 combiner pauses the slices. A slice stops its gather at the next line
-boundary and starts no new tile until the staging half it needs is free. No
-slice starts a tile while the buffer holds more than 8 lines, so that a
+boundary and starts no new tile until the staging half it needs is free. The
+combiner pauses when fewer than 24 lines of the buffer are free. No tile is
+offered to a slice while more than 8 lines wait in the buffer, so that a
 backlog after a credit stall drains before further tiles are read, and later
-tiles again meet the latency limit.
+tiles again meet the latency limit. A tile already in a slice's input
+register still starts.
 
 7 Latency and throughput
 ========================
@@ -281,8 +287,8 @@ line. Four cycles are kept for wire pipeline stages at the top.
    staging read, gather, ECC generation, output register   3
    combiner input register and the line's other sectors    4
    wait for the slice's line slot, worst case              3
-   line buffer write and read, fabric output register      3
-   Total (limit 28)                                        24
+   line write register, buffer write and read, output      4
+   Total (limit 28)                                        25
    ======================================================  ======
 
 8 Registers
@@ -309,6 +315,14 @@ it. Counters saturate at 0xFFFFFFFF. Table 8 gives the map.
    0x018    DONE_COUNT           RO      clk       0           completed descriptors
    0x01C    MALFORMED_COUNT      RO      clk       0           malformed descriptors
    =======  ===================  ======  ========  ==========  ==================================
+
+The snapshot is taken when the request reaches the ``clk`` domain, two to
+three ``apb_pclk`` cycles before ``apb_pready``, so a counter read during
+traffic can be older than the transfer's end by up to about 45 ``clk``
+cycles. STATUS[7:0] counts descriptors accepted and not yet offered to a
+slice. CREDITS counts credits received and not yet spent; a credit is spent
+when its line is read from the buffer, two cycles before ``fab_valid``.
+DONE_COUNT counts every ``desc_done``, malformed descriptors included.
 
 WC: any write clears the counter; a clear wins over an event in the same
 cycle. A write to a read-only register, or an access to an offset not listed,
