@@ -202,7 +202,7 @@ A tile that refills a half (tile n+2 of tile n) may start its reads once the
 gather of tile n has at most three lines not yet started. From the cycle after
 that start, the gather of tile n is no longer paused, and the pause threshold
 counts those lines as in flight. This rule is safe because the last request of
-a rotation reaches its first staging write 13 cycles later (11 to 14 are
+a rotation reaches its first staging write 12 cycles later (11 to 14 are
 safe); a shorter path lets the refill overwrite words that the gather has not
 read, and a longer one costs the full rate.
 

@@ -4,26 +4,21 @@
 package tsu_pkg;
 
   // Slice width
+  // The slice is written for 32 lanes only. 16 lanes would need the rotation
+  // over eight groups, which no unit implements.
+  /* verilator lint_off UNUSEDPARAM */
   localparam int LANES          = 32;
-  localparam int BANKS_PER_GROUP = LANES / 4;
-  localparam int GROUPS         = 4;
-  localparam int SLICES         = 4;
+  /* verilator lint_on UNUSEDPARAM */
 
   // Shared memory
-  localparam int SMEM_BANKS     = 32;
   localparam int SMEM_ADDR_BITS = 11;
   localparam int SMEM_WORD_BITS = 39;
 
-  // Fabric
-  localparam int LINE_WORDS     = 16;
-  localparam int FAB_WORD_BITS  = 72;
-  localparam int FAB_ADDR_BITS  = 41;
+  // Sector
   localparam int SECTOR_BITS    = 288;
 
   // Scan
   localparam int SLICE_CHAINS   = 16;
-  localparam int TOP_CHAINS     = 16;
-  localparam int ALL_CHAINS     = TOP_CHAINS + SLICES * SLICE_CHAINS;
 
   // Conversion modes
   localparam logic [1:0] MODE_T8  = 2'd0;

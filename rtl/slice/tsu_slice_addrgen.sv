@@ -1,0 +1,348 @@
+// ============================================================================
+// tsu_slice_addrgen.sv : tile address generator and read repair
+// ============================================================================
+module tsu_slice_addrgen
+  import tsu_pkg::*;
+(
+  input  logic        clk,
+  input  logic        reset,
+  input  logic [1:0]  slot_phase,
+  input  logic        clock_on,
+  input  logic        pause,
+
+  // Tile input register
+  input  logic        tile_held,
+  input  logic [1:0]  tile_mode,
+  input  logic [6:0]  tile_src,
+  output logic        take,
+
+  // Shared-memory requests
+  output logic [7:0]  rdq_req,
+  output logic [87:0] rdq_addr,
+  input  logic [7:0]  rdq_gnt,
+
+  // Gather progress
+  input  logic        gather_active,
+  input  logic        gather_half,
+  input  logic [3:0]  gather_line,
+  input  logic        gather_start,
+  input  logic        gather_issue,
+
+  // Half state
+  output logic [1:0]  tile_ready,
+  output logic [1:0]  tile_pending,
+  output logic [3:0]  half_mode,
+
+  // Rotation being written to staging
+  output logic        write_valid,
+  output logic        write_half,
+  output logic [3:0]  write_row_quad,
+  output logic        write_repair,
+  output logic [1:0]  write_mode
+);
+
+  // ==========================================================================
+  // Slot phases
+  // ==========================================================================
+
+  // A rotation holds the request register from slot phase 0 to 3, and the
+  // next one is chosen in phase 3.
+  logic decide;
+  logic evaluate;
+
+  assign decide   = (slot_phase == 2'd3);
+  assign evaluate = (slot_phase == 2'd2);
+
+  // ==========================================================================
+  // State
+  // ==========================================================================
+
+  // Tile contexts, one a staging half
+  logic [1:0]  context_mode [2];
+  logic [6:0]  context_src [2];
+  logic [1:0]  pending;
+  logic [4:0]  finished [2];
+  logic [1:0]  complete;
+
+  // Tile issuing new rotations
+  logic        current_active;
+  logic        current_half;
+  logic [3:0]  current_row_quad;
+  logic        fill_half;
+
+  // Rotation in the request register and the three before it
+  logic        rotation_valid;
+  logic        rotation_half;
+  logic [3:0]  rotation_row_quad;
+  logic        rotation_repair;
+  logic [31:0] rotation_mask;
+  logic [2:0]  previous_valid;
+  logic [2:0]  previous_half;
+  logic [3:0]  previous_row_quad [3];
+  logic [2:0]  previous_repair;
+
+  // Grant check
+  logic [7:0]  grant;
+  logic [7:0]  request_delay [6];
+  logic [31:0] missing;
+  logic        repair_valid;
+  logic        repair_half;
+  logic [3:0]  repair_row_quad;
+  logic [31:0] repair_mask;
+
+  // ==========================================================================
+  // Next rotation
+  // ==========================================================================
+
+  logic [1:0]  half_free;
+  logic        slot_repair;
+  logic        slot_new;
+  logic        slot_take;
+  logic        next_valid;
+  logic        next_half;
+  logic [3:0]  next_row_quad;
+  logic [31:0] next_mask;
+  logic [1:0]  next_mode;
+  logic [6:0]  next_src;
+
+  // A half is free once its tile is gathered, or while the gather issues the
+  // last sector of line 12 of it. Lines 13 to 15 are then never paused, and
+  // their last read comes three cycles ahead of the new tile's first write.
+  always_comb begin
+    for (int half = 0; half < 2; half++) begin
+      half_free[half] = !pending[half];
+      if (gather_active && gather_half == half[0] && !(gather_issue && gather_line >= 4'd12)) begin
+        half_free[half] = 1'b0;
+      end
+    end
+  end
+
+  assign slot_repair = repair_valid;
+  assign slot_new    = !repair_valid && current_active;
+  assign slot_take   = !repair_valid && !current_active && tile_held && !pause && half_free[fill_half] && clock_on;
+  assign take        = decide && slot_take;
+  assign next_valid  = slot_repair || slot_new || slot_take;
+
+  always_comb begin
+    if (slot_repair) begin
+      next_half     = repair_half;
+      next_row_quad = repair_row_quad;
+      next_mask     = repair_mask;
+    end else if (slot_new) begin
+      next_half     = current_half;
+      next_row_quad = current_row_quad;
+      next_mask     = '1;
+    end else begin
+      next_half     = fill_half;
+      next_row_quad = 4'd0;
+      next_mask     = '1;
+    end
+  end
+
+  always_comb begin
+    if (slot_take) begin
+      next_mode = tile_mode;
+      next_src  = tile_src;
+    end else begin
+      next_mode = context_mode[next_half];
+      next_src  = context_src[next_half];
+    end
+  end
+
+  // ==========================================================================
+  // Request register
+  // ==========================================================================
+
+  logic [1:0] next_beat;
+
+  assign next_beat = slot_phase + 2'd1;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      rdq_req <= '0;
+    end else if (decide) begin
+      rdq_req <= next_valid ? next_mask[7:0] : 8'd0;
+    end else begin
+      rdq_req <= rotation_valid ? rotation_mask[8*next_beat +: 8] : 8'd0;
+    end
+  end
+
+  // Bank k reads row quad (j + k) or, in CHB, (j + k / 2)
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      rdq_addr <= '0;
+    end else if (decide && next_valid) begin
+      for (int bank = 0; bank < 8; bank++) begin
+        if (next_mode == MODE_CHB) begin
+          rdq_addr[11*bank +: 11] <= {next_src, next_row_quad + 4'(bank / 2)};
+        end else begin
+          rdq_addr[11*bank +: 11] <= {next_src, next_row_quad + 4'(bank)};
+        end
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Rotation history
+  // ==========================================================================
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      rotation_valid <= 1'b0;
+      previous_valid <= '0;
+    end else if (decide) begin
+      rotation_valid <= next_valid;
+      previous_valid <= {previous_valid[1:0], rotation_valid};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (decide) begin
+      rotation_half        <= next_half;
+      rotation_row_quad    <= next_row_quad;
+      rotation_repair      <= slot_repair;
+      rotation_mask        <= next_mask;
+      previous_half        <= {previous_half[1:0], rotation_half};
+      previous_repair      <= {previous_repair[1:0], rotation_repair};
+      previous_row_quad[0] <= rotation_row_quad;
+      previous_row_quad[1] <= previous_row_quad[0];
+      previous_row_quad[2] <= previous_row_quad[1];
+    end
+  end
+
+  // ==========================================================================
+  // Grant check
+  // ==========================================================================
+
+  // The grant register holds the answer to the request sent six cycles
+  // before, so beat m of a rotation is checked in slot phase m + 2.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      grant            <= '0;
+      request_delay[0] <= '0;
+      request_delay[1] <= '0;
+      request_delay[2] <= '0;
+      request_delay[3] <= '0;
+      request_delay[4] <= '0;
+      request_delay[5] <= '0;
+    end else begin
+      grant            <= rdq_gnt;
+      request_delay[0] <= rdq_req;
+      request_delay[1] <= request_delay[0];
+      request_delay[2] <= request_delay[1];
+      request_delay[3] <= request_delay[2];
+      request_delay[4] <= request_delay[3];
+      request_delay[5] <= request_delay[4];
+    end
+  end
+
+  // Missing words of the four beats, beat 0 lowest after beat 3 is in
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      missing <= '0;
+    end else begin
+      missing <= {request_delay[5] & ~grant, missing[31:8]};
+    end
+  end
+
+  // The rotation issued two slots before is checked here. A refusal makes
+  // the next slot a repair that asks for the missing words alone.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      repair_valid <= 1'b0;
+    end else if (evaluate) begin
+      repair_valid <= previous_valid[1] && (missing != '0);
+    end else if (decide) begin
+      repair_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (evaluate) begin
+      repair_half     <= previous_half[1];
+      repair_row_quad <= previous_row_quad[1];
+      repair_mask     <= missing;
+    end
+  end
+
+  // ==========================================================================
+  // Tile issue
+  // ==========================================================================
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      current_active   <= 1'b0;
+      current_half     <= 1'b0;
+      current_row_quad <= '0;
+      fill_half        <= 1'b0;
+    end else if (decide) begin
+      if (slot_new) begin
+        current_row_quad <= current_row_quad + 4'd1;
+        if (current_row_quad == 4'd15) begin
+          current_active <= 1'b0;
+        end
+      end else if (slot_take) begin
+        current_active   <= 1'b1;
+        current_half     <= fill_half;
+        current_row_quad <= 4'd1;
+        fill_half        <= !fill_half;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (decide && slot_take) begin
+      context_mode[fill_half] <= tile_mode;
+      context_src[fill_half]  <= tile_src;
+    end
+  end
+
+  // ==========================================================================
+  // Half state
+  // ==========================================================================
+
+  // A rotation is finished when none of its words is missing, and sixteen
+  // finished rotations complete the tile. The count reaches 16 in slot phase
+  // 3 and is passed on in phase 0, so the gather, which starts in phase 0,
+  // waits one more slot for the last write.
+  always_ff @(posedge clk) begin
+    for (int half = 0; half < 2; half++) begin
+      if (reset) begin
+        pending[half]  <= 1'b0;
+        finished[half] <= '0;
+        complete[half] <= 1'b0;
+      end else begin
+        if (take && fill_half == half[0]) begin
+          pending[half]  <= 1'b1;
+          finished[half] <= '0;
+          complete[half] <= 1'b0;
+        end else begin
+          if (evaluate && previous_valid[1] && previous_half[1] == half[0] && missing == '0) begin
+            finished[half] <= finished[half] + 5'd1;
+          end
+          if (slot_phase == 2'd0) begin
+            complete[half] <= finished[half][4];
+          end
+        end
+        if (gather_start && gather_half == half[0]) begin
+          pending[half] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  assign tile_ready   = pending & complete;
+  assign tile_pending = pending;
+  assign half_mode    = {context_mode[1], context_mode[0]};
+
+  // ==========================================================================
+  // Rotation being written
+  // ==========================================================================
+
+  assign write_valid    = previous_valid[2];
+  assign write_half     = previous_half[2];
+  assign write_row_quad = previous_row_quad[2];
+  assign write_repair   = previous_repair[2];
+  assign write_mode     = context_mode[previous_half[2]];
+
+endmodule
