@@ -13,3 +13,12 @@ include tools/tools.mk
 
 .PHONY: all
 all: bench
+
+# ----------------------------------------------------------------------------
+# Slice implementation
+# ----------------------------------------------------------------------------
+# Stages, each restarting where its inputs' content changed:
+#   synth-slice floorplan-slice place-slice cts-slice route-slice final-slice
+#   gds-slice abstract-slice handoff-slice image-slice
+.PHONY: slice
+slice: handoff-slice image-slice

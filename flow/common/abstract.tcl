@@ -1,0 +1,17 @@
+# ============================================================================
+# abstract.tcl : block LEF and one timing view per corner
+# ============================================================================
+# Run once a corner (CORNERS holds one name): with several corners loaded the
+# fast view takes the slow clock-to-output. The SDC given has no driving cells,
+# which would otherwise count into every arc of the view.
+set ::clock_tree_built 1
+source [file dirname [file normalize [info script]]]/load.tcl
+
+set out $::env(STAGE_DIR)
+set corner [lindex $corners 0]
+
+read_spef $::env(SPEF)
+write_timing_model -library_name ${design}_$corner -cell_name $design $out/${design}_$corner.lib
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $out/$design.lef
+}

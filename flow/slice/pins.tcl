@@ -1,0 +1,26 @@
+# ============================================================================
+# pins.tcl : slice pin sides
+# ============================================================================
+proc port_names {patterns} {
+  lmap port [get_ports $patterns] { get_full_name $port }
+}
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set edge_width  [expr {double([[$block getDieArea] xMax]) / $dbu}]
+set edge_height [expr {double([[$block getDieArea] yMax]) / $dbu}]
+set middle      [expr {$edge_width / 2}]
+
+# Tile handshake at the south end of the west edge, under the top's
+# descriptor queue; read requests and return data along the rest of it
+set tile_end [expr {0.2 * $edge_height}]
+set_io_pin_constraint -region "left:2-$tile_end" -pin_names [port_names {rst_n tile_*}]
+set_io_pin_constraint -region "left:$tile_end-[expr {$edge_height - 2}]" \
+  -pin_names [port_names {rdq_* rdd_*}]
+
+# Sectors and the pause on the north edge
+set_io_pin_constraint -region top:* -pin_names [port_names {sec_*}]
+
+# Clock in the middle of the south edge, scan beside it
+set_io_pin_constraint -region "bottom:[expr {$middle - 1}]-[expr {$middle + 1}]" -pin_names [port_names {clk}]
+set_io_pin_constraint -region bottom:* -pin_names [port_names {scan_*}]

@@ -1,0 +1,59 @@
+# ============================================================================
+# settings.tcl : slice settings by stage of the flow
+# ============================================================================
+set design tsu_slice
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+set bank_master fakeregfile_64x64
+set macro_lefs  [list $platform_dir/lef/$bank_master.lef]
+# The banks are abstract views with no layout
+set macro_gds   {}
+set macro_libs  [dict create \
+  slow    [list $lib_dir/$bank_master.lib] \
+  typical [list $lib_dir/$bank_master.lib] \
+  fast    [list $lib_dir/$bank_master.lib]]
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+set utilization     0.56
+set aspect_ratio    1.0
+# The top's floorplan sets the slices 130 um apart by 12 um channels, and a
+# column of four banks needs 112 um, so the side never goes below 130 um.
+set outline_minimum 130.0
+set strip_width     36.0
+set macro_halo      1.0
+set pin_keepout     4.0
+set pin_keepout_pct 40
+set tap_distance    25
+set routing_layers  M2-M6
+set clock_layers    M4-M6
+set pin_layer_horizontal M4
+set pin_layer_vertical   M5
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+set scan_chains  16
+set scan_exclude {*sync_stage1*}
+
+# ----------------------------------------------------------------------------
+# Placement and repair
+# ----------------------------------------------------------------------------
+set place_density  0.65
+set setup_margin   0
+set slew_margin    10
+set hold_margin    8
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+set clock_max_skew 30
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+set routing_adjustment 0.25
+set droute_iterations  64

@@ -1,0 +1,71 @@
+# ============================================================================
+# settings.tcl : top-level settings by stage of the flow
+# ============================================================================
+set design tsu_top
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+# The slice joins by its abstract, and by its timing views once they exist.
+set bank_master  fakeregfile_64x64
+set queue_master fakeram7_128x64
+set slice_master tsu_slice
+set macro_lefs [list \
+  $platform_dir/lef/$bank_master.lef \
+  $platform_dir/lef/$queue_master.lef \
+  $::env(SLICE_LEF)]
+set macro_libs [dict create]
+foreach corner {slow typical fast} {
+  set views [list $lib_dir/$bank_master.lib $lib_dir/$queue_master.lib]
+  set view_file [file rootname $::env(SLICE_LEF)]_$corner.lib
+  if {[file exists $view_file] && [file size $view_file] > 0} {
+    lappend views $view_file
+  }
+  dict set macro_libs $corner $views
+}
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+# Sizes in um. The die follows from the slice outline and these margins.
+set west_column    70.0
+set channel        12.0
+set north_band     56.0
+set east_strip     24.0
+set fabric_width   96.0
+set fabric_depth   24.0
+set queue_x        16.0
+set queue_gap      10.0
+set macro_grid_x   0.432
+set macro_grid_y   2.16
+set macro_halo     2.0
+set tap_distance   25
+set routing_layers M2-M7
+set clock_layers   M4-M7
+set pin_layer_horizontal {M4 M6}
+set pin_layer_vertical   {M5 M7}
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+# The top's own chains: scan_in[15:0] to scan_out[15:0]. The last chain holds
+# the apb_pclk flops, so that no chain mixes the two clocks.
+set scan_chains     16
+set scan_exclude    {*sync_stage1*}
+set scan_apb_chains 1
+
+# ----------------------------------------------------------------------------
+# Placement and repair
+# ----------------------------------------------------------------------------
+set place_density 0.60
+set port_buffer   BUFx2_ASAP7_75t_R
+set setup_margin  0
+set hold_margin   10
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+set clock_max_skew      30
+set memory_buffer_delay 60.0
+set clock_pad_cell      BUFx2_ASAP7_75t_R
+set clock_pad_delay     18.0
