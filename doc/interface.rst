@@ -35,12 +35,12 @@ the port clock's period, counted from the mean clock arrival at the registers.
    apb_pclk              1      in    (clock)
    apb_presetn           1      in    async
    smem_req              32     out   clk         40%     0
-   smem_addr             352    out   clk         40%     0
+   smem_addr             352    out   clk         40%     (none)
    smem_gnt              32     in    clk         40%
    smem_rdata            1248   in    clk         40%
    fab_valid             1      out   clk         45%     0
-   fab_addr              41     out   clk         45%     0
-   fab_data              1152   out   clk         45%     0
+   fab_addr              41     out   clk         45%     (none)
+   fab_data              1152   out   clk         45%     (none)
    fab_credit            1      in    clk         45%
    desc_valid            1      in    clk         50%
    desc_data             128    in    clk         50%
@@ -60,6 +60,12 @@ the port clock's period, counted from the mean clock arrival at the registers.
    scan_in               80     in    clk, shift  50%
    scan_out              80     out   clk, shift  50%     (chain)
    ====================  =====  ====  ==========  ======  =============
+
+The address and data buses ``smem_addr``, ``fab_addr`` and ``fab_data`` have
+no reset value. They hold their last value, or are unknown after power-up,
+and carry meaning only in a cycle in which ``smem_req[b]`` or ``fab_valid``
+is high. Every other output takes the reset value of Table 1 by the third
+cycle after ``rst_n`` is sampled low.
 
 ``scan_in[15:0]`` and ``scan_out[15:0]`` are the top's own chains.
 ``scan_in[16*(s+1)+15 : 16*(s+1)]`` and the same bits of ``scan_out`` are the
@@ -163,12 +169,12 @@ receiving register in cycle x+1. All slice ports are on ``clk``.
    tile_corrected       4      out   0            corrected words returned this cycle
    tile_uncorrected     4      out   0            uncorrectable words returned this cycle
    rdq_req              8      out   0            request for bank k of the owned group
-   rdq_addr             88     out   0            word address of bank k, bits 11k+10 to 11k
+   rdq_addr             88     out   (none)       word address of bank k, bits 11k+10 to 11k
    rdq_gnt              8      in                 grant for the request sent 6 cycles before
    rdd_valid            8      in                 word k carries granted data
    rdd_data             312    in                 word k in bits 39k+38 to 39k
    sec_valid            1      out   0            a sector is on sec_data
-   sec_data             288    out   0            four 72-bit words of a 32-byte sector
+   sec_data             288    out   (none)       four 72-bit words of a 32-byte sector
    sec_pause            1      in                 stop at the next line boundary
    ===================  =====  ====  ===========  =====================================
 
