@@ -127,7 +127,7 @@ $$($(1)_DIR)/%/layout.png: $$($(1)_DIR)/%/done $$(FLOW_COMMON)/image.tcl
 	  $$(OPENROAD) -exit $$(CURDIR)/$$(FLOW_COMMON)/image.tcl > image.log 2>&1
 
 .PHONY: image-$(1)
-image-$(1): $$($(1)_DIR)/place/layout.png
+image-$(1): $$($(1)_DIR)/place/layout.png $$($(1)_DIR)/final/layout.png
 endef
 
 # ----------------------------------------------------------------------------

@@ -22,3 +22,24 @@ slice-r5,slice,9c0acd0,place,41.9,0.0,-5.6,,,5569.8,22952
 slice-r5,slice,9c0acd0,cts,7.4,0.0,8.3,,,5865.8,24956
 slice-r5,slice,9c0acd0,global_route,-0.4,-0.4,12.2,48,,5953.1,26185
 slice-r5,slice,9c0acd0,final,13.5,0.0,11.2,48,0,5953.1,26185
+slice-r6,slice,dcf4ab7,place,47.4,0.0,-12.2,,,5642.4,23302
+slice-r6,slice,dcf4ab7,cts,-32.5,-432.4,8.0,,,5935.8,25469
+slice-r6,slice,dcf4ab7,global_route,-33.2,-588.6,6.6,,,5982.2,26718
+slice-r6,slice,dcf4ab7,final,-39.9,-627.4,13.4,,0,6002.8,27072
+slice-r7,slice,dcf4ab7,place,38.2,0.0,-10.7,,,5696.2,23383
+slice-r7,slice,dcf4ab7,cts,12.7,0.0,8.0,,,5965.7,25302
+slice-r7,slice,dcf4ab7,global_route,2.2,0.0,10.2,,,6059.0,26557
+slice-r7,slice,dcf4ab7,final,7.5,0.0,8.5,,0,6059.0,26557
+slice-r8,slice,dcf4ab7,place,39.6,0.0,-10.5,,,5700.2,23315
+slice-r8,slice,dcf4ab7,cts,0.1,0.0,7.3,,,6010.1,26085
+slice-r8,slice,dcf4ab7,global_route,-10.2,-44.5,10.2,,,6083.1,27361
+slice-r8,slice,dcf4ab7,final,-28.1,-846.7,12.8,,0,6157.0,28356
+slice-r9,slice,dcf4ab7,final,0.1,0.0,6.0,,0,6120.0,27860
+slice-r10,slice,dcf4ab7,place,41.8,0.0,-10.7,,,5700.0,23355
+slice-r10,slice,dcf4ab7,cts,6.8,0.0,8.0,,,5984.7,25587
+slice-r10,slice,dcf4ab7,global_route,-39.0,-445.5,3.6,563,,6059.4,26760
+slice-r10,slice,dcf4ab7,final,0.8,0.0,13.3,563,0,6095.8,27254
+slice-r11,slice,dcf4ab7,place,26.2,0.0,-10.7,,,5695.2,23237
+slice-r11,slice,dcf4ab7,cts,6.5,0.0,8.0,,,6055.0,26112
+slice-r11,slice,dcf4ab7,global_route,-8.5,-8.5,4.3,990,,6131.0,27387
+slice-r11,slice,dcf4ab7,final,2.4,0.0,6.5,990,0,6132.1,27402

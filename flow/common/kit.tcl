@@ -26,13 +26,14 @@ proc kit_cell_libs {corner} {
 # ----------------------------------------------------------------------------
 # Cells
 # ----------------------------------------------------------------------------
-set site_name       asap7sc7p5t
-set tap_master      TAPCELL_ASAP7_75t_R
-set tie_low_master  TIELOx1_ASAP7_75t_R
-set clock_buffer    BUFx12_ASAP7_75t_R
-set clock_root      BUFx12_ASAP7_75t_R
-set hold_buffer     BUFx2_ASAP7_75t_R
-set port_buffer     BUFx2_ASAP7_75t_R
+set site_name          asap7sc7p5t
+set tap_master         TAPCELL_ASAP7_75t_R
+set tie_low_master     TIELOx1_ASAP7_75t_R
+set clock_buffer       BUFx12_ASAP7_75t_R
+set clock_root         BUFx12_ASAP7_75t_R
+set hold_buffer        BUFx2_ASAP7_75t_R
+set port_buffer        BUFx2_ASAP7_75t_R
+set output_port_buffer BUFx2_ASAP7_75t_R
 set scan_twins {
   DFFHQNx1_ASAP7_75t_R SDFHx1_ASAP7_75t_R
   DFFHQNx2_ASAP7_75t_R SDFHx2_ASAP7_75t_R
@@ -45,7 +46,9 @@ set dont_use_cells {
   DFFHQN*_ASAP7_75t_L DFFHQN*_ASAP7_75t_SL SDF*_ASAP7_75t_L SDF*_ASAP7_75t_SL
   ICG*_ASAP7_75t_L ICG*_ASAP7_75t_SL
 }
-# The hold delay cells fall under *xp* above but are wanted for hold repair
+# The hold delay cells fall under *xp* above. Hold repair alone frees them
+# (load.tcl), so that port buffering and design repair never take one as a
+# plain buffer.
 set delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 set fill_masters [concat {*}[lmap vt {R L SL} {
   list FILLERxp5_ASAP7_75t_$vt FILLER_ASAP7_75t_$vt DECAPx1_ASAP7_75t_$vt DECAPx2_ASAP7_75t_$vt \

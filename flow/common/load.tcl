@@ -48,11 +48,17 @@ proc repair_timing_in_modes {setup_margin hold_margin} {
   unset_case_analysis [get_ports scan_en]
   set ::SIGNOFF_MODE shift
   read_sdc $::env(SDC)
-  repair_timing -hold -hold_margin $hold_margin
+  repair_hold $hold_margin
   set ::SIGNOFF_MODE func
   read_sdc $::env(SDC)
   repair_timing -setup -setup_margin $setup_margin
+  repair_hold $hold_margin
+}
+
+proc repair_hold {hold_margin} {
+  unset_dont_use $::delay_cells
   repair_timing -hold -hold_margin $hold_margin
+  set_dont_use $::delay_cells
 }
 
 # Hook points of the layout tool, where it has commands of its own
@@ -63,4 +69,3 @@ if {[info exists ::env(LAYOUT_HOOKS)] && $::env(LAYOUT_HOOKS) ne ""} {
   source $::env(LAYOUT_HOOKS)
 }
 set_dont_use $dont_use_cells
-unset_dont_use $delay_cells

@@ -19,7 +19,19 @@ place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \
   -corner_avoidance 2 -min_distance 2 -min_distance_in_tracks
 
 # A buffer at every port, so that no port meets logic straight
-buffer_ports -inputs -outputs
+buffer_ports -inputs -buffer_cell $port_buffer
+buffer_ports -outputs -buffer_cell $output_port_buffer
+
+# Repair would size the output buffers down to the slack at the constrained
+# load. They keep their size, so that a level's pins drive its parent's wires
+# with the edge that its timing views promise.
+foreach port [get_ports -filter {direction == output} *] {
+  foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $port] -filter {direction == output}] {
+    set cell [get_cells -of_objects $driver]
+    if {[get_property $cell ref_name] eq $output_port_buffer} { set_dont_touch $cell }
+  }
+}
+
 global_placement -timing_driven -density $place_density
 
 scan_stitch $scan_chains scan_in scan_out

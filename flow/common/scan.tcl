@@ -114,15 +114,19 @@ proc scan_connect_enable {port} {
 # The flops are cut into equal vertical slabs, one a chain, in x order. Each
 # chain climbs the western half of its slab and comes down the eastern half,
 # so that it starts and ends near the south edge, where the scan pins are.
-proc scan_stitch {chains in_port out_port} {
+# A level with several clocks stitches each clock's flops apart, giving their
+# list and the index of their first chain.
+proc scan_stitch {chains in_port out_port {flops {}} {first 0}} {
   set block [ord::get_db_block]
-  set flops {}
-  foreach inst [scan_flops] {
+  if {![llength $flops]} { set flops [scan_flops] }
+  set placed {}
+  foreach inst $flops {
     lassign [$inst getLocation] x y
-    lappend flops [list $inst $x $y]
+    lappend placed [list $inst $x $y]
   }
-  set flops [lsort -integer -index 1 $flops]
-  set total [llength $flops]
+  set placed [lsort -integer -index 1 $placed]
+  set total [llength $placed]
+  if {$total < $chains} { error "scan: $total flops for $chains chains" }
   set base [expr {$total / $chains}]
   set extra [expr {$total % $chains}]
 
@@ -130,18 +134,20 @@ proc scan_stitch {chains in_port out_port} {
   set lengths {}
   for {set chain 0} {$chain < $chains} {incr chain} {
     set length [expr {$base + ($chain < $extra ? 1 : 0)}]
-    set slab [lrange $flops $start [expr {$start + $length - 1}]]
+    set slab [lrange $placed $start [expr {$start + $length - 1}]]
     incr start $length
     set half [expr {$length / 2}]
     set up   [lsort -integer -index 2 [lrange $slab 0 [expr {$half - 1}]]]
     set down [lsort -integer -decreasing -index 2 [lrange $slab $half end]]
     set order [concat $up $down]
 
-    set in_term  [$block findBTerm "$in_port\[$chain\]"]
-    set out_term [$block findBTerm "$out_port\[$chain\]"]
+    set index [expr {$first + $chain}]
+    set in_term  [$block findBTerm "$in_port\[$index\]"]
+    set out_term [$block findBTerm "$out_port\[$index\]"]
+    if {$in_term eq "NULL" || $out_term eq "NULL"} { error "scan: no port $in_port\[$index\] or $out_port\[$index\]" }
     set previous [$in_term getNet]
     if {$previous eq "NULL"} {
-      set previous [odb::dbNet_create $block "$in_port\[$chain\]"]
+      set previous [odb::dbNet_create $block "$in_port\[$index\]"]
       $in_term connect $previous
     }
     foreach entry $order {
@@ -154,10 +160,10 @@ proc scan_stitch {chains in_port out_port} {
         $output connect $previous
       }
     }
-    scan_drive_port $out_term $previous [lindex $order end 0] $chain
+    scan_drive_port $out_term $previous [lindex $order end 0] $index
     lappend lengths [llength $order]
   }
-  puts "scan: $chains chains of [join [lsort -integer -unique $lengths] { or }] flops"
+  puts "scan: chains $first to [expr {$first + $chains - 1}] of [join [lsort -integer -unique $lengths] { or }] flops"
 }
 
 # The port leaves its tie cell and takes the chain's last flop through a

@@ -20,10 +20,9 @@ set macro_libs  [dict create \
 # ----------------------------------------------------------------------------
 set utilization     0.56
 set aspect_ratio    1.0
-# The top's floorplan sets the slices 130 um apart by 12 um channels, and a
-# column of four banks needs 112 um, so the side never goes below 130 um.
-set outline_minimum 130.0
-set strip_width     36.0
+# Four bank columns and their two strips take about 70 um of the width
+set outline_minimum 80.0
+set strip_width     18.0
 set macro_halo      1.0
 set pin_keepout     4.0
 set pin_keepout_pct 40
@@ -43,6 +42,9 @@ set scan_exclude {*sync_stage1*}
 # Placement and repair
 # ----------------------------------------------------------------------------
 set place_density  0.65
+# The top's wires to the read, tile and sector pins load each output with
+# about 60 fF, and no top buffer may stand in between
+set output_port_buffer BUFx12f_ASAP7_75t_R
 set setup_margin   0
 set slew_margin    10
 set hold_margin    8

@@ -10,38 +10,35 @@ set dbu   [$block getDbUnitsPerMicron]
 set_routing_layers -signal $routing_layers -clock $clock_layers
 
 # ----------------------------------------------------------------------------
-# Memory clock pins off the tree builder's macro tree
+# Slice and memory clock pins off the tree
 # ----------------------------------------------------------------------------
-# The slices stay on the tree as sinks: their views give the insertion delay
-# behind each clk pin (min and max_clock_tree_path), by which the tree
-# builder reaches them early. The line buffer banks and queue RAMs have none,
-# so their clock pins leave the net here and get buffers of their own below.
+# The slices' clk pins and the memories' clock pins leave the core clock net
+# before the tree is built. The slices get branches of their own, which
+# reach them early by their insertion delay; the line buffer banks and queue
+# RAMs get one buffer each beside their pins.
 set memory_masters [list $bank_master $queue_master]
+set slice_pins {}
 set memory_clock_pins {}
-foreach clock_pin [get_pins -of_objects [get_cells -hierarchical -filter "is_macro"]] {
-  if {![get_property $clock_pin is_clock]} continue
-  set pin [sta::sta_to_db_pin $clock_pin]
-  if {[[[$pin getInst] getMaster] getName] ni $memory_masters} continue
-  lappend memory_clock_pins [list $pin [$pin getNet]]
-  $pin disconnect
-}
-puts "cts: [llength $memory_clock_pins] memory clock pins held back"
-
-# ----------------------------------------------------------------------------
-# Trunk, then a tree under each tap
-# ----------------------------------------------------------------------------
-source $::env(LEVEL_DIR)/clock_trunk.tcl
-detailed_placement
-
-set tree_nets [dict values $tap_nets]
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ni $clock_gate_masters} continue
-  set gated [[$inst findITerm GCLK] getNet]
-  if {$gated ne "NULL"} { lappend tree_nets $gated }
+  set master [[$inst getMaster] getName]
+  if {$master ne $slice_master && $master ni $memory_masters} continue
+  foreach pin [$inst getITerms] {
+    if {[[$pin getMTerm] getName] ni {clk wclk rclk}} continue
+    if {$master eq $slice_master} {
+      lappend slice_pins $pin
+    } else {
+      lappend memory_clock_pins [list $pin [$pin getNet]]
+    }
+    $pin disconnect
+  }
 }
-lappend tree_nets [[$block findBTerm apb_pclk] getNet]
-clock_tree_synthesis -clk_nets [lmap net $tree_nets {$net getName}] \
-  -buf_list $clock_buffer -root_buf $clock_root -max_skew $clock_max_skew -sink_clustering_enable
+puts "cts: [llength $slice_pins] slice and [llength $memory_clock_pins] memory clock pins held back"
+
+# ----------------------------------------------------------------------------
+# Tree
+# ----------------------------------------------------------------------------
+clock_tree_synthesis -buf_list $clock_buffer -root_buf $clock_root -max_skew $clock_max_skew \
+  -sink_clustering_enable
 repair_clock_nets
 
 set ::clock_tree_built 1
@@ -49,8 +46,10 @@ read_sdc $::env(SDC)
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
-# Balance of taps and slices
+# Slice branches
 # ----------------------------------------------------------------------------
+source $::env(LEVEL_DIR)/clock_trunk.tcl
+detailed_placement
 source $::env(LEVEL_DIR)/clock_balance.tcl
 
 # ----------------------------------------------------------------------------
@@ -79,7 +78,7 @@ foreach entry $memory_clock_pins {
     if {![[$inst getMaster] isSequential] || [[$inst getMaster] getName] in $clock_gate_masters} continue
     lassign [$inst getLocation] fx fy
     set distance [expr {double(abs($fx - $x) + abs($fy - $y)) / $dbu}]
-    if {$distance < 40.0} { lappend near [list $distance $inst] }
+    lappend near [list $distance $inst]
   }
   set best ""
   foreach item [lrange [lsort -real -index 0 $near] 0 15] {
@@ -92,7 +91,7 @@ foreach entry $memory_clock_pins {
       set best_cost $cost
     }
   }
-  if {$best eq ""} { error "cts: no clocked register within 40 um of $name" }
+  if {$best eq ""} { error "cts: no clocked register found for $name" }
 
   set index  [dict size $memory_buffers]
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_buffer] clkbuf_memory_$index]

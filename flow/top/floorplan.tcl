@@ -69,15 +69,18 @@ dict for {index inst} $slices {
 # ----------------------------------------------------------------------------
 # Line buffer banks
 # ----------------------------------------------------------------------------
-# Nine back-to-back pairs along the north edge, west of the fabric output
-# region. Each pair shares its inner edge, so every bank's pins face a gap
+# Nine back-to-back pairs along the north edge, from the west edge to the
+# fabric port region. Each pair shares its inner edge, so every bank's pins face a gap
 # that holds the combiner's write drivers and the read registers.
 set bank_width   8.36
 set bank_height  28.0
-set bank_left    [expr {$slice_x_west + 1.0}]
+set bank_left    $bank_margin
 set bank_right   [expr {$die_width - $fabric_width - 2.0}]
 set bank_y       [snap_down [expr {$die_height - $bank_height - 0.54}] 0.27]
 set pair_pitch   [expr {($bank_right - $bank_left) / 9.0}]
+if {$pair_pitch < 2 * $bank_width + 3.0} {
+  error [format "floorplan: %.1f um of band for nine bank pairs, too little" [expr {$bank_right - $bank_left}]]
+}
 
 set banks {}
 foreach inst [$block getInsts] {

@@ -34,6 +34,7 @@ set north_band     56.0
 set east_strip     24.0
 set fabric_width   96.0
 set fabric_depth   24.0
+set bank_margin    5.0
 set queue_x        16.0
 set queue_gap      10.0
 set macro_grid_x   0.432
@@ -68,4 +69,4 @@ set hold_margin   10
 set clock_max_skew      30
 set memory_buffer_delay 60.0
 set clock_pad_cell      BUFx2_ASAP7_75t_R
-set clock_pad_delay     18.0
+set clock_pad_delay     22.0
