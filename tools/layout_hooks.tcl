@@ -11,7 +11,19 @@ set_extraction_rules_file -flow $platform_dir/rcx_patterns.rules
 
 # Repair on extracted wires after detailed routing, with rerouting
 proc hook_after_detailed_route {} {
+  set extract [list -ext_model_file $::platform_dir/rcx_patterns.rules]
+  set design  [list -case_ports -slew_margin $::slew_margin]
   repair_routed_timing -setup_margin $::setup_margin -hold_margin $::hold_margin \
-    -extract_args [list -ext_model_file $::platform_dir/rcx_patterns.rules] \
-    -design_args [list -case_ports -slew_margin $::slew_margin]
+    -extract_args $extract -design_args $design
+
+  # Func mode holds scan_en at 0, and the timer then sees no slew on its
+  # tree. A second round in shift mode, where scan_en is free, repairs the
+  # tree's slews on extracted wires. It pads no hold, which there would
+  # ignore func setup. The session ends in func mode.
+  unset_case_analysis [get_ports scan_en]
+  set ::SIGNOFF_MODE shift
+  read_sdc $::env(SDC)
+  repair_routed_timing -skip_hold -extract_args $extract -design_args $design
+  set ::SIGNOFF_MODE func
+  read_sdc $::env(SDC)
 }

@@ -80,8 +80,11 @@ report_checks -path_count 20 > $out_dir/checks.txt
 write_netlist $out_dir/$top.v
 write_register_record $out_dir/registers.tsv
 
-# The counts subcommand refuses a netlist with black boxes, so a level with
-# boxes keeps report_cell_usage's table alone.
-if {![llength $blackboxes]} {
+# The counts subcommand stops on a black box that no Liberty names (UTIL-010).
+# A box with its view among EXTRA_LIBS is counted as one cell; without views
+# the level keeps report_cell_usage's table alone.
+if {![llength $blackboxes] || [info exists ::env(EXTRA_LIBS)]} {
   write_cell_counts -netlist $out_dir/$top.v -top $top $out_dir/cell_counts.txt
+} else {
+  puts "synth: cell counts left out, no Liberty view for [join $blackboxes {, }]"
 }
