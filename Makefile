@@ -10,6 +10,9 @@ include tools/tools.mk
 -include flow/flow.mk
 -include flow/top.mk
 -include signoff/signoff.mk
+-include scripts/targets.mk
+-include tools/poppy_xcheck.mk
+-include tools/eqcheck.mk
 
 .PHONY: all
 all: bench
