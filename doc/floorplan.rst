@@ -1,6 +1,13 @@
 ==========================================
-Willowherb-TSU slice floorplan
+Willowherb-TSU floorplan
 ==========================================
+
+The unit is built at two levels. The slice ``tsu_slice`` is hardened once
+and placed four times in the top ``tsu_top``, whose own logic (descriptor
+queue, read scheduler, return router, write combiner and APB registers)
+lies in a ring round the four slices: a column along the west edge and a
+band along the north edge. Sections 1 to 7 describe the slice and sections
+8 to 15 the top. Figures name the run that made them.
 
 1 Outline
 =========
@@ -220,3 +227,240 @@ where it reaches the ``scan_en`` tree.
 The hold delay cells (``HB1xp67`` to ``HB4xp67``) may be used by hold repair
 only. Port buffering, slew repair and setup repair never take one as a plain
 buffer. The repair on extracted wires pads hold with plain buffers.
+
+8 Top outline
+=============
+
+The top's outline follows from the slice's side and from four margins that
+the data flow sets. The four slices stand in two rows of two, all in R0,
+with their inputs on the west edge and their sectors on the north edge. The
+west column holds the shared-memory registers at their pins, the read
+scheduler, the return router, the descriptor queue and the APB registers.
+The north band holds the line buffer, the write combiner and the fabric port
+registers. East of the slices a strip is kept free for the later move of
+the write port to the east edge. Table 7 derives the die from the slice
+outline of run slice-r11, as flow/top/floorplan.tcl does.
+
+.. table:: Table 7. Derivation of the top's outline (run top-r5)
+
+   ==================================  ========  ========  ======================================
+   Item                                Set (um)  Got (um)  Reason
+   ==================================  ========  ========  ======================================
+   slice side                          98.55     98.55     slice abstract
+   west column                         70.0      69.98     input registers within 15 um of their
+                                                           pins, scheduler, router, queue RAMs
+   channel between slices              12.0      11.61     plain routing, limit of the plan
+   south channel, under S2 and S3      12.0      10.80     plain routing, feeds S3
+   north band                          70.0      70.20     28 um banks and 42 um of rows under
+                                                           them for the combiner and its routes
+   east strip                          24.0      24.03     about 1,500 vertical tracks for the
+                                                           moved write port
+   die width                                     302.72    70 + 2 x 98.55 + 11.61 + 24.03
+   die height                                    289.71    10.8 + 2 x 98.55 + 11.61 + 70.20
+   aspect                                        1.045     about 1.1:1
+   ==================================  ========  ========  ======================================
+
+Slice origins lie on a grid of 0.432 um in x and 2.16 um in y, common
+multiples of the site (0.054 by 0.27 um) and of the M4 and M5 pitch
+(0.048 um), so that every slice pin lands on a track of the top. Snapping
+down to that grid makes the channels slightly narrower than 12 um. The core
+equals the die.
+
+A band of 40 um (run top-r2) left about 10 um of rows under the banks, and
+the combiner's 10,000 flops (four assemblies of 1,152 bits, the 1,152-bit
+line write register, a metadata queue of 3,328 flops and the fabric
+register) spilled into the west column and the corner east of S3, 200 to
+300 um from the line buffer. At 56 um the band took them, but global
+routing found the rows under the banks over S0 short of horizontal tracks
+by 84,571 in all (run top-r4): every sector fans out over the whole line
+buffer, the read data runs east to the fabric register, and over the banks
+only M6 runs east and west. At 70 um that overflow halved (run top-r5).
+
+9 Top macros
+============
+
+Table 8 gives the places of the slices, found by master and numbered by the
+digit in their instance names.
+
+.. table:: Table 8. Slices (run top-r5)
+
+   ===========  ===========  ===========  ===========  ======================
+   Instance     x (um)       y (um)       Orientation  Reached through
+   ===========  ===========  ===========  ===========  ======================
+   u_slice0     69.98        120.96       R0           west column
+   u_slice1     180.14       120.96       R0           middle channel
+   u_slice2     69.98        10.80        R0           west column
+   u_slice3     180.14       10.80        R0           south channel
+   ===========  ===========  ===========  ===========  ======================
+
+The 18 line buffer banks (``fakeregfile_64x64``) stand in nine pairs along
+the north edge, from about 7 um off the west edge to 2 um short of the
+fabric port region. Each pair is an R0 bank and an MY bank back to back, so that both
+banks' pins face outwards and every gap between pairs holds the pins of two
+banks. The pairs stand 22.19 um apart, which leaves gaps of about 5.7 um. The
+banks' tops lie 0.62 um under the die's edge (y 261.09 to 289.09 um), so
+that the rows under them hold the combiner's write drivers and the read
+side's first registers. Banks are taken in instance-name order, bank 0 at
+the west.
+
+The two queue RAMs (``fakeram7_128x64``) stand side by side at the south end
+of the west column, at x 15.98 and 42.34 um and y 10.8 um, with their pins
+facing each other across a gap of 9.6 um that holds the queue's logic. The
+16 um between the west edge and the first RAM stay for the shared-memory
+registers of the southern pins.
+
+10 Top keep-outs
+================
+
+Table 9 lists the placement blockages. Rows are cut out of every one of
+them before the taps go in, so that no tap or endcap lies there and no row
+is left without a tap. Rows are also cut 2 um round every macro.
+
+.. table:: Table 9. Keep-outs (run top-r5)
+
+   ====================  ======================  =======================  =========================================
+   Keep-out              x (um)                  y (um)                   Reason
+   ====================  ======================  =======================  =========================================
+   vertical channel      168.53 to 180.14        10.80 to 219.51          plain routing to S1 and S3
+   middle channel        69.98 to 278.69         109.35 to 120.96         plain routing to S1
+   south channel         69.98 to 278.69         0 to 10.80               plain routing to S3
+   east strip            278.69 to 302.72        120.96 to 219.51         kept free for the moved write port
+   corner east of S3     278.69 to 302.72        0 to 120.96              no logic of its own; buffers there led
+                                                                          routes to S3 round the die (run top-r3)
+   ====================  ======================  =======================  =========================================
+
+The east strip keeps its routing tracks: it is a placement blockage only.
+Its rows are cut, so the later move must add rows and taps there with the
+register it places.
+
+11 Fabric port registers
+========================
+
+The registers on the fabric port (``fab_valid``, ``fab_addr`` and
+``fab_data`` out, ``fab_credit`` in, 1,195 in all) are found from the ports,
+through buffers and inverters, and fenced (an exclusive region) into the
+north-east corner under the ``fab_`` pins: x 206.72 to 302.72 um, y 265.71
+to 289.71 um. The fence leaves the band under it open, so that clock and
+repair buffers of these registers, which join no group, are legalized close
+by. The buffers that the flow puts on the fabric ports join the fence. Scan
+swapping makes every flop anew, so the fence is built after the swap.
+
+12 Top pins
+===========
+
+Table 10 gives the sides of the top's ports. Horizontal pins are on M4 and
+M6, vertical pins on M5 and M7, two tracks apart at least.
+
+.. table:: Table 10. Top pin sides
+
+   ==========================================  ======  =======================================
+   Ports                                       Edge    Place
+   ==========================================  ======  =======================================
+   ``smem_req``, ``smem_addr``, ``smem_gnt``,  west    eight bands of 35.71 um from the south;
+   ``smem_rdata``                                      band k holds banks k, 8+k, 16+k, 24+k
+   ``fab_``                                    north   x 206.72 to 300.72 um, over the fence
+   ``clk``                                     south   x 61.98 to 65.98 um, where the slice
+                                                       branches leave
+   ``desc_``, ``apb_``, ``apb_pclk``,          south   x 2 to 59.98 um, under the west column
+   ``rst_n``, ``apb_presetn``, ``scan_``
+   ==========================================  ======  =======================================
+
+The read scheduler and the return router select among the four groups bank
+by bank, so with banks k of all groups in one band each of their
+multiplexers stays within 36 um of its pins. The scan ports stand under the
+west column rather than under the south channel, because nothing can be
+placed there and a port's buffer would be legalized far from it.
+
+13 Top power grid
+=================
+
+Table 11 gives the top's grid. The slices carry theirs up to M6 with their
+M6 straps as supply pins; the top's M7 straps cross them and drop onto those
+straps. The top's supply pins are its M7 straps.
+
+.. table:: Table 11. Top power grid
+
+   =========  ==========  ==========  ==========  ===========================================
+   Layer      Width (um)  Pitch (um)  Direction   Role
+   =========  ==========  ==========  ==========  ===========================================
+   M1, M2     0.018       0.54        horizontal  rails along the rows
+   M5         0.12        5.4         vertical    straps over the top's rows, joined to M2
+   M5         0.12        2.16        vertical    straps over each bank and queue RAM, joined
+                                                  to their M4 supply pins and to M6
+   M6         0.288       5.4         horizontal  straps over the top's rows
+   M7         0.544       10.8        vertical    straps over the whole die, the slices too,
+                                                  and supply pins
+   =========  ==========  ==========  ==========  ===========================================
+
+Every M6 to M7 connection, onto the top's straps and onto the slices' pins,
+has its cuts 0.078 um apart, because the default via array of the grid
+generator sets them 0.066 um apart and breaks the 0.045 um cut spacing of
+the kit's V6 rule. The M7 straps take about 6% of the M7 tracks over a
+slice, which is the only layer on which the top crosses a slice.
+
+The static drop limit of 3% a rail is shared as 1.0% inside a slice and
+2.0% at the top. The 18 banks count 36 mW and the queue RAMs 3 mW, all in
+the north band and the west column's south end. The top's drop has not been
+measured yet.
+
+14 Top clock
+============
+
+The slices' registers lie behind their own tree, whose insertion delay the
+slice's slow view gives as ``max_clock_tree_path`` (396.6 ps at its middle
+entry in the view of run slice-r11). Every register of the unit must sit
+within 120 ps of the others and within 650 ps of the ``clk`` port at SS, so
+each slice's ``clk`` pin is reached that much earlier than the top's
+registers.
+
+The top's tree is built by the tree builder from the ``clk`` port over the
+top's registers and clock gates alone. The slices' ``clk`` pins and the
+memories' clock pins leave the net before it is built. Each slice then gets
+a branch of its own from the port's net: a buffer at the mouth of the
+channel that leads to its pin (at the east edge of the west column, at the
+pin's height), and ahead of it as many buffers as bring the slice's pin
+arrival plus its insertion delay to the mean arrival of the top's
+registers, in three rounds. The wire from that buffer to a pin runs
+unbuffered through a channel, about 65 um for S0 and S2 and 165 um for S1
+and S3. Each memory gets one clock buffer beside its pins, fed from the tree net of a register that
+shared its clock net before the tree, so that the gating stays as written,
+at the level whose arrival plus the buffer comes 40 ps ahead of the
+registers' mean. The banks' inputs need about 50 ps of hold, and their
+address and write data nets fan out to many banks, where hold buffers cost
+setup.
+
+Table 12 gives the balance at SS after the tree of run top-r5.
+
+.. table:: Table 12. Clock balance at SS (run top-r5)
+
+   ========================================  ================
+   Item                                      Value
+   ========================================  ================
+   tree builder's latency range              543 to 571 ps
+   top registers, mean latency               555.5 ps
+   slice insertion delay (view)              396.6 ps
+   slice clk pins, arrival                   149 to 161 ps
+   slice registers, pin plus insertion       546 to 558 ps
+   slices against the top's mean             -9.5 to +2.1 ps
+   ========================================  ================
+
+The tree is 9 to 12 levels deep: the tree builder spreads its upper levels
+round the ring of the top's logic, so its latency leaves only about 80 ps
+under the 650 ps limit. The same view's insertion delay of 396.6 ps puts
+the slices' pins about 150 ps after the port. The unpadded branches came
+within 50 ps of that and took four pad buffers in all, so a top tree more
+than about 40 ps shorter would leave the slices late, which padding cannot
+mend: the branch buffer would then have to move closer to the pins.
+
+The APB clock has its own tree of 62 registers (156 to 161 ps).
+
+15 Top scan
+===========
+
+Every top flop but the synchronizers' first stages takes its scan twin after
+the floorplan. After the first timing-driven placement the flops are
+stitched by location into the top's 16 chains: 15 chains of the ``clk``
+flops (``scan_in[14:0]`` to ``scan_out[14:0]``) and chain 15 of the 62
+``apb_pclk`` flops, so that no chain mixes the clocks. Chain 15's ports are
+timed against ``apb_pclk``. The slices' chains pass through the top as the
+RTL wires them, ``scan_in[16*(s+1)+15 : 16*(s+1)]`` to slice s and back.

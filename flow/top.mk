@@ -30,10 +30,7 @@ $(top_DIR)/synth/tsu_top.v: $(top_DIR)/synth/inputs.sha
 	@echo "== synth-top"
 	printf '%s\n' $(abspath $(top_RTL)) > $(@D)/files.f
 	cd $(@D) && THREADS=$(THREADS) $(SYNTH_RUN) tsu_top $(abspath $(@D)) files.f \
-	  $(abspath $(top_SDC)) $(top_BOXES) > synth.log 2>&1 \
-	  || { test -s tsu_top.v && grep -q "write_cell_counts stopped" synth.log \
-	       && echo "synth-top: netlist written; the cell count report failed on the black box" \
-	       || { tail -20 synth.log; exit 1; }; }
+	  $(abspath $(top_SDC)) $(top_BOXES) > synth.log 2>&1 || { tail -20 synth.log; exit 1; }
 	@grep -h "FLOW-040" $(@D)/synth.log || true
 
 .PHONY: synth-top

@@ -43,3 +43,7 @@ slice-r11,slice,dcf4ab7,place,26.2,0.0,-10.7,,,5695.2,23237
 slice-r11,slice,dcf4ab7,cts,6.5,0.0,8.0,,,6055.0,26112
 slice-r11,slice,dcf4ab7,global_route,-8.5,-8.5,4.3,990,,6131.0,27387
 slice-r11,slice,dcf4ab7,final,2.4,0.0,6.5,990,0,6132.1,27402
+top-r4,top,ccf9caf,place,25.5,0.0,-7.6,,,55786.3,78305
+top-r4,top,ccf9caf,cts,-182.2,-20196.3,11.3,,,56272.9,83212
+top-r5,top,ccf9caf,place,64.5,0.0,0.6,,,55146.8,71870
+top-r5,top,ccf9caf,cts,-382.2,-13109.7,13.0,,,56335.1,83900

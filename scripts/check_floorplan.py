@@ -281,11 +281,17 @@ def check_scan(report, design, chain_count, scan_prefix, exempt_pattern):
                  f"{len(scan_cells)} scan flops, {len(missing)} unstitched" + (f" (e.g. {sorted(missing)[0]})" if missing else ""))
     exempt = [name for name in stitched if re.search(exempt_pattern, name)]
     report.check(not exempt, "no synchronizer first stage in a chain", f"{len(exempt)} found")
-    lengths = [len(members) for _, members, _ in chains]
-    if lengths and max(lengths) > 0:
+    # Chains are balanced within each clock domain; APB flops keep a chain of their own
+    domains = defaultdict(list)
+    for _, members, _ in chains:
+        apb = sum(1 for name in members if name.startswith("u_apb")) > len(members) / 2
+        domains["apb_pclk" if apb else "clk"].append(len(members))
+    for domain, lengths in sorted(domains.items()):
+        if max(lengths) == 0:
+            continue
         spread = max(lengths) - min(lengths)
-        report.check(spread <= max(2, 0.05 * max(lengths)), "chains balanced",
-                     f"lengths {min(lengths)} to {max(lengths)}")
+        report.check(spread <= max(2, 0.05 * max(lengths)), f"{domain} chains balanced",
+                     f"{len(lengths)} chains, lengths {min(lengths)} to {max(lengths)}")
     plain = [name for name, component in design["components"].items()
              if re.match(r"DFF|DHL|DLL", component["master"]) and not re.search(exempt_pattern, name)]
     report.check(not plain, "no plain flop outside the synchronizers' first stages",

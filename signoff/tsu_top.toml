@@ -37,11 +37,26 @@ gds  = "build/slice/final/final.gds"
 lib  = { slow = "build/slice/abstract/tsu_slice_slow.lib", fast = "build/slice/abstract/tsu_slice_fast.lib", typical = "build/slice/abstract/tsu_slice_typical.lib" }
 report = "build/signoff/tsu_slice/report.json"
 
+# Scan ports in func carry a token 10% of their clock's period, so that the
+# chain ends are timed rather than cut by a false path.
+[[timing.port]]
+name       = ["scan_*"]
+modes      = ["func"]
+input_pct  = [0.0, 10.0]
+output_pct = [0.0, 10.0]
+
 [[timing.port]]
 name       = ["scan_*"]
 modes      = ["shift"]
 input_pct  = [0.0, 50.0]
 output_pct = [0.0, 50.0]
+
+# Functional ports keep their shares of the 10 ns shift period
+[[timing.port]]
+name       = ["*"]
+modes      = ["shift"]
+input_pct  = [0.0, 40.0]
+output_pct = [0.0, 40.0]
 
 [[inserted]]
 hold   = { scan_en = 0 }

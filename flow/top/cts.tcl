@@ -27,7 +27,12 @@ foreach inst [$block getInsts] {
     if {$master eq $slice_master} {
       lappend slice_pins $pin
     } else {
-      lappend memory_clock_pins [list $pin [$pin getNet]]
+      set registers [lmap load [[$pin getNet] getITerms] {
+        set owner [$load getInst]
+        if {[$owner isBlock] || [$load getMTerm] ne [[$owner getMaster] findMTerm CLK]} continue
+        set owner
+      }]
+      lappend memory_clock_pins [list $pin [$pin getNet] $registers]
     }
     $pin disconnect
   }
@@ -48,50 +53,60 @@ estimate_parasitics -placement
 # ----------------------------------------------------------------------------
 # Slice branches
 # ----------------------------------------------------------------------------
-source $::env(LEVEL_DIR)/clock_trunk.tcl
+source $::env(LEVEL_DIR)/clock_branches.tcl
 detailed_placement
 source $::env(LEVEL_DIR)/clock_balance.tcl
 
 # ----------------------------------------------------------------------------
 # Memory clock buffers
 # ----------------------------------------------------------------------------
-# Each memory gets one clock buffer beside its pins, fed from the leaf net of
-# the nearest register on the same clock net whose arrival plus the buffer
-# comes closest to the registers' mean arrival; a far net is charged 1 ps a
-# micron.
-set target [mean_clock_arrival clk slow]
+# Each memory clock pin gets a buffer beside it, shared by the pins of one
+# memory on the same clock net. Its input goes to the leaf net of one of the
+# registers that shared that net before the tree, or to a net up to two
+# clock buffers above it, so that the gating stays as written: the net, over
+# the 16 nearest registers, whose arrival plus the buffer
+# comes closest to the registers' mean arrival less memory_clock_advance; a
+# far one is charged 1 ps a micron. The memories are clocked that much early
+# because their inputs need about 50 ps of hold, and the address and write
+# data nets fan out to many banks, where hold buffers would cost setup.
+set target [expr {[mean_clock_arrival clk slow] - $memory_clock_advance}]
 set memory_buffers {}
 foreach entry $memory_clock_pins {
-  lassign $entry pin old_net
-  set memory [$pin getInst]
-  set name [$memory getName]
-  if {[dict exists $memory_buffers $name]} {
-    $pin connect [dict get $memory_buffers $name]
+  lassign $entry pin old_net registers
+  set key "[[$pin getInst] getName] [$old_net getName]"
+  if {[dict exists $memory_buffers $key]} {
+    $pin connect [dict get $memory_buffers $key]
     continue
   }
+  if {![llength $registers]} { error "cts: no register shares the clock of [[$pin getInst] getName]" }
   lassign [$pin getAvgXY] found x y
 
-  set near {}
-  foreach inst [$block getInsts] {
-    set clock_pin [$inst findITerm CLK]
-    if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL" || [[$inst getMaster] isBlock]} continue
-    if {![[$inst getMaster] isSequential] || [[$inst getMaster] getName] in $clock_gate_masters} continue
+  set near [lmap inst $registers {
     lassign [$inst getLocation] fx fy
-    set distance [expr {double(abs($fx - $x) + abs($fy - $y)) / $dbu}]
-    lappend near [list $distance $inst]
-  }
+    list [expr {double(abs($fx - $x) + abs($fy - $y)) / $dbu}] $inst
+  }]
   set best ""
   foreach item [lrange [lsort -real -index 0 $near] 0 15] {
     lassign $item distance flop
-    set arrival [rise_arrival [get_pins [$flop getName]/CLK]]
-    if {$arrival eq ""} continue
-    set cost [expr {abs($arrival + $memory_buffer_delay - $target) + $distance}]
-    if {$best eq "" || $cost < $best_cost} {
-      set best [[$flop findITerm CLK] getNet]
-      set best_cost $cost
+    set pin_on_net [$flop findITerm CLK]
+    for {set level 0} {$level < 3} {incr level} {
+      set arrival [rise_arrival [sta::db_to_sta_pin $pin_on_net]]
+      if {$arrival eq ""} break
+      set cost [expr {abs($arrival + $memory_buffer_delay - $target) + $distance}]
+      if {$best eq "" || $cost < $best_cost} {
+        set best [$pin_on_net getNet]
+        set best_cost $cost
+      }
+      # One level up: the input of the clock buffer that drives this net
+      set driver NULL
+      foreach iterm [[$pin_on_net getNet] getITerms] {
+        if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+      }
+      if {$driver eq "NULL" || [[$driver getMaster] getName] ne $clock_buffer} break
+      set pin_on_net [$driver findITerm A]
     }
   }
-  if {$best eq ""} { error "cts: no clocked register found for $name" }
+  if {$best eq ""} { error "cts: no timed register shares the clock of [[$pin getInst] getName]" }
 
   set index  [dict size $memory_buffers]
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_buffer] clkbuf_memory_$index]
@@ -102,7 +117,7 @@ foreach entry $memory_clock_pins {
   $buffer setLocation [expr {int($x)}] [expr {int($y)}]
   $buffer setPlacementStatus PLACED
   $pin connect $net
-  dict set memory_buffers $name $net
+  dict set memory_buffers $key $net
 }
 global_connect
 detailed_placement

@@ -1,9 +1,8 @@
 # ============================================================================
 # scan_chains.tcl : top chains stitched by location within each clock
 # ============================================================================
-# The shared stitching takes every scan flop at once. The top has flops on
-# two clocks, so each clock gets chains of its own here, stitched the same
-# way: equal vertical slabs in x, up the west half and down the east half.
+# The top has flops on two clocks, and no chain may mix them, so the shared
+# stitching runs once for each clock's flops, with chains of its own.
 
 # Clock port that reaches a flop, through buffers, inverters and clock gates
 proc scan_clock_port {inst} {
@@ -30,49 +29,6 @@ proc scan_clock_port {inst} {
   return ""
 }
 
-proc scan_stitch_group {flops first_chain chains in_port out_port} {
-  set block [ord::get_db_block]
-  set placed [lsort -integer -index 1 [lmap inst $flops {
-    lassign [$inst getLocation] x y
-    list $inst $x $y
-  }]]
-  set total [llength $placed]
-  set base  [expr {$total / $chains}]
-  set extra [expr {$total % $chains}]
-
-  set start 0
-  for {set chain 0} {$chain < $chains} {incr chain} {
-    set length [expr {$base + ($chain < $extra ? 1 : 0)}]
-    set slab   [lrange $placed $start [expr {$start + $length - 1}]]
-    incr start $length
-    set half  [expr {$length / 2}]
-    set up    [lsort -integer -index 2 [lrange $slab 0 [expr {$half - 1}]]]
-    set down  [lsort -integer -decreasing -index 2 [lrange $slab $half end]]
-    set index [expr {$first_chain + $chain}]
-
-    set in_term  [$block findBTerm "$in_port\[$index\]"]
-    set out_term [$block findBTerm "$out_port\[$index\]"]
-    set previous [$in_term getNet]
-    if {$previous eq "NULL"} {
-      set previous [odb::dbNet_create $block "$in_port\[$index\]"]
-      $in_term connect $previous
-    }
-    set order [concat $up $down]
-    foreach entry $order {
-      set inst [lindex $entry 0]
-      [$inst findITerm SI] connect $previous
-      set output [$inst findITerm QN]
-      set previous [$output getNet]
-      if {$previous eq "NULL"} {
-        set previous [odb::dbNet_create $block "[$inst getName]_scan"]
-        $output connect $previous
-      }
-    }
-    scan_drive_port $out_term $previous [lindex $order end 0] $index
-    puts "scan: chain $index of $length flops"
-  }
-}
-
 proc scan_stitch_by_clock {chains apb_chains in_port out_port} {
   set core {}
   set apb  {}
@@ -84,7 +40,7 @@ proc scan_stitch_by_clock {chains apb_chains in_port out_port} {
     }
   }
   set core_chains [expr {$chains - $apb_chains}]
-  scan_stitch_group $core 0 $core_chains $in_port $out_port
-  scan_stitch_group $apb $core_chains $apb_chains $in_port $out_port
+  scan_stitch $core_chains $in_port $out_port $core 0
+  scan_stitch $apb_chains $in_port $out_port $apb $core_chains
   puts "scan: [llength $core] clk flops in $core_chains chains, [llength $apb] apb_pclk flops in $apb_chains"
 }

@@ -30,7 +30,7 @@ foreach corner {slow typical fast} {
 # Sizes in um. The die follows from the slice outline and these margins.
 set west_column    70.0
 set channel        12.0
-set north_band     56.0
+set north_band     70.0
 set east_strip     24.0
 set fabric_width   96.0
 set fabric_depth   24.0
@@ -68,5 +68,14 @@ set hold_margin   10
 # ----------------------------------------------------------------------------
 set clock_max_skew      30
 set memory_buffer_delay 60.0
+set memory_clock_advance 40.0
 set clock_pad_cell      BUFx2_ASAP7_75t_R
 set clock_pad_delay     22.0
+
+# ----------------------------------------------------------------------------
+# Routing and final
+# ----------------------------------------------------------------------------
+set slew_margin        10
+set routing_adjustment 0.25
+set droute_iterations  64
+set macro_gds [list [file dirname $::env(SLICE_LEF)]/../final/final.gds]

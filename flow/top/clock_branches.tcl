@@ -1,5 +1,5 @@
 # ============================================================================
-# clock_trunk.tcl : the slices' own clock branches from the root
+# clock_branches.tcl : the slices' own clock branches from the root
 # ============================================================================
 # The slices' clk pins leave the core clock net before the tree is built and
 # get one buffer each here, at the mouth of the channel that leads to the
