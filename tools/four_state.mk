@@ -1,5 +1,5 @@
 # ============================================================================
-# poppy_xcheck.mk : four-state reset and scan shift runs
+# four_state.mk : four-state reset and scan shift runs
 # ============================================================================
 SIM4_TOOL      ?= poppy
 XCHECK_TIMEOUT ?= 1200

@@ -1,10 +1,10 @@
 # ============================================================================
-# eqcheck.mk : equivalence of each level's last netlist with its RTL
+# equivalence.mk : equivalence of each level's last netlist with its RTL
 # ============================================================================
 EQUIV_THREADS ?= 4
 EQUIV_WALL_S  ?= 900
 EQUIV_PROVE    = BUILD=$(BUILD) EQUIV_THREADS=$(EQUIV_THREADS) EQUIV_WALL_S=$(EQUIV_WALL_S) \
-                 tools/eqcheck/prove.sh
+                 tools/equivalence/prove.sh
 
 # ----------------------------------------------------------------------------
 # Levels

@@ -57,7 +57,7 @@ netlist=$level_dir/$stage/$stage.v
 if [ ! -f "$netlist" ]; then
   netlist=$work/in/$stage.v
   EQUIV_DB=$level_dir/$stage/$stage.odb EQUIV_NETLIST=$netlist \
-    laypnr -exit "$repo/tools/eqcheck/write_netlist.tcl" > write_netlist.log 2>&1 \
+    laypnr -exit "$repo/tools/equivalence/write_netlist.tcl" > write_netlist.log 2>&1 \
     || { tail -5 write_netlist.log; echo "$name: FAIL, no netlist from $stage.odb"; exit 1; }
 fi
 echo "$name: netlist of stage $stage, $netlist ($(date -r "$netlist" '+%F %T'))"
@@ -91,7 +91,7 @@ grep -E "^(x|z|undriven|latch|full_case|parallel_case|init|async) " in/ref.findi
 # ----------------------------------------------------------------------------
 fault_options=()
 [ -n "$fault" ] && fault_options=(--invert-d "$fault")
-python3 "$repo/tools/eqcheck/netlist.py" "$netlist" in/net.v --remove-port scan_out \
+python3 "$repo/tools/equivalence/netlist.py" "$netlist" in/net.v --remove-port scan_out \
   "${fault_options[@]}" || { echo "$name: FAIL, netlist copy"; exit 1; }
 
 # Hints only where synthesis wrote its stages
@@ -100,7 +100,7 @@ hints=""
 lib_list=$(printf "'%s', " "${libs[@]}")
 sed -e "s|@LIBS@|${lib_list%, }|" -e "s|@HINTS@|$hints|" \
     -e "s|@THREADS@|$EQUIV_THREADS|" -e "s|@WALL@|$EQUIV_WALL_S|" \
-    "$repo/tools/eqcheck/$top.yaml.in" > job.yaml
+    "$repo/tools/equivalence/$top.yaml.in" > job.yaml
 [ -n "$hints" ] || sed -i '/^hints:/d' job.yaml
 
 # ----------------------------------------------------------------------------
