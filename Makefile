@@ -11,8 +11,8 @@ include tools/tools.mk
 -include flow/top.mk
 -include signoff/signoff.mk
 -include scripts/targets.mk
--include tools/poppy_xcheck.mk
--include tools/eqcheck.mk
+-include tools/four_state.mk
+-include tools/equivalence.mk
 
 .PHONY: all
 all: bench
