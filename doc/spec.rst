@@ -329,3 +329,37 @@ cycle. A write to a read-only register, or an access to an offset not listed,
 completes with ``apb_pslverr`` high, ``apb_prdata`` zero and no effect. CTRL
 bits other than bit 0 read 0. With DISPATCH_EN at 0, queued descriptors wait
 and tiles already started finish.
+
+9 Size
+======
+
+The slice width ``LANES`` was set from the first synthesis of each level.
+At 32 lanes a slice synthesizes to about 20,800 cells, a third of the
+60,000 that the plan estimated, because its crossbars are built as
+registered one-hot multiplexers and its staging sits in macros. At 16 lanes
+the slice would be about half that size and would reach only 64 B per cycle,
+so 32 lanes come nearest the estimates and are kept. The RTL implements 32
+lanes only. Table 9 gives the counts.
+
+.. table:: Table 9. Cell counts (runs slice-r11 and top-r5)
+
+   ==================  ===========  =========  ==========  ========  ========
+   Level               Synthesized  Registers  Placed      Macros    Estimate
+   ==================  ===========  =========  ==========  ========  ========
+   tsu_slice           20,778       4,731      27,402      8         60,000
+   tsu_top own cells   39,402       17,474     71,870      20        35,000
+   whole unit          122,514      36,398     181,478     52        275,000
+   ==================  ===========  =========  ==========  ========  ========
+
+Placed counts include port buffers, repair and hold buffers and, for the
+slice, its clock tree and routed repair. The top's placed count is taken
+before its clock tree.
+
+10 Floorplan and clocking
+=========================
+
+The outlines, macro places, pin sides, power grid, clock structure and port
+budgets of both levels are derived in the floorplan document. The slice is a
+square of 98.55 um sized at 56% utilization of its synthesized area, and the
+top is 302.7 um by 289.7 um with the four slices in one orientation,
+channels under 12 um and a 24 um strip on the east edge kept free of cells.
