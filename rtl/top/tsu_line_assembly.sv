@@ -1,10 +1,14 @@
 // ============================================================================
 // tsu_line_assembly.sv : sector holding and tile bookkeeping of one slice
 // ============================================================================
-module tsu_line_assembly (
-  input  logic           clk,
-  input  logic           combiner_clk,
-  input  logic           core_reset,
+module tsu_line_assembly #(
+  parameter int GROUP_BITS  = 192,
+  parameter int HOLD_GROUPS = 5
+) (
+  input  logic                   clk,
+  input  logic                   combiner_clk,
+  input  logic                   core_reset,
+  input  logic [HOLD_GROUPS-1:0] hold_reset,
 
   // Slice sectors
   input  logic           sec_valid,
@@ -72,17 +76,36 @@ module tsu_line_assembly (
   // ==========================================================================
   // First three sectors
   // ==========================================================================
-  logic [2:0][287:0] hold;
+  // The held bits of each bank group take their load enable from copies of
+  // sector_valid and position of their own, so that no enable net spans the
+  // band. The copies must stay equal to the originals.
+  logic [HOLD_GROUPS-1:0]      sector_valid_group;
+  logic [HOLD_GROUPS-1:0][1:0] position_group;
+  logic [863:0]                hold;
 
-  always_ff @(posedge combiner_clk) begin
-    for (int p = 0; p < 3; p++) begin
-      if (sector_valid & (position == 2'(p))) begin
-        hold[p] <= sector_data;
+  always_ff @(posedge clk) begin
+    for (int g = 0; g < HOLD_GROUPS; g++) begin
+      if (hold_reset[g]) begin
+        sector_valid_group[g] <= 1'b0;
+        position_group[g]     <= '0;
+      end else begin
+        sector_valid_group[g] <= sec_valid;
+        if (sector_valid_group[g]) begin
+          position_group[g] <= position_group[g] + 2'd1;
+        end
       end
     end
   end
 
-  assign line_data = {sector_data, hold[2], hold[1], hold[0]};
+  always_ff @(posedge combiner_clk) begin
+    for (int i = 0; i < 864; i++) begin
+      if (sector_valid_group[i / GROUP_BITS] & (position_group[i / GROUP_BITS] == 2'(i / 288))) begin
+        hold[i] <= sector_data[i % 288];
+      end
+    end
+  end
+
+  assign line_data = {sector_data, hold};
 
   // ==========================================================================
   // Tile bookkeeping FIFO

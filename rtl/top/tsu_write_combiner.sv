@@ -41,6 +41,10 @@ module tsu_write_combiner (
   localparam int BANKS           = 18;
   localparam int BACKLOG_LINES   = 8;
   localparam int LINES_IN_FLIGHT = 24;
+  localparam int GROUPS          = 6;
+  localparam int GROUP_BANKS     = BANKS / GROUPS;
+  localparam int GROUP_BITS      = 64 * GROUP_BANKS;
+  localparam int HOLD_GROUPS     = (3 * 288 + GROUP_BITS - 1) / GROUP_BITS;
 
   // ==========================================================================
   // Unit clock gates
@@ -73,13 +77,21 @@ module tsu_write_combiner (
   // Unit reset
   // ==========================================================================
   // Each 72-bit word of the fabric output register has its own reset copy,
-  // and copy 16 serves the address.
-  logic        unit_reset;
-  logic [16:0] port_reset;
+  // and copy 16 serves the address. Every bank group, every line assembly
+  // and the credit input register also take a copy of their own, so that no
+  // reset net spans the north band.
+  logic              unit_reset;
+  logic [16:0]       port_reset;
+  logic [GROUPS-1:0] group_reset;
+  logic [3:0]        assembly_reset;
+  logic              credit_reset;
 
   always_ff @(posedge clk) begin
-    unit_reset <= core_reset;
-    port_reset <= {17{core_reset}};
+    unit_reset     <= core_reset;
+    port_reset     <= {17{core_reset}};
+    group_reset    <= {GROUPS{core_reset}};
+    assembly_reset <= {4{core_reset}};
+    credit_reset   <= core_reset;
   end
 
   // ==========================================================================
@@ -109,10 +121,14 @@ module tsu_write_combiner (
   logic [3:0]          expecting;
 
   for (genvar s = 0; s < 4; s++) begin : g_assembly
-    tsu_line_assembly u_assembly (
+    tsu_line_assembly #(
+      .GROUP_BITS  (GROUP_BITS),
+      .HOLD_GROUPS (HOLD_GROUPS)
+    ) u_assembly (
       .clk          (clk),
       .combiner_clk (combiner_clk),
-      .core_reset   (unit_reset),
+      .core_reset   (assembly_reset[s]),
+      .hold_reset   (group_reset[HOLD_GROUPS-1:0]),
       .sec_valid    (sec_valid[s]),
       .sec_data     (sec_data[s]),
       .book_push    (book_push[s]),
@@ -162,8 +178,34 @@ module tsu_write_combiner (
   end
 
   always_ff @(posedge combiner_clk) begin
-    write_data <= write_data_next;
     write_meta <= write_meta_next;
+  end
+
+  // The data part has a clock gate and an enable register for each bank
+  // group, with the enable of the combiner gate, so that no gate enable
+  // crosses the band.
+  logic [GROUPS-1:0] line_enable_group;
+
+  always_ff @(posedge clk) begin
+    line_enable_group <= {GROUPS{core_reset | (|expecting) | (|take_line)}};
+  end
+
+  for (genvar g = 0; g < GROUPS; g++) begin : g_group
+    logic                  line_clk;
+    logic [GROUP_BITS-1:0] write_data_group;
+
+    tsu_clock_gate u_line_gate (
+      .clk         (clk),
+      .enable      (line_enable_group[g]),
+      .test_enable (scan_en),
+      .gated_clk   (line_clk)
+    );
+
+    always_ff @(posedge line_clk) begin
+      write_data_group <= write_data_next[GROUP_BITS*g +: GROUP_BITS];
+    end
+
+    assign write_data[GROUP_BITS*g +: GROUP_BITS] = write_data_group;
   end
 
   // ==========================================================================
@@ -171,12 +213,14 @@ module tsu_write_combiner (
   // ==========================================================================
   // The line FIFO uses one-hot pointers beside the binary ones of the banks,
   // so that its 64 write enables and its read multiplexer need no decoder.
-  logic [5:0]              write_pointer;
-  logic [5:0]              read_pointer;
   logic [LINES-1:0]        write_select;
   logic [LINES-1:0]        read_select;
   logic [LINES-1:0][51:0]  meta_entry;
   logic [1151:0]           read_data;
+  logic [GROUPS-1:0]       write_valid_group;
+  logic [GROUPS-1:0][5:0]  write_pointer_group;
+  logic [GROUPS-1:0]       read_issue_group;
+  logic [GROUPS-1:0][5:0]  read_pointer_group;
 
   always_ff @(posedge combiner_clk) begin
     for (int i = 0; i < LINES; i++) begin
@@ -189,12 +233,12 @@ module tsu_write_combiner (
   for (genvar b = 0; b < BANKS; b++) begin : g_bank
     tsu_regfile_64x64 u_bank (
       .clk           (clk),
-      .write_enable  (write_valid),
-      .write_address (write_pointer),
+      .write_enable  (write_valid_group[b / GROUP_BANKS]),
+      .write_address (write_pointer_group[b / GROUP_BANKS]),
       .write_data    (write_data[64*b +: 64]),
       .write_mask    ({64{1'b1}}),
-      .read_enable   (read_issue),
-      .read_address  (read_pointer),
+      .read_enable   (read_issue_group[b / GROUP_BANKS]),
+      .read_address  (read_pointer_group[b / GROUP_BANKS]),
       .read_data     (read_data[64*b +: 64])
     );
   end
@@ -212,7 +256,7 @@ module tsu_write_combiner (
   logic [7:0] credit_count_next;
 
   always_ff @(posedge clk) begin
-    if (unit_reset) begin
+    if (credit_reset) begin
       credit_in <= 1'b0;
     end else begin
       credit_in <= fab_credit;
@@ -226,8 +270,6 @@ module tsu_write_combiner (
 
   always_ff @(posedge clk) begin
     if (unit_reset) begin
-      write_pointer   <= '0;
-      read_pointer    <= '0;
       write_select    <= LINES'(1);
       read_select     <= LINES'(1);
       line_count      <= '0;
@@ -236,12 +278,10 @@ module tsu_write_combiner (
       credits_nonzero <= 1'b0;
     end else begin
       if (write_valid) begin
-        write_pointer <= write_pointer + 6'd1;
-        write_select  <= {write_select[LINES-2:0], write_select[LINES-1]};
+        write_select <= {write_select[LINES-2:0], write_select[LINES-1]};
       end
       if (read_issue) begin
-        read_pointer <= read_pointer + 6'd1;
-        read_select  <= {read_select[LINES-2:0], read_select[LINES-1]};
+        read_select <= {read_select[LINES-2:0], read_select[LINES-1]};
       end
       line_count      <= line_count_next;
       lines_nonzero   <= line_count_next != 7'd0;
@@ -252,6 +292,41 @@ module tsu_write_combiner (
 
   assign lines_held   = line_count;
   assign credits_held = credit_count;
+
+  // ==========================================================================
+  // Bank group copies
+  // ==========================================================================
+  // Banks 3g to 3g+2 take their enables and addresses from copies of their
+  // own, loaded in the same cycles as write_valid, lines_nonzero and
+  // credits_nonzero, so that each copy can be placed beside its banks and no
+  // address or enable net spans the band. The copies must stay equal to the
+  // originals and to each other.
+  logic [GROUPS-1:0] lines_nonzero_group;
+  logic [GROUPS-1:0] credits_nonzero_group;
+
+  assign read_issue_group = lines_nonzero_group & credits_nonzero_group;
+
+  always_ff @(posedge clk) begin
+    for (int g = 0; g < GROUPS; g++) begin
+      if (group_reset[g]) begin
+        write_valid_group[g]     <= 1'b0;
+        write_pointer_group[g]   <= '0;
+        read_pointer_group[g]    <= '0;
+        lines_nonzero_group[g]   <= 1'b0;
+        credits_nonzero_group[g] <= 1'b0;
+      end else begin
+        write_valid_group[g] <= |take_line;
+        if (write_valid_group[g]) begin
+          write_pointer_group[g] <= write_pointer_group[g] + 6'd1;
+        end
+        if (read_issue_group[g]) begin
+          read_pointer_group[g] <= read_pointer_group[g] + 6'd1;
+        end
+        lines_nonzero_group[g]   <= line_count_next != 7'd0;
+        credits_nonzero_group[g] <= credit_count_next != 8'd0;
+      end
+    end
+  end
 
   // ==========================================================================
   // Pause and backlog
