@@ -73,7 +73,8 @@
       "+test=grants",
       "+test=ecc",
       "+test=apb",
-      "+test=queue"
+      "+test=queue",
+      "+test=mixed"
     ],
     "timescale": "1ns/1ps",
     "instance": "dut.u_slice0"
