@@ -363,3 +363,15 @@ budgets of both levels are derived in the floorplan document. The slice is a
 square of 98.55 um sized at 56% utilization of its synthesized area, and the
 top is 302.7 um by 289.7 um with the four slices in one orientation,
 channels under 12 um and a 24 um strip on the east edge kept free of cells.
+
+11 Provision for the write-port move
+====================================
+
+After base sign-off the write port moves to the northern 60% of the east
+edge, with the shared-memory input budget at 50% and the fabric output
+budget at 55%. The clock tree and the RTL stay frozen for that change. The
+base therefore keeps the fabric output register and its clock leaves at the
+north-east corner, within reach of both the north and the east edge, and
+keeps the 24 um east strip free of cells. The move adds only data buffers
+and routes between that register and the new pins, and moves the pins, so
+that no clocked register leaves its clock leaf.
