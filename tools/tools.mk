@@ -17,3 +17,8 @@ SYNTH_VERSION := $(shell $(SYNTH_TOOL) --version 2>/dev/null)
 # ----------------------------------------------------------------------------
 PNR_RUN     = LAYOUT_HOOKS=$(CURDIR)/tools/layout_hooks.tcl $(PNR_TOOL) -exit
 PNR_VERSION := $(shell $(PNR_TOOL) -version 2>/dev/null)
+
+# ----------------------------------------------------------------------------
+# Four-state simulation: file list, top and plusargs follow
+# ----------------------------------------------------------------------------
+SIM4_RUN = $(SIM4_TOOL) sim
