@@ -218,6 +218,11 @@ two behaviours that the specification allows but does not fix:
   not fail on it, because the specification does not say whether a start is
   the first read or the departure from the queue.
 
+The mutant check of the sign-off command passes its bars. Of the mutants
+drawn with the default seed, one survives: bit 0 of the bank index in the
+staging poison read of one slice. The ECC run with dense errors in each mode
+alone did not expose it.
+
 7 Readings of the specification
 ===============================
 

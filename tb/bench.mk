@@ -16,8 +16,6 @@ MODEL_FILES ?= $(sort $(wildcard rtl/models/*.sv))
 BENCH_FILES := tb/tsu_tb_pkg.sv tb/tsu_smem_model.sv tb/tsu_fabric_model.sv tb/tsu_tb.sv
 BENCH_ALL   := $(RTL_FILES) $(MODEL_FILES) $(BENCH_FILES)
 
-# The four-state simulator's command line stands in tools/tools.mk
-SIM4_RUN      ?= $(SIM4_TOOL) sim
 BENCH_TIMEOUT ?= 600
 
 VERILATOR       ?= verilator

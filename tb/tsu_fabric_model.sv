@@ -123,8 +123,8 @@ module tsu_fabric_model
     pulse_ring[(cycle + 1) % 4] = 1'b0;
     pulse_ring[cycle % 4] = pulse;
 
-    // Transfers within credits
-    if (fab_valid === 1'b1) begin
+    // Transfers within credits, judged once reset has acted
+    if (fab_valid === 1'b1 && reset_low_cycle >= 0 && cycle >= reset_low_cycle + 3) begin
       transfers++;
       if (usable < 1) begin
         fail($sformatf("fab_valid with no usable credit (held %0d, usable %0d, counted pulses %0d, transfers %0d)",

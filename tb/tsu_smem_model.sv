@@ -62,6 +62,8 @@ module tsu_smem_model
     end
   end
 
+  int reset_low_cycles = 0;
+
   function automatic void clear_counts();
     expected_corrected     = 0;
     expected_uncorrectable = 0;
@@ -145,8 +147,14 @@ module tsu_smem_model
     int          tile;
     int          index;
 
-    // Requests of this cycle, grants for the next
-    check_requests(smem_req, smem_addr);
+    // Requests of this cycle, grants for the next. Nothing is judged until
+    // reset has acted, because a netlist starts from a random state.
+    if (!rst_n && reset_low_cycles < 3) begin
+      reset_low_cycles++;
+    end
+    if (reset_low_cycles >= 3) begin
+      check_requests(smem_req, smem_addr);
+    end
     slot_grant = int'((cycle + 1) % 8);
     grant_next = '0;
     spurious_ring[slot_grant] = '0;

@@ -656,8 +656,11 @@ module tsu_tb;
     end
 
     // Lines and completions
-    if (fab_valid === 1'b1) check_line();
-    if (desc_done === 1'b1) check_done();
+    // A netlist starts from a random state, so outputs count only once reset has acted
+    if (reset_low_cycle >= 0 && cycle >= reset_low_cycle + 3) begin
+      if (fab_valid === 1'b1) check_line();
+      if (desc_done === 1'b1) check_done();
+    end
     for (int i = 0; i < awaiting_done.size(); i++) begin
       int tag;
       tag = awaiting_done[i];
