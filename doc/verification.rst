@@ -218,10 +218,16 @@ two behaviours that the specification allows but does not fix:
   not fail on it, because the specification does not say whether a start is
   the first read or the departure from the queue.
 
-The mutant check of the sign-off command passes its bars. Of the mutants
-drawn with the default seed, one survives: bit 0 of the bank index in the
-staging poison read of one slice. The ECC run with dense errors in each mode
-alone did not expose it.
+The mutant check of the sign-off command passes its bars at both levels,
+but three mutants survive and still need better tests:
+
+* bit 0 of the bank index in the staging poison read of one slice (top
+  run). The ECC run with dense errors in each mode alone did not expose it;
+* a tile-pending flag of one slice's address generator stuck at 1, seen by
+  the gather's lock (top run, control logic);
+* the write clock of one staging bank inverted (slice run). The models
+  write on a rising edge of their own clock pin, and an inverted write
+  clock only moves the write by half a cycle, which no run observes.
 
 7 Readings of the specification
 ===============================
