@@ -300,8 +300,12 @@ banks' pins face outwards and every gap between pairs holds the pins of two
 banks. The pairs stand 22.19 um apart, which leaves gaps of about 5.7 um. The
 banks' tops lie 0.62 um under the die's edge (y 261.09 to 289.09 um), so
 that the rows under them hold the combiner's write drivers and the read
-side's first registers. Banks are taken in instance-name order, bank 0 at
-the west.
+side's first registers. Banks b and b+9 hold the same sector bits of
+sectors p and p+2 and form a pair. The pairs stand in falling order of the
+first sector bit of bank b from west to east (4/13, 8/17, 3/12, 7/16, 2/11,
+6/15, 1/10, 5/14, 0/9), as the slices' sector pins do, so that the four
+banks of one sector bit lie in neighbouring pairs (run top-r6). Only bits 0
+to 31 reach both ends of the line buffer.
 
 The two queue RAMs (``fakeram7_128x64``) stand side by side at the south end
 of the west column, at x 15.98 and 42.34 um and y 10.8 um, with their pins
@@ -419,8 +423,10 @@ memories' clock pins leave the net before it is built. Each slice then gets
 a branch of its own from the port's net: a buffer at the mouth of the
 channel that leads to its pin (at the east edge of the west column, at the
 pin's height), and ahead of it as many buffers as bring the slice's pin
-arrival plus its insertion delay to the mean arrival of the top's
-registers, in three rounds. The wire from that buffer to a pin runs
+arrival plus its insertion delay to the mean arrival of the sector
+registers of its own line assembly, in three rounds. Those registers take
+the slice's widest output, whose arc is only about 50 ps longer than the
+insertion delay, and sit behind the combiner's clock gate (run top-r7). The wire from that buffer to a pin runs
 unbuffered through a channel, about 65 um for S0 and S2 and 165 um for S1
 and S3. Each memory gets one clock buffer beside its pins, fed from the tree net of a register that
 shared its clock net before the tree, so that the gating stays as written,

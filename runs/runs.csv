@@ -47,3 +47,14 @@ top-r4,top,ccf9caf,place,25.5,0.0,-7.6,,,55786.3,78305
 top-r4,top,ccf9caf,cts,-182.2,-20196.3,11.3,,,56272.9,83212
 top-r5,top,ccf9caf,place,64.5,0.0,0.6,,,55146.8,71870
 top-r5,top,ccf9caf,cts,-382.2,-13109.7,13.0,,,56335.1,83900
+top-r6,top,5966014,place,18.1,0.0,-3.0,,,54762.5,68450
+top-r6,top,5966014,cts,-130.1,-2411.6,10.0,,,56309.1,81284
+top-r7,top,5966014,place,22.7,0.0,-3.5,,,54962.4,70395
+top-r7,top,5966014,cts,-9.2,-121.1,13.1,,,55918.2,80001
+top-r7,top,5966014,first_route,-91.6,-9734.9,1.3,55644,,55918.2,80001
+top-r7,top,5966014,global_route,-323.2,-56714.6,11.8,,,57490.3,99810
+top-r8,top,5966014,place,25.2,0.0,-4.6,,,55193.8,71537
+top-r8,top,5966014,cts,-367.6,-4086.1,10.0,,,56230.4,81436
+top-r8,top,5966014,first_route,-432.0,-17224.7,1.2,27107,,56230.4,81436
+top-r8,top,5966014,global_route,-351.7,-31086.6,-11.8,,,57569.9,97134
+top-r8b,top,5966014,place,17.4,0.0,-4.9,,,55379.4,73510

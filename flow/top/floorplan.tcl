@@ -70,8 +70,8 @@ dict for {index inst} $slices {
 # Line buffer banks
 # ----------------------------------------------------------------------------
 # Nine back-to-back pairs along the north edge, from the west edge to the
-# fabric port region. Each pair shares its inner edge, so every bank's pins face a gap
-# that holds the combiner's write drivers and the read registers.
+# fabric port region. Each pair shares its inner edge, so every bank's pins
+# face a gap that holds the combiner's write drivers and the read registers.
 set bank_width   8.36
 set bank_height  28.0
 set bank_left    $bank_margin
@@ -82,25 +82,40 @@ if {$pair_pitch < 2 * $bank_width + 3.0} {
   error [format "floorplan: %.1f um of band for nine bank pairs, too little" [expr {$bank_right - $bank_left}]]
 }
 
-set banks {}
+set banks [dict create]
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq $bank_master} { lappend banks $inst }
+  if {[[$inst getMaster] getName] ne $bank_master} continue
+  if {![regexp {g_bank\\?\[(\d+)\\?\]} [$inst getName] -> index]} {
+    error "floorplan: no bank index in [$inst getName]"
+  }
+  dict set banks $index $inst
 }
-set banks [lsort -dictionary -index 0 [lmap inst $banks {list [$inst getName] $inst}]]
-if {[llength $banks] != 18} {
-  error "floorplan: expected 18 line buffer banks, found [llength $banks]"
+if {[dict size $banks] != 18} {
+  error "floorplan: expected 18 line buffer banks, found [dict size $banks]"
 }
+
+# Bank b holds line bits 64b+63 to 64b, and a line is four sectors of 288
+# bits, so banks b and b+9 hold the same sector bits of sectors p and p+2.
+# They form a pair, and the pairs are ordered by the first sector bit of
+# bank b, falling from west to east as the slices' sector pins do. The four
+# banks that take one sector bit then lie in neighbouring pairs, and each
+# sector bit runs to one place in the band instead of across it.
+set pairs [lsort -integer -decreasing -index 0 [lmap first {0 1 2 3 4 5 6 7 8} {
+  list [expr {(64 * $first) % 288}] $first [expr {$first + 9}]
+}]]
 set position 0
-foreach entry $banks {
-  set inst   [lindex $entry 1]
-  set pair   [expr {$position / 2}]
-  set side   [expr {$position % 2}]
-  set pair_x [snap_down [expr {$bank_left + $pair * $pair_pitch + ($pair_pitch - 2 * $bank_width) / 2}] $grid_x]
-  set x      [expr {$pair_x + $side * $bank_width}]
-  set orient [expr {$side ? "MY" : "R0"}]
-  place_macro -macro_name [$inst getName] -location [list $x $bank_y] -orientation $orient -exact
-  $inst setPlacementStatus FIRM
-  incr position
+foreach pair_banks $pairs {
+  foreach index [lrange $pair_banks 1 2] {
+    set inst   [dict get $banks $index]
+    set pair   [expr {$position / 2}]
+    set side   [expr {$position % 2}]
+    set pair_x [snap_down [expr {$bank_left + $pair * $pair_pitch + ($pair_pitch - 2 * $bank_width) / 2}] $grid_x]
+    set x      [expr {$pair_x + $side * $bank_width}]
+    set orient [expr {$side ? "MY" : "R0"}]
+    place_macro -macro_name [$inst getName] -location [list $x $bank_y] -orientation $orient -exact
+    $inst setPlacementStatus FIRM
+    incr position
+  }
 }
 
 # ----------------------------------------------------------------------------

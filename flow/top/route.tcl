@@ -1,5 +1,60 @@
 # ============================================================================
-# route.tcl : routing of tsu_top with the shared routing step
+# route.tcl : global and detailed routing of tsu_top
 # ============================================================================
-source [file dirname [file normalize [info script]]]/../common/route.tcl
+set ::clock_tree_built 1
+source [file dirname [file normalize [info script]]]/../common/load.tcl
+source $flow_common/report.tcl
+
+set out $::env(STAGE_DIR)
+set_routing_layers -signal $routing_layers -clock $clock_layers
+foreach {layer adjustment} $routing_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# ----------------------------------------------------------------------------
+# Global routing and repair
+# ----------------------------------------------------------------------------
+global_route -congestion_report_file $out/congestion_first.rpt -allow_congestion
+estimate_parasitics -global_routing
+report_stage $out first_route
+file rename -force $out/summary.txt $out/summary_first.txt
+
+repair_design -case_ports -slew_margin $slew_margin
+repair_timing_in_modes $setup_margin $hold_margin
+detailed_placement
+check_placement
+
+# The second route may overflow too, so that its report and timing are
+# written before the stage stops.
+global_route -congestion_report_file $out/congestion.rpt -allow_congestion
+estimate_parasitics -global_routing
+write_db  $out/global_route.odb
+write_def $out/global_route.def
+report_stage $out global_route
+source $::env(LEVEL_DIR)/paths.tcl
+
+# ----------------------------------------------------------------------------
+# Gate to detailed routing
+# ----------------------------------------------------------------------------
+# Detailed routing starts only with no gcell over capacity and setup within
+# route_setup_floor, because the router does not mend either.
+set channel [open $out/congestion.rpt]
+set overflow [regexp -all -line {^violation type:} [read $channel]]
+close $channel
+set setup [sta::worst_slack -max]
+puts [format "route: %d congested gcells after global routing, setup %.1f ps" $overflow $setup]
+if {$overflow > 0 || $setup < $route_setup_floor} {
+  error [format "route: detailed routing not started (%d congested gcells, setup %.1f ps)" $overflow $setup]
+}
+
+# ----------------------------------------------------------------------------
+# Detailed routing
+# ----------------------------------------------------------------------------
+detailed_route -output_drc $out/drc.rpt -droute_end_iter $droute_iterations
+run_hook after_detailed_route
+check_antennas -report_file $out/antenna.rpt
+
+write_db  $out/route.odb
+write_def $out/route.def
+report_stage $out route
 source $::env(LEVEL_DIR)/paths.tcl

@@ -75,7 +75,10 @@ set clock_pad_delay     22.0
 # ----------------------------------------------------------------------------
 # Routing and final
 # ----------------------------------------------------------------------------
+# M2 and M3 keep a quarter of their tracks for the cells' pin access. M4 to
+# M7 carry the band's and the channels' through routes and keep less.
 set slew_margin        10
-set routing_adjustment 0.25
+set routing_adjustments {M2-M3 0.25 M4-M7 0.15}
+set route_setup_floor  -33.0
 set droute_iterations  64
 set macro_gds [list [file dirname $::env(SLICE_LEF)]/../final/final.gds]
