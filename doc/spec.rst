@@ -252,7 +252,9 @@ one a cycle unless paused. The write combiner holds each slice's first three
 sectors of a line in flops and writes the whole line into the 64-line buffer
 with the fourth, in the slice's slot (t mod 4 = s). Lines leave the buffer in
 order, one a cycle while credits remain, with their address from the
-descriptor.
+descriptor. A line read from the buffer is registered beside its banks and
+again in the fabric output register, so that it leaves two cycles after its
+read.
 
 When the buffer's free space falls below the lines still in flight, the
 combiner pauses the slices. A slice stops its gather at the next line
@@ -273,7 +275,8 @@ given and a descriptor always waiting, the unit sends one line every cycle,
 128 B per cycle, once running.
 
 Table 7 counts the cycles from the grant of a tile's last read to the first
-line. Four cycles are kept for wire pipeline stages at the top.
+line. The read register beside the banks is one wire pipeline stage of the
+top, and two cycles stay in reserve.
 
 .. table:: Table 7. Latency
 
@@ -287,8 +290,8 @@ line. Four cycles are kept for wire pipeline stages at the top.
    staging read, gather, ECC generation, output register   3
    combiner input register and the line's other sectors    4
    wait for the slice's line slot, worst case              3
-   line write register, buffer write and read, output      4
-   Total (limit 28)                                        25
+   line write, buffer write and read, two read registers   5
+   Total (limit 28)                                        26
    ======================================================  ======
 
 8 Registers

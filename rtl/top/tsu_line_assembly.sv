@@ -2,13 +2,12 @@
 // tsu_line_assembly.sv : sector holding and tile bookkeeping of one slice
 // ============================================================================
 module tsu_line_assembly #(
-  parameter int GROUP_BITS  = 192,
-  parameter int HOLD_GROUPS = 5
+  parameter int GROUPS = 9
 ) (
   input  logic                   clk,
   input  logic                   combiner_clk,
   input  logic                   core_reset,
-  input  logic [HOLD_GROUPS-1:0] hold_reset,
+  input  logic [GROUPS-1:0]      hold_reset,
 
   // Slice sectors
   input  logic           sec_valid,
@@ -79,12 +78,12 @@ module tsu_line_assembly #(
   // The held bits of each bank group take their load enable from copies of
   // sector_valid and position of their own, so that no enable net spans the
   // band. The copies must stay equal to the originals.
-  logic [HOLD_GROUPS-1:0]      sector_valid_group;
-  logic [HOLD_GROUPS-1:0][1:0] position_group;
+  logic [GROUPS-1:0]      sector_valid_group;
+  logic [GROUPS-1:0][1:0] position_group;
   logic [863:0]                hold;
 
   always_ff @(posedge clk) begin
-    for (int g = 0; g < HOLD_GROUPS; g++) begin
+    for (int g = 0; g < GROUPS; g++) begin
       if (hold_reset[g]) begin
         sector_valid_group[g] <= 1'b0;
         position_group[g]     <= '0;
@@ -99,7 +98,7 @@ module tsu_line_assembly #(
 
   always_ff @(posedge combiner_clk) begin
     for (int i = 0; i < 864; i++) begin
-      if (sector_valid_group[i / GROUP_BITS] & (position_group[i / GROUP_BITS] == 2'(i / 288))) begin
+      if (sector_valid_group[(i / 64) % GROUPS] & (position_group[(i / 64) % GROUPS] == 2'(i / 288))) begin
         hold[i] <= sector_data[i % 288];
       end
     end

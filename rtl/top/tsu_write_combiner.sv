@@ -41,10 +41,7 @@ module tsu_write_combiner (
   localparam int BANKS           = 18;
   localparam int BACKLOG_LINES   = 8;
   localparam int LINES_IN_FLIGHT = 24;
-  localparam int GROUPS          = 6;
-  localparam int GROUP_BANKS     = BANKS / GROUPS;
-  localparam int GROUP_BITS      = 64 * GROUP_BANKS;
-  localparam int HOLD_GROUPS     = (3 * 288 + GROUP_BITS - 1) / GROUP_BITS;
+  localparam int GROUPS          = BANKS / 2;
 
   // ==========================================================================
   // Unit clock gates
@@ -122,13 +119,12 @@ module tsu_write_combiner (
 
   for (genvar s = 0; s < 4; s++) begin : g_assembly
     tsu_line_assembly #(
-      .GROUP_BITS  (GROUP_BITS),
-      .HOLD_GROUPS (HOLD_GROUPS)
+      .GROUPS (GROUPS)
     ) u_assembly (
       .clk          (clk),
       .combiner_clk (combiner_clk),
       .core_reset   (assembly_reset[s]),
-      .hold_reset   (group_reset[HOLD_GROUPS-1:0]),
+      .hold_reset   (group_reset),
       .sec_valid    (sec_valid[s]),
       .sec_data     (sec_data[s]),
       .book_push    (book_push[s]),
@@ -191,8 +187,9 @@ module tsu_write_combiner (
   end
 
   for (genvar g = 0; g < GROUPS; g++) begin : g_group
-    logic                  line_clk;
-    logic [GROUP_BITS-1:0] write_data_group;
+    logic        line_clk;
+    logic [63:0] write_data_low;
+    logic [63:0] write_data_high;
 
     tsu_clock_gate u_line_gate (
       .clk         (clk),
@@ -202,10 +199,12 @@ module tsu_write_combiner (
     );
 
     always_ff @(posedge line_clk) begin
-      write_data_group <= write_data_next[GROUP_BITS*g +: GROUP_BITS];
+      write_data_low  <= write_data_next[64*g +: 64];
+      write_data_high <= write_data_next[64*(g+GROUPS) +: 64];
     end
 
-    assign write_data[GROUP_BITS*g +: GROUP_BITS] = write_data_group;
+    assign write_data[64*g +: 64]          = write_data_low;
+    assign write_data[64*(g+GROUPS) +: 64] = write_data_high;
   end
 
   // ==========================================================================
@@ -233,12 +232,12 @@ module tsu_write_combiner (
   for (genvar b = 0; b < BANKS; b++) begin : g_bank
     tsu_regfile_64x64 u_bank (
       .clk           (clk),
-      .write_enable  (write_valid_group[b / GROUP_BANKS]),
-      .write_address (write_pointer_group[b / GROUP_BANKS]),
+      .write_enable  (write_valid_group[b % GROUPS]),
+      .write_address (write_pointer_group[b % GROUPS]),
       .write_data    (write_data[64*b +: 64]),
       .write_mask    ({64{1'b1}}),
-      .read_enable   (read_issue_group[b / GROUP_BANKS]),
-      .read_address  (read_pointer_group[b / GROUP_BANKS]),
+      .read_enable   (read_issue_group[b % GROUPS]),
+      .read_address  (read_pointer_group[b % GROUPS]),
       .read_data     (read_data[64*b +: 64])
     );
   end
@@ -296,11 +295,11 @@ module tsu_write_combiner (
   // ==========================================================================
   // Bank group copies
   // ==========================================================================
-  // Banks 3g to 3g+2 take their enables and addresses from copies of their
-  // own, loaded in the same cycles as write_valid, lines_nonzero and
-  // credits_nonzero, so that each copy can be placed beside its banks and no
-  // address or enable net spans the band. The copies must stay equal to the
-  // originals and to each other.
+  // Banks g and g+9, which stand back to back in one pair, take their
+  // enables and addresses from copies of their own, loaded in the same
+  // cycles as write_valid, lines_nonzero and credits_nonzero, so that each
+  // copy can be placed beside its banks and no address or enable net spans
+  // the band. The copies must stay equal to the originals and to each other.
   logic [GROUPS-1:0] lines_nonzero_group;
   logic [GROUPS-1:0] credits_nonzero_group;
 
@@ -358,7 +357,7 @@ module tsu_write_combiner (
 
   always_ff @(posedge clk) begin
     combiner_enable_q <= core_reset | (|expecting) | (|take_line);
-    read_enable_q     <= core_reset | read_issue;
+    read_enable_q     <= core_reset | read_valid;
   end
 
   assign combiner_enable = combiner_enable_q;
@@ -392,6 +391,56 @@ module tsu_write_combiner (
   end
 
   // ==========================================================================
+  // Read data register
+  // ==========================================================================
+  // The banks' read data is registered beside each pair, under a clock gate
+  // of the pair's own, because the banks' clock to output leaves too little
+  // of the cycle for the route across the band to the fabric port register.
+  logic                    read_data_valid;
+  logic [51:0]             read_meta_q;
+  logic [1151:0]           read_data_q;
+  logic [GROUPS-1:0]       read_enable_group;
+
+  always_ff @(posedge clk) begin
+    if (unit_reset) begin
+      read_data_valid <= 1'b0;
+    end else begin
+      read_data_valid <= read_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_valid) begin
+      read_meta_q <= read_meta;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    read_enable_group <= {GROUPS{core_reset | read_issue}};
+  end
+
+  for (genvar g = 0; g < GROUPS; g++) begin : g_read
+    logic        read_data_clk;
+    logic [63:0] read_data_low;
+    logic [63:0] read_data_high;
+
+    tsu_clock_gate u_read_data_gate (
+      .clk         (clk),
+      .enable      (read_enable_group[g]),
+      .test_enable (scan_en),
+      .gated_clk   (read_data_clk)
+    );
+
+    always_ff @(posedge read_data_clk) begin
+      read_data_low  <= read_data[64*g +: 64];
+      read_data_high <= read_data[64*(g+GROUPS) +: 64];
+    end
+
+    assign read_data_q[64*g +: 64]          = read_data_low;
+    assign read_data_q[64*(g+GROUPS) +: 64] = read_data_high;
+  end
+
+  // ==========================================================================
   // Fabric output register
   // ==========================================================================
   logic          fab_valid_q;
@@ -406,8 +455,8 @@ module tsu_write_combiner (
       fab_valid_q <= 1'b0;
       sent_last_q <= 1'b0;
     end else begin
-      fab_valid_q <= read_valid;
-      sent_last_q <= read_valid & read_meta[49];
+      fab_valid_q <= read_data_valid;
+      sent_last_q <= read_data_valid & read_meta_q[49];
     end
   end
 
@@ -416,7 +465,7 @@ module tsu_write_combiner (
       if (port_reset[w]) begin
         fab_data_q[72*w +: 72] <= '0;
       end else begin
-        fab_data_q[72*w +: 72] <= read_data[72*w +: 72];
+        fab_data_q[72*w +: 72] <= read_data_q[72*w +: 72];
       end
     end
     if (port_reset[16]) begin
@@ -424,9 +473,9 @@ module tsu_write_combiner (
       sent_slice_q <= '0;
       sent_tag_q   <= '0;
     end else begin
-      fab_addr_q   <= read_meta[40:0];
-      sent_slice_q <= read_meta[51:50];
-      sent_tag_q   <= read_meta[48:41];
+      fab_addr_q   <= read_meta_q[40:0];
+      sent_slice_q <= read_meta_q[51:50];
+      sent_tag_q   <= read_meta_q[48:41];
     end
   end
 
