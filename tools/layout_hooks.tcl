@@ -27,3 +27,15 @@ proc hook_after_detailed_route {} {
   set ::SIGNOFF_MODE func
   read_sdc $::env(SDC)
 }
+
+# Routability of the globally routed layout: 1 where the layout tool
+# expects a clean detailed route, with the crowded places in the report
+proc hook_routability {report} {
+  return [check_routability -allow_congestion -report_file $report]
+}
+
+# Block abstract that keeps the shapes within edge_detail of the boundary
+# and closes the layers in use inside it
+proc hook_write_abstract {file} {
+  write_abstract_lef -edge_detail $::abstract_edge_detail $file
+}
