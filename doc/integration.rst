@@ -150,3 +150,54 @@ timing through them is an estimate.
 
 The ECO revision adds the ECO script and its own top-level views. The slice
 views are the same in both revisions.
+
+8 Clock-domain crossings
+========================
+
+The unit has two clock domains, ``clk`` and ``apb_pclk``, and two
+asynchronous reset pins. Every signal that passes between them goes through
+a two-flop synchronizer, or is held stable by a request and acknowledge
+handshake whose strobes are synchronized. The synchronizers' first stages
+are not scanned, and the constraints bound every path between the two
+clocks to one ``clk`` period (667 ps) with no hold check. Table 6 lists the
+crossings.
+
+.. table:: Table 6. Clock-domain crossings
+
+   ====================  ===============  =================================  ======================================
+   Signal                Direction        Synchronizer                       Why it is safe
+   ====================  ===============  =================================  ======================================
+   ``rst_n``             pin to clk       ``u_reset.u_core_sync``            reaches only its synchronizer, whose
+                                                                             output resets every other ``clk``
+                                                                             flop synchronously; 16 cycles at the
+                                                                             least
+   ``apb_presetn``       pin to apb_pclk  ``u_reset.u_apb_sync``             reaches only its synchronizer, whose
+                                                                             output resets the APB register file
+                                                                             synchronously; 4 cycles at the least
+   clk-domain reset      clk to apb_pclk  ``u_apb_regs.u_core_reset_sync``   a level of about 16 ``clk`` cycles;
+                                                                             if the APB side misses it, a waiting
+                                                                             read is still answered with an error
+                                                                             after the reset
+   snapshot request      apb_pclk to clk  ``u_apb_regs.u_request_sync``      held high until the acknowledge is
+                                                                             seen
+   snapshot acknowledge  clk to apb_pclk  ``u_apb_regs.u_acknowledge_sync``  held high until the request falls
+   DISPATCH_EN           apb_pclk to clk  ``u_apb_regs.u_dispatch_sync``     one bit that software changes rarely;
+                                                                             a delay of a few cycles is harmless
+   index and clear flag  apb_pclk to clk  none, qualified by the             held while the request is high, and
+                                          synchronized request               read once, at least two ``clk``
+                                                                             cycles after they settled
+   snapshot and error    clk to apb_pclk  none, qualified by the             held from the acknowledge until the
+                                          synchronized acknowledge           next request, and read two to three
+                                                                             ``apb_pclk`` cycles after loading
+   ====================  ===============  =================================  ======================================
+
+The snapshot handshake and its timing are given in the specification,
+section 8. A snapshot that has been acknowledged keeps its acknowledge
+through a later reset of the ``clk`` domain, and is not reloaded until the
+request falls, so that a read overlapping the assertion of ``rst_n``
+returns either the whole snapshot or zero with ``apb_pslverr``.
+
+The sign-off crossing check finds exactly these crossings and passes on the
+top's netlist after the clock tree. It judges their structure only, not the
+stability of the held data or crossings between reset domains, and it has
+not yet run on a final layout of the top.

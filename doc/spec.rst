@@ -64,8 +64,9 @@ Table 2 gives each reset's minimum length and effect.
 A reset of one domain alone leaves the other running. While the ``clk``
 domain is in reset, an APB read of a register in that domain completes with
 ``apb_pslverr`` high and ``apb_prdata`` zero, and a write to one is ignored
-with ``apb_pslverr`` high. During an ``apb_presetn`` reset alone the ``clk``
-domain sees DISPATCH_EN at its reset value of 1 and keeps working.
+with ``apb_pslverr`` high. A read whose snapshot was taken before the reset
+began completes with that snapshot. During an ``apb_presetn`` reset alone the
+``clk`` domain sees DISPATCH_EN at its reset value of 1 and keeps working.
 
 Both resets may be asserted together, in either order, from any state.
 

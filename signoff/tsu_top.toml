@@ -64,6 +64,68 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops and chains are stitched after the first placement"
 
+# ============================================================================
+# Crossings between clk and apb_pclk, and the reset pins
+# ============================================================================
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_reset.u_core_sync.sync_stage1"]
+modes  = ["func"]
+reason = "rst_n is asynchronous at its pin and reaches only the two-flop synchronizer on clk, whose output is the synchronous reset of the clk domain (the specification, section 2.1). Every other flop resets synchronously, and the minimum low time of 16 clk cycles covers the synchronizer and the registers behind it (Table 2)."
+
+[[crossing]]
+scheme = "reset"
+from   = ["apb_presetn"]
+to     = ["u_reset.u_apb_sync.sync_stage1"]
+modes  = ["func"]
+reason = "apb_presetn is asynchronous at its pin and reaches only the two-flop synchronizer on apb_pclk, whose output is the synchronous reset of the APB register file (the specification, section 2.1). The minimum low time of 4 apb_pclk cycles covers the synchronizer and one reset edge (Table 2)."
+
+# Shift has no reset bypass, so the reset pins reach the same synchronizers
+# there and get the same structural check.
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "apb_presetn"]
+to     = ["u_reset.u_core_sync.sync_stage1", "u_reset.u_apb_sync.sync_stage1"]
+modes  = ["shift"]
+reason = "in shift the reset pins feed the same two-flop synchronizers as in func (the specification, section 2.1), because the RTL has no test-mode reset bypass. The first stages are not scan flops, so no chain passes through them (the floorplan document, section 15)."
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_reset.u_core_sync.sync_stage2"]
+to     = ["u_apb_regs.u_core_reset_sync.sync_stage1"]
+reason = "the synchronized clk-domain reset is a level of about 16 clk cycles at the least (10.7 ns) and passes a two-flop synchronizer on apb_pclk. The APB side uses it only to end a waiting read with an error and to refuse clk-domain accesses early (the specification, section 2.1). A reset of minimum length can be missed by one apb_pclk sample, and the answer is then still an error, because the clk side marks every request that is high when its reset ends and answers it with the error flag."
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_apb_regs.request_q"]
+to     = ["u_apb_regs.u_request_sync.sync_stage1"]
+reason = "the snapshot request is one level of a four-phase request and acknowledge handshake. It rises once per access and stays high until the synchronized acknowledge is seen, and at least one apb_pclk period (15 clk cycles) when a reset ends the access, so the two-flop synchronizer on clk cannot miss it (the specification, section 8)."
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_apb_regs.acknowledge_q"]
+to     = ["u_apb_regs.u_acknowledge_sync.sync_stage1"]
+reason = "the snapshot acknowledge is the other level of the four-phase handshake. It rises with the snapshot and stays high until the synchronized request falls, which takes at least two apb_pclk cycles, so the two-flop synchronizer on apb_pclk sees it (the specification, section 8). A clk-domain reset keeps it high while the request stays high."
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_apb_regs.dispatch_enable_q"]
+to     = ["u_apb_regs.u_dispatch_sync.sync_stage1"]
+reason = "DISPATCH_EN is one quasi-static control bit that software writes through CTRL. It passes a two-flop synchronizer on clk, and a change takes effect at the next dispatch decision, where a delay of a few clk cycles has no effect on function (the specification, sections 3 and 8)."
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb_regs.request_index", "u_apb_regs.request_clear"]
+to     = ["u_apb_regs.snapshot_data", "u_apb_regs.ecc_corrected", "u_apb_regs.ecc_uncorrectable"]
+reason = "the register index and the clear flag are loaded in the apb_pclk cycle that raises the request and held until the synchronized acknowledge has fallen again. The clk domain reads them only in the one cycle in which the synchronized request is first seen, at least two clk cycles after they settled and before the next apb_pclk edge (the specification, section 8). An APB reset can clear them only after that cycle, or while the clk domain is in reset, where the answer is an error and they are not used. The constraints bound these paths to one clk period."
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb_regs.snapshot_data", "u_apb_regs.snapshot_error"]
+to     = ["u_apb_regs.prdata_q", "u_apb_regs.pslverr_q"]
+reason = "the snapshot is loaded in the clk cycle that raises the acknowledge and is not loaded again until a new request arrives, so it is held while the acknowledge crosses. The APB side samples it two to three apb_pclk cycles later, only when the synchronized acknowledge is high (the specification, section 8, and the interface document, section 6). The constraints bound these paths to one clk period. A clk-domain reset keeps an acknowledge that is already high and loads no snapshot while it lasts, so the snapshot stays held through a reset too."
+
 [power]
 workload = "test=workload"
 from_ns  = "busy_start_ns"

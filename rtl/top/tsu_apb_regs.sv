@@ -253,9 +253,11 @@ module tsu_apb_regs (
     endcase
   end
 
+  // A request already answered keeps its acknowledge through a core reset,
+  // so that the snapshot does not change while the APB side may sample it.
   always_ff @(posedge clk) begin
     if (unit_reset) begin
-      acknowledge_q <= 1'b0;
+      acknowledge_q <= acknowledge_q & request_sync;
       reset_pending <= 1'b1;
     end else begin
       if (~request_sync) begin
@@ -268,7 +270,7 @@ module tsu_apb_regs (
   end
 
   always_ff @(posedge clk) begin
-    if (serve) begin
+    if (serve & ~unit_reset) begin
       snapshot_error <= reset_pending;
       snapshot_data  <= (reset_pending | request_clear) ? 32'd0 : selected;
     end
