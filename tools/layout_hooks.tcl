@@ -39,3 +39,8 @@ proc hook_routability {report} {
 proc hook_write_abstract {file} {
   write_abstract_lef -edge_detail $::abstract_edge_detail $file
 }
+
+# Layer range of the unbuffered channel wires to the far slices
+proc hook_channel_routing {} {
+  set_net_routing -layers $::channel_layers [get_nets $::channel_nets]
+}
