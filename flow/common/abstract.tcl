@@ -12,6 +12,12 @@ set corner [lindex $corners 0]
 
 read_spef $::env(SPEF)
 write_timing_model -library_name ${design}_$corner -cell_name $design $out/${design}_$corner.lib
+# Where the layout tool can keep the shapes near the boundary, the level
+# above reaches the edge pins between them instead of meeting a closed layer.
 if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $out/$design.lef
+  if {[info commands hook_write_abstract] ne ""} {
+    hook_write_abstract $out/$design.lef
+  } else {
+    write_abstract_lef -bloat_occupied_layers $out/$design.lef
+  }
 }

@@ -59,3 +59,10 @@ set clock_max_skew 30
 # ----------------------------------------------------------------------------
 set routing_adjustment 0.25
 set droute_iterations  64
+
+# ----------------------------------------------------------------------------
+# Abstract
+# ----------------------------------------------------------------------------
+# Shapes within this distance of the boundary stay in the LEF, so that the
+# top can drop its vias onto the edge pins between the slice's own wires.
+set abstract_edge_detail 1.0

@@ -76,7 +76,7 @@ set bank_width   8.36
 set bank_height  28.0
 set bank_left    $bank_margin
 set bank_right   [expr {$die_width - $fabric_width - 2.0}]
-set bank_y       [snap_down [expr {$die_height - $bank_height - 0.54}] 0.27]
+set bank_y       [snap_down [expr {$die_height - $bank_height - 0.54}] $grid_y]
 set pair_pitch   [expr {($bank_right - $bank_left) / 9.0}]
 if {$pair_pitch < 2 * $bank_width + 3.0} {
   error [format "floorplan: %.1f um of band for nine bank pairs, too little" [expr {$bank_right - $bank_left}]]
@@ -260,7 +260,82 @@ foreach port [$block getBTerms] {
   $fabric_group addInst $inst
   incr fabric_registers
 }
-puts "floorplan: $fabric_registers fabric port registers fenced"
+
+# The gate that merges a fenced register's synchronous reset into its D pin
+# joins the fence too, where it drives nothing else. Left free, it was
+# placed beside the reset synchronizer, 300 um away (run top-s3f).
+set fabric_gates 0
+foreach inst [$fabric_group getInsts] {
+  if {![[$inst getMaster] isSequential]} continue
+  set data [$inst findITerm D]
+  if {$data eq "NULL" || [$data getNet] eq "NULL"} continue
+  set gate [net_driver [$data getNet]]
+  if {$gate eq "NULL" || [[$gate getMaster] isSequential] || [$gate getGroup] ne "NULL"} continue
+  if {[llength [lmap iterm [[$data getNet] getITerms] { if {![$iterm isInputSignal]} continue; set iterm }]] != 1} continue
+  if {[single_pin $gate output] eq "NULL"} continue
+  $fabric_group addInst $gate
+  incr fabric_gates
+}
+puts "floorplan: $fabric_registers fabric port registers and $fabric_gates of their D gates fenced"
+
+# ----------------------------------------------------------------------------
+# Channel mouth registers
+# ----------------------------------------------------------------------------
+# The top's registers that drive the west-edge pins of S1 and S3 are fenced
+# at the west end of the channel that leads to each, so that the unbuffered
+# channel route starts at the register (run top-s3b). A register, inverter or
+# buffer joins the fence only if it serves that one pin. The registers that
+# take the slices' outputs stay free, because each feeds the shared-memory
+# address registers of every bank group along the whole west edge (run
+# top-s3c).
+proc functional_loads {net} {
+  lmap iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    if {[[$iterm getMTerm] getName] in {SI SE}} continue
+    set iterm
+  }
+}
+proc pin_cells {iterm} {
+  set cells {}
+  set net [$iterm getNet]
+  while {[llength [functional_loads $net]] == 1} {
+    set inst [net_driver $net]
+    if {$inst eq "NULL" || [$inst getMaster] eq [[$iterm getInst] getMaster]} break
+    lappend cells $inst
+    if {[[$inst getMaster] isSequential]} { return $cells }
+    set input [single_pin $inst input]
+    if {$input eq "NULL"} break
+    set net [$input getNet]
+  }
+  return {}
+}
+
+set mouth_boxes [dict create \
+  u_slice1 [list [expr {$slice_x_west - $channel_mouth_width}] \
+                 [expr {($slice_y_south + $slice_height + $slice_y_north) / 2 - $channel_mouth_height / 2}] \
+                 $slice_x_west \
+                 [expr {($slice_y_south + $slice_height + $slice_y_north) / 2 + $channel_mouth_height / 2}]] \
+  u_slice3 [list [expr {$slice_x_west - $channel_mouth_width}] 0 \
+                 $slice_x_west $channel_mouth_height]]
+dict for {slice_name box} $mouth_boxes {
+  set region [odb::dbRegion_create $block channel_$slice_name]
+  lassign [lmap value $box {um $value}] x1 y1 x2 y2
+  odb::dbBox_create $region $x1 $y1 $x2 $y2
+  $region setRegionType EXCLUSIVE
+  set group [odb::dbGroup_create $region channel_$slice_name]
+  set fenced 0
+  foreach iterm [[$block findInst $slice_name] getITerms] {
+    if {[$iterm getNet] eq "NULL" || ![$iterm isInputSignal]} continue
+    set pin_name [[$iterm getMTerm] getName]
+    if {![llength [lmap pattern $channel_pins { if {![string match $pattern $pin_name]} continue; set pattern }]]} continue
+    foreach inst [pin_cells $iterm] {
+      if {[$inst getGroup] ne "NULL"} continue
+      $group addInst $inst
+      incr fenced
+    }
+  }
+  puts "floorplan: $fenced cells fenced at the channel mouth of $slice_name"
+}
 
 # ----------------------------------------------------------------------------
 # Power grid and pins

@@ -36,15 +36,28 @@ source $::env(LEVEL_DIR)/paths.tcl
 # ----------------------------------------------------------------------------
 # Gate to detailed routing
 # ----------------------------------------------------------------------------
-# Detailed routing starts only with no gcell over capacity and setup within
-# route_setup_floor, because the router does not mend either.
-set channel [open $out/congestion.rpt]
-set overflow [regexp -all -line {^violation type:} [read $channel]]
-close $channel
+# Detailed routing starts only where the layout can route clean and setup is
+# within route_setup_floor, because the router mends neither. The congestion
+# report counts gcells over the reserve for pin access, which the router may
+# still use, so the layout tool's own routability check judges where it has
+# one.
+proc congested_gcells {report} {
+  set channel [open $report]
+  set count [regexp -all -line {^violation type:} [read $channel]]
+  close $channel
+  return $count
+}
 set setup [sta::worst_slack -max]
-puts [format "route: %d congested gcells after global routing, setup %.1f ps" $overflow $setup]
-if {$overflow > 0 || $setup < $route_setup_floor} {
-  error [format "route: detailed routing not started (%d congested gcells, setup %.1f ps)" $overflow $setup]
+set reserve_overflow [congested_gcells $out/congestion.rpt]
+if {[info commands hook_routability] ne ""} {
+  set routable [hook_routability $out/routability.rpt]
+} else {
+  set routable [expr {$reserve_overflow == 0}]
+}
+puts [format "route: %d gcells over the reserve, routable %d, setup %.1f ps" \
+  $reserve_overflow $routable $setup]
+if {!$routable || $setup < $route_setup_floor} {
+  error [format "route: detailed routing not started (routable %d, setup %.1f ps)" $routable $setup]
 }
 
 # ----------------------------------------------------------------------------

@@ -30,10 +30,19 @@ foreach corner {slow typical fast} {
 # Sizes in um. The die follows from the slice outline and these margins.
 set west_column    70.0
 set channel        12.0
-set north_band     70.0
-set east_strip     24.0
+set north_band     88.0
+set east_strip     36.0
 set fabric_width   96.0
 set fabric_depth   24.0
+
+# West-edge pins of S1 and S3 have their top registers fenced at the west
+# end of their channel, and one driver there, set back by a few sites.
+set channel_pins          {rdq_* rdd_* tile_* rst_n}
+set channel_mouth_width   9.0
+set channel_mouth_height  64.0
+set channel_driver        BUFx12f_ASAP7_75t_R
+set channel_mouth_setback 3.0
+set channel_layers        M4-M7
 set bank_margin    5.0
 set queue_x        16.0
 set queue_gap      10.0
@@ -60,6 +69,7 @@ set scan_apb_chains 1
 # ----------------------------------------------------------------------------
 set place_density 0.60
 set port_buffer   BUFx2_ASAP7_75t_R
+
 set setup_margin  0
 set hold_margin   10
 
