@@ -27,14 +27,14 @@ module tsu_fabric_model
   // State
   // ==========================================================================
   // held counts the credits that the unit holds by the interface's rule: a
-  // pulse counted in cycle t can be used from cycle t+3.
+  // pulse counted in cycle t can be used from cycle t+4.
   int     release_cycle;
   int     initial_given;
   int     owed;
   int     returns_waiting [$];
   int     held;
   int     usable;
-  bit     pulse_ring [4];
+  bit     pulse_ring [8];
   longint counted_pulses;
   longint ignored_pulses;
   longint transfers;
@@ -58,7 +58,7 @@ module tsu_fabric_model
     was_low             = 1'b0;
     credit_next         = 1'b0;
     fab_credit          = 1'b0;
-    for (int i = 0; i < 4; i++) pulse_ring[i] = 1'b0;
+    for (int i = 0; i < 8; i++) pulse_ring[i] = 1'b0;
     for (int i = 0; i < 1024; i++) held_history[i] = 0;
   end
 
@@ -100,14 +100,14 @@ module tsu_fabric_model
     if (reset_low_cycle >= 0 && cycle == reset_low_cycle + 3) begin
       held   = 0;
       usable = 0;
-      for (int i = 0; i < 4; i++) pulse_ring[i] = 1'b0;
+      for (int i = 0; i < 8; i++) pulse_ring[i] = 1'b0;
       initial_given = 0;
       owed          = 0;
       returns_waiting.delete();
       first_initial_cycle = -1;
     end
 
-    // Credit this cycle, usable three cycles on
+    // Credit this cycle, usable four cycles on
     pulse = fab_credit;
     if (pulse) begin
       if (rst_n && release_cycle >= 8) begin
@@ -119,9 +119,9 @@ module tsu_fabric_model
         pulse = 1'b0;
       end
     end
-    if (pulse_ring[(cycle + 1) % 4]) usable++;
-    pulse_ring[(cycle + 1) % 4] = 1'b0;
-    pulse_ring[cycle % 4] = pulse;
+    if (pulse_ring[(cycle + 4) % 8]) usable++;
+    pulse_ring[(cycle + 4) % 8] = 1'b0;
+    pulse_ring[cycle % 8] = pulse;
 
     // Transfers within credits, judged once reset has acted
     if (fab_valid === 1'b1 && reset_low_cycle >= 0 && cycle >= reset_low_cycle + 3) begin

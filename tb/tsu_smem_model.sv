@@ -190,6 +190,10 @@ module tsu_smem_model
         if (tile_active[tile] > 0 && !tile_read_mask[tile][index]) begin
           tile_read_mask[tile][index] = 1'b1;
           if (&tile_read_mask[tile]) tile_last_read[tile] = cycle + 1;
+        end else if (tile_active[tile] > 0 && tile_unique[tile] && !core_in_reset) begin
+          // A repair rotation asks only for the words still missing
+          fail($sformatf("word 0x%03h of bank %0d granted twice while one descriptor reads tile %0d",
+                         address_ring[slot_data][b], b, tile));
         end
       end else if (spurious_ring[slot_data][b]) begin
         // Junk behind a spurious grant carries a double error

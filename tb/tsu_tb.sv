@@ -111,17 +111,30 @@ module tsu_tb;
   real    drive_delay_ns;
   longint apb_cycle;
 
+  real full_period_ns;
+
   initial begin
     period_ns = 0.6667;
     void'($value$plusargs("period_ns=%f", period_ns));
+    full_period_ns = period_ns;
     drive_delay_ns = period_ns / 16.0;
     clk = 1'b0;
     forever #(period_ns / 2.0) clk = ~clk;
   end
 
+  // A new period takes effect at the next clock edge
+  task automatic set_core_period(real period);
+    @(posedge clk);
+    period_ns      = period;
+    drive_delay_ns = period / 16.0;
+  endtask
+
+  real apb_half_ns;
+
   initial begin
+    apb_half_ns = 5.0;
     apb_pclk = 1'b0;
-    forever #5.0 apb_pclk = ~apb_pclk;
+    forever #(apb_half_ns) apb_pclk = ~apb_pclk;
   end
 
   initial begin
@@ -844,6 +857,10 @@ module tsu_tb;
   bit apb_keep;
   initial apb_keep = 1'b0;
 
+  // The snapshot bound holds only while clk runs at its full rate
+  bit snapshot_timed;
+  initial snapshot_timed = 1'b1;
+
   task automatic apb_transfer(bit write, logic [11:0] address, logic [31:0] wdata, output apb_result_t result);
     result.aborted = 1'b0;
     result.slverr  = 1'b0;
@@ -903,7 +920,7 @@ module tsu_tb;
     end
 
     // Snapshot timing while clk runs
-    if (clk_register(address) && result.cycles > SNAPSHOT_LIMIT) begin
+    if (snapshot_timed && clk_register(address) && result.cycles > SNAPSHOT_LIMIT) begin
       fail($sformatf("APB %s of 0x%03h took %0d apb_pclk cycles, limit %0d", write ? "write" : "read", address,
                      result.cycles, SNAPSHOT_LIMIT));
     end
@@ -1195,6 +1212,7 @@ module tsu_tb;
     apb_result_t result;
     longint      done_before;
     longint      started;
+    int          errors;
 
     power_on(48);
 
@@ -1257,6 +1275,43 @@ module tsu_tb;
       send(1);
       wait_drain();
     end
+
+    // rst_n alone starting at each clk cycle around the request of a
+    // snapshot read, with apb_pclk at 40 MHz. A reset of minimum length can
+    // then fall between two apb_pclk edges unseen by the APB side, and the
+    // read must still end with an error or with a snapshot taken before it.
+    apb_half_ns = 12.5;
+    errors = 0;
+    for (int k = 0; k < 40; k++) begin
+      done_before = done_total;
+      fork
+        begin
+          apb_read(REG_DONE_COUNT, result);
+        end
+        begin
+          @(posedge apb_pclk);
+          #60.0;
+          wait_cycles(k);
+          core_reset(CORE_RESET_CYCLES);
+        end
+      join
+      if (result.aborted) begin
+        fail($sformatf("read of DONE_COUNT at 40 MHz with rst_n at step %0d aborted", k));
+      end else if (!result.slverr && result.rdata != 32'(done_before) && result.rdata != 32'd0) begin
+        fail($sformatf("read of DONE_COUNT at 40 MHz with rst_n at step %0d returned 0x%08h, expected %0d or 0",
+                       k, result.rdata, done_before));
+      end
+      if (result.slverr) errors++;
+      wait_release();
+      wait_credits_settled();
+      apb_expect(REG_DONE_COUNT, 32'd0, 1'b0, $sformatf("after rst_n at 40 MHz step %0d", k));
+      send(1);
+      wait_drain();
+    end
+    $display("tsu_tb: %0d of 40 reads at 40 MHz ended with an error", errors);
+    apb_half_ns = 5.0;
+    wait_credits_settled();
+    check_idle_registers("after rst_n in snapshot reads at 40 MHz");
 
     // DISPATCH_EN is kept through rst_n
     apb_write_expect(REG_CTRL, 32'd0, 1'b0, "clearing DISPATCH_EN");
@@ -1391,6 +1446,7 @@ module tsu_tb;
   // ==========================================================================
   task automatic run_backpressure();
     apb_result_t result;
+    int          held;
     longint      seen;
     longint      start;
     longint      gap_end;
@@ -1483,6 +1539,46 @@ module tsu_tb;
     if (latency_count < 20) fail($sformatf("only %0d tiles gave a latency after the credit gap", latency_count));
     $display("tsu_tb: worst first-line latency after the credit gap %0d cycles over %0d tiles", latency_worst, latency_count);
     wait_credits_settled();
+    check_idle_registers("after the credit gap");
+    latency_check = 1'b0;
+
+    // A gather that resumes after a pause stops again at the next line
+    // boundary. Three tiles fill the buffer past the pause threshold while
+    // the fourth, sent after their reads began, waits in slice 3 with its
+    // staging half read in and no refill of that half pending.
+    u_fabric.auto_return     = 1'b0;
+    u_fabric.initial_credits = 0;
+    core_reset(CORE_RESET_CYCLES);
+    wait_release();
+    stall_watch = 1'b0;
+    started = tiles_started;
+    send(3);
+    while (tiles_started < started + 3) @(negedge clk);
+    wait_cycles(60);
+    send(1);
+    wait_cycles(600);
+    apb_read(REG_STATUS, result);
+    held = int'(result.rdata[22:16]);
+    $display("tsu_tb: STATUS 0x%08h with three tiles held and slice 3 paused", result.rdata);
+    if (result.slverr || held < 48 || result.rdata[11:8] != 4'b1000 || result.rdata[7:0] != 8'd0) begin
+      fail($sformatf("STATUS 0x%08h with three tiles held, expected 48 lines or more and slice 3 alone busy", result.rdata));
+    end
+
+    // Draining to 40 lines ends the pause. The first new line pauses again,
+    // and at most three lines already started may follow it.
+    u_fabric.give(held - 40);
+    wait_credits_settled();
+    wait_cycles(300);
+    apb_read(REG_STATUS, result);
+    $display("tsu_tb: STATUS 0x%08h after the pause ended at 40 lines", result.rdata);
+    if (result.slverr || result.rdata[22:16] > 7'd44 || result.rdata[22:16] < 7'd41 || result.rdata[11:8] != 4'b1000) begin
+      fail($sformatf("STATUS 0x%08h after draining to 40 lines, expected 41 to 44 lines and slice 3 still paused", result.rdata));
+    end
+    u_fabric.auto_return = 1'b1;
+    u_fabric.give(16);
+    stall_watch = 1'b1;
+    wait_drain();
+    wait_credits_settled();
     check_idle_registers("at the end");
   endtask
 
@@ -1524,6 +1620,34 @@ module tsu_tb;
     wait_drain();
     wait_credits_settled();
     check_idle_registers("after withheld and spurious grants");
+
+    // Dense uncorrectable words with refused grants. A repair rotation ORs
+    // into the poison flag of its own staging word only, and a flag taken
+    // from another word shows as a wrong poison mark on an output word.
+    fill_image();
+    for (int b = 0; b < BANKS; b++) begin
+      for (int a = 0; a < 32 * 16; a++) begin
+        int draw;
+        draw = $urandom_range(99, 0);
+        if (draw < 10)      inject_error(b, a, 3);
+        else if (draw < 25) inject_error(b, a, 1);
+      end
+    end
+    u_smem.clear_counts();
+    apb_write_expect(REG_ECC_CORR, 32'd0, 1'b0, "clearing ECC_CORRECTED");
+    apb_write_expect(REG_ECC_UNCORR, 32'd0, 1'b0, "clearing ECC_UNCORRECTABLE");
+    tile_range = 32;
+    fed = 0;
+    u_smem.withhold_pct = 10;
+    feeding = 1'b1;
+    wait_cycles(6000);
+    feeding = 1'b0;
+    u_smem.withhold_pct = 0;
+    wait_drain();
+    tile_range = TILES;
+    wait_credits_settled();
+    check_idle_registers("after dense errors with refused grants");
+    $display("tsu_tb: %0d descriptors with dense errors and refused grants", fed);
     $display("tsu_tb: %0d words granted, %0d refused, %0d spurious grants", u_smem.granted_words, u_smem.refused_words, u_smem.spurious_grants);
   endtask
 
@@ -1787,6 +1911,38 @@ module tsu_tb;
     feeding = 1'b0;
     wait_drain();
     wait_credits_settled();
+    check_idle_registers("after rst_n alone");
+
+    // Snapshot reads back to back with clk at the 100 MHz shift rate. The
+    // acknowledge of one read is then still high when the next one arrives,
+    // and the next read must wait for it to fall.
+    set_core_period(10.0);
+    snapshot_timed = 1'b0;
+    apb_keep = 1'b1;
+    apb_expect(REG_DONE_COUNT, 32'(done_total), 1'b0, "back to back with a slow clk");
+    apb_expect(REG_CREDITS, 32'(u_fabric.held), 1'b0, "back to back with a slow clk");
+    apb_expect(REG_STATUS, 32'd0, 1'b0, "back to back with a slow clk");
+    apb_write_expect(REG_ECC_CORR, 32'd0, 1'b0, "back to back with a slow clk");
+    u_smem.expected_corrected = 0;
+    apb_expect(REG_ECC_CORR, 32'd0, 1'b0, "back to back with a slow clk");
+    apb_expect(REG_ECC_UNCORR, 32'(u_smem.expected_uncorrectable), 1'b0, "back to back with a slow clk");
+    apb_write_expect(REG_ECC_UNCORR, 32'd0, 1'b0, "back to back with a slow clk");
+    u_smem.expected_uncorrectable = 0;
+    apb_expect(REG_MALFORMED, 32'(malformed_done_count()), 1'b0, "back to back with a slow clk");
+    apb_keep = 1'b0;
+    #1.0;
+    apb_psel    = 1'b0;
+    apb_penable = 1'b0;
+
+    // Traffic and reads at the slow clk
+    send(4);
+    send(1, -1, 1'b1);
+    wait_drain();
+    wait_credits_settled();
+    check_idle_registers("with a slow clk");
+    set_core_period(full_period_ns);
+    snapshot_timed = 1'b1;
+    wait_cycles(20);
     check_idle_registers("at the end");
   endtask
 
