@@ -1470,13 +1470,17 @@ module tsu_tb;
     end
 
     // Full line buffer
+    // The lines held lie between the pause threshold (more than 40, fewer
+    // than 24 free) and the buffer's 64. How far past the threshold the
+    // slices get depends on the tiles in flight, which the random waits
+    // above set.
     u_fabric.stop = 1'b1;
     stall_watch   = 1'b0;
     wait_cycles(1500);
     apb_read(REG_STATUS, result);
     $display("tsu_tb: STATUS 0x%08h with credits withheld", result.rdata);
-    if (result.slverr || result.rdata[22:16] > 64 || result.rdata[22:16] < 48 || result.rdata[31:23] != 0 || result.rdata[15:12] != 0) begin
-      fail($sformatf("STATUS 0x%08h with credits withheld, expected 48 to 64 lines in the buffer", result.rdata));
+    if (result.slverr || result.rdata[22:16] > 64 || result.rdata[22:16] < 41 || result.rdata[31:23] != 0 || result.rdata[15:12] != 0) begin
+      fail($sformatf("STATUS 0x%08h with credits withheld, expected 41 to 64 lines in the buffer", result.rdata));
     end
     apb_expect(REG_CREDITS, 32'(u_fabric.held), 1'b0, "with credits withheld");
     u_fabric.stop = 1'b0;
