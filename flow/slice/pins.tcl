@@ -11,6 +11,11 @@ set edge_width  [expr {double([[$block getDieArea] xMax]) / $dbu}]
 set edge_height [expr {double([[$block getDieArea] yMax]) / $dbu}]
 set middle      [expr {$edge_width / 2}]
 
+# Pins reach well into the slice, so that the top's wire lands at the outer
+# end, clear of the slice's own wire to the pin at the inner end, which the
+# abstract shows as an obstruction (run top-r16).
+set_pin_length -hor_length $pin_length -ver_length $pin_length
+
 # Tile handshake at the south end of the west edge, under the top's
 # descriptor queue; read requests and return data along the rest of it
 set tile_end [expr {0.2 * $edge_height}]

@@ -66,3 +66,6 @@ set droute_iterations  64
 # Shapes within this distance of the boundary stay in the LEF, so that the
 # top can drop its vias onto the edge pins between the slice's own wires.
 set abstract_edge_detail 1.0
+
+# Length of the edge pins into the slice
+set pin_length 0.4
