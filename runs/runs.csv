@@ -58,3 +58,37 @@ top-r8,top,5966014,cts,-367.6,-4086.1,10.0,,,56230.4,81436
 top-r8,top,5966014,first_route,-432.0,-17224.7,1.2,27107,,56230.4,81436
 top-r8,top,5966014,global_route,-351.7,-31086.6,-11.8,,,57569.9,97134
 top-r8b,top,5966014,place,17.4,0.0,-4.9,,,55379.4,73510
+top-r9,top,2027ca1,place,17.4,0.0,-4.9,,,55379.4,73510
+top-r9,top,2027ca1,cts,-93.8,-1105.0,9.9,,,55910.5,79072
+top-r9,top,2027ca1,first_route,-184.6,-7726.0,0.6,,,55910.5,79072
+top-r9,top,2027ca1,global_route,-242.8,-46301.2,11.8,30277,,57352.6,97209
+top-r10,top,2ad0ce0,place,35.4,0.0,-8.4,,,55683.8,72135
+top-r10,top,2ad0ce0,cts,-24.3,-350.9,10.1,,,56809.3,83063
+top-r10,top,2ad0ce0,first_route,-124.0,-6714.1,3.3,,,56809.3,83063
+top-r10,top,2ad0ce0,global_route,-522.5,-12804.1,-1.1,3260,,57974.6,98039
+top-r11,top,2ad0ce0,place,9.8,0.0,-8.3,,,55575.0,71256
+top-r11,top,2ad0ce0,cts,-70.2,-4520.7,11.7,,,56889.3,82831
+top-r11,top,2ad0ce0,first_route,-104.8,-9465.7,-0.4,,,56889.3,82831
+top-r11,top,2ad0ce0,global_route,-262.4,-30383.8,13.2,4152,,58122.8,100617
+top-r12,top,2ad0ce0,place,27.4,0.0,-8.1,,,55492.1,70934
+top-r12,top,2ad0ce0,cts,-214.1,-962.1,10.0,,,56747.0,81768
+top-r12,top,2ad0ce0,first_route,-188.2,-878.4,7.5,,,56747.0,81768
+top-r12,top,2ad0ce0,global_route,-25.7,-74.0,12.5,,,57648.0,95532
+top-r13,top,2ad0ce0,place,27.0,0.0,-8.3,,,55474.7,70135
+top-r13,top,2ad0ce0,cts,-13.6,-42.0,10.0,,,56459.0,79997
+top-r13,top,2ad0ce0,first_route,-20.9,-163.2,-0.2,,,56459.0,79997
+top-r13,top,2ad0ce0,global_route,-16.5,-16.5,11.2,4632,,57340.1,92849
+top-r13,top,2ad0ce0,route,-16.5,-16.5,11.2,,4501,57340.1,92849
+top-r14,top,2ad0ce0,place,42.3,0.0,-8.5,,,55509.4,69982
+top-r14,top,2ad0ce0,cts,-46.2,-525.4,11.5,,,56358.6,78674
+top-r14,top,2ad0ce0,first_route,-47.1,-1095.4,10.4,,,56358.6,78674
+top-r14,top,2ad0ce0,global_route,-80.4,-476.8,10.6,,,57083.8,89342
+top-r15,top,2ad0ce0,place,-9.6,-11.9,-7.7,,,55513.1,71028
+top-r15,top,2ad0ce0,cts,-83.6,-3176.5,10.0,,,56505.4,80751
+top-r15,top,2ad0ce0,first_route,-71.5,-6092.2,4.8,,,56505.4,80751
+top-r15,top,2ad0ce0,global_route,-26.9,-926.1,11.4,1453,,57392.8,93603
+top-r15,top,2ad0ce0,route,-26.9,-1038.3,11.4,,6219,57392.8,93603
+slice-r12,slice,68fde26,place,28.7,0.0,-10.2,,,5698.1,23405
+slice-r12,slice,68fde26,cts,8.6,0.0,8.1,,,5972.9,25416
+slice-r12,slice,68fde26,global_route,-59.5,-62.0,2.8,,,6034.0,26429
+slice-r12,slice,68fde26,final,-0.0,-0.0,7.7,,0,6034.3,26431
