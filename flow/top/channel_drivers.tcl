@@ -35,6 +35,7 @@ set channel_mouth [dict create \
   u_slice3 [list [expr {$s2_x1 - $channel_mouth_setback}] [expr {$s2_y1 / 2}]]]
 
 set channel_nets {}
+set channel_layer_nets {}
 dict for {slice_name mouth} $channel_mouth {
   set slice [$channel_block findInst $slice_name]
   foreach iterm [$slice getITerms] {
@@ -66,14 +67,19 @@ dict for {slice_name mouth} $channel_mouth {
     [$channel_block findGroup channel_$slice_name] addInst $buffer
     set_dont_touch [get_cells [$buffer getName]]
     lappend channel_nets [$wire getName]
+    foreach pattern $channel_layer_pins {
+      if {[string match $pattern $pin_name]} { lappend channel_layer_nets [$wire getName] }
+    }
   }
 }
 foreach name $channel_nets {
   set_dont_touch [get_nets $name]
 }
 
-# The channel wires keep to the upper layers, whose resistance is about half
-# that of M2 and M3, where the router has a command for it.
-set ::channel_nets $channel_nets
+# The request wires keep to the upper layers, whose resistance is about half
+# that of M2 and M3, where the router has a command for it. Those layers
+# hold only about 420 tracks across a channel, so the other wires keep the
+# whole stack (run top-r15).
+set ::channel_nets $channel_layer_nets
 run_hook channel_routing
 puts "channel_drivers: [llength $channel_nets] slice pins driven from the channel mouths"

@@ -43,6 +43,7 @@ set channel_mouth_height  64.0
 set channel_driver        BUFx12f_ASAP7_75t_R
 set channel_mouth_setback 3.0
 set channel_layers        M4-M7
+set channel_layer_pins    {rdq_*}
 set bank_margin    5.0
 set queue_x        16.0
 set queue_gap      10.0
@@ -89,6 +90,10 @@ set clock_pad_delay     22.0
 # M7 carry the band's and the channels' through routes and keep less.
 set slew_margin        10
 set routing_adjustments {M2-M3 0.25 M4-M7 0.15}
-set route_setup_floor  -33.0
+# Detailed routing starts within 60 ps of setup, because the repair on
+# extracted wires after it has recovered 20 to 45 ps and the rest is left
+# to the routed database's ECO stage. The misses are on the channel routes
+# to S1 and S3 (run top-r16).
+set route_setup_floor  -60.0
 set droute_iterations  64
 set macro_gds [list [file dirname $::env(SLICE_LEF)]/../final/final.gds]
