@@ -6,14 +6,14 @@ SIGNOFF_OUT := $(BUILD)/signoff
 PYTHON      ?= python3
 
 # ----------------------------------------------------------------------------
-# Function: lock, design description, testbench, mutants
+# Function: lock, design description, testbench, mutants, coverage
 # ----------------------------------------------------------------------------
 .PHONY: test-function-top test-function-slice
 test-function-top:
-	$(SIGNOFF) run signoff/tsu_top.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/ci_top_function
+	$(SIGNOFF) run signoff/tsu_top.toml --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/ci_top_function
 
 test-function-slice:
-	$(SIGNOFF) run signoff/tsu_slice.toml --only lock,design,bench --out $(SIGNOFF_OUT)/ci_slice_function
+	$(SIGNOFF) run signoff/tsu_slice.toml --only lock,design,bench,coverage --out $(SIGNOFF_OUT)/ci_slice_function
 
 # ----------------------------------------------------------------------------
 # Flow at full size
@@ -21,7 +21,7 @@ test-function-slice:
 .PHONY: test-flow-slice test-flow-top
 test-flow-slice: handoff-slice image-slice
 
-test-flow-top: test-flow-slice place-top image-top
+test-flow-top: test-flow-slice handoff-top image-top image-top-final
 
 # ----------------------------------------------------------------------------
 # Constraints and taps on the placed layouts
@@ -34,12 +34,23 @@ test-early-top: test-flow-top
 	$(SIGNOFF) run signoff/tsu_top.toml --early $(BUILD)/top/place/place.def --out $(SIGNOFF_OUT)/ci_top_early
 
 # ----------------------------------------------------------------------------
-# Routed slice: sign-off's layout and timing groups
+# Routed levels: sign-off's layout and timing groups
 # ----------------------------------------------------------------------------
-.PHONY: test-routed-slice
+ROUTED_CHECKS := placement,macros,grid,routing,antenna,slack,constrained,sdc,exceptions
+
+.PHONY: test-routed-slice test-routed-top
 test-routed-slice: test-flow-slice
-	$(SIGNOFF) run signoff/tsu_slice.toml --only placement,macros,grid,routing,antenna,slack,constrained,sdc,exceptions \
-	  --out $(SIGNOFF_OUT)/ci_slice_routed
+	$(SIGNOFF) run signoff/tsu_slice.toml --only $(ROUTED_CHECKS) --out $(SIGNOFF_OUT)/ci_slice_routed
+
+test-routed-top: test-flow-top
+	$(SIGNOFF) run signoff/tsu_top.toml --only $(ROUTED_CHECKS) --out $(SIGNOFF_OUT)/ci_top_routed
+
+# ----------------------------------------------------------------------------
+# Equivalence of each level's last netlist, and its planted fault
+# ----------------------------------------------------------------------------
+.PHONY: test-equiv
+test-equiv: test-flow-top
+	$(MAKE) equiv-slice equiv-top equiv-slice-fault
 
 # ----------------------------------------------------------------------------
 # Floorplan and scan targets
@@ -69,11 +80,12 @@ test-floorplan-fault: test-flow-slice
 	fi
 
 # ----------------------------------------------------------------------------
-# Placed slack against the pending list
+# Final slack of each level against the pending list
 # ----------------------------------------------------------------------------
 .PHONY: test-slack-top
 test-slack-top: test-flow-top
-	$(PYTHON) scripts/check_stage_slack.py $(BUILD)/top/place/summary.txt tsu_top signoff/pending
+	$(PYTHON) scripts/check_stage_slack.py $(BUILD)/slice/final/summary.txt tsu_slice signoff/pending
+	$(PYTHON) scripts/check_stage_slack.py $(BUILD)/top/final/summary.txt tsu_top signoff/pending
 
 # ----------------------------------------------------------------------------
 # Everything CI runs
@@ -81,4 +93,4 @@ test-slack-top: test-flow-top
 .PHONY: test
 test:
 	$(MAKE) -k model-check test-function-top test-function-slice test-early-slice test-early-top \
-	  test-routed-slice test-floorplan test-floorplan-fault test-slack-top
+	  test-routed-slice test-routed-top test-equiv test-floorplan test-floorplan-fault test-slack-top
