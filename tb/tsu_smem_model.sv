@@ -62,7 +62,12 @@ module tsu_smem_model
     end
   end
 
-  int reset_low_cycles = 0;
+  int   reset_low_cycles = 0;
+  logic rst_sampled      = 1'b1;
+
+  always @(posedge clk) begin
+    rst_sampled <= rst_n;
+  end
 
   function automatic void clear_counts();
     expected_corrected     = 0;
@@ -148,8 +153,9 @@ module tsu_smem_model
     int          index;
 
     // Requests of this cycle, grants for the next. Nothing is judged until
-    // reset has acted, because a netlist starts from a random state.
-    if (!rst_n && reset_low_cycles < 3) begin
+    // reset has acted, because a netlist starts from a random state. Reset
+    // cycles count from the first clock edge that samples rst_n low.
+    if (!rst_sampled && reset_low_cycles < 3) begin
       reset_low_cycles++;
     end
     if (reset_low_cycles >= 3) begin
