@@ -2,7 +2,7 @@
 # Makefile : build, test and implementation targets
 # ============================================================================
 BUILD   ?= build
-THREADS ?= 4
+THREADS ?= 8
 
 include tools/tools.mk
 -include tb/bench.mk
@@ -13,6 +13,7 @@ include tools/tools.mk
 -include scripts/targets.mk
 -include tools/four_state.mk
 -include tools/equivalence.mk
+-include scripts/flat_timing.mk
 
 .PHONY: all
 all: bench

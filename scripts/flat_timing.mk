@@ -1,0 +1,133 @@
+# ============================================================================
+# flat_timing.mk : unit timing across the hierarchy, both corners and modes
+# ============================================================================
+PYTHON        ?= python3
+BUILD         ?= build
+FLAT_DIR      ?= $(BUILD)/flat_timing
+FLAT_SCRIPTS  := scripts/flat_timing
+FLAT_STA      ?= sta
+FLAT_OPENROAD ?= openroad
+FLAT_THREADS  ?= $(or $(THREADS),4)
+FLAT_SESSIONS := SS_func SS_shift FF_func FF_shift
+FLAT_SDC      := flow/constraints/tsu_top.sdc
+FLAT_TIME      = /usr/bin/time -f "elapsed_s %e max_rss_kb %M exit %x"
+FLAT_LEF_DIR  := $(FLOW_HOME)/platforms/asap7/lef
+FLAT_LEFS     := $(FLAT_LEF_DIR)/asap7_tech_1x_201209.lef \
+                 $(foreach vt,R L SL,$(FLAT_LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+                 $(FLAT_LEF_DIR)/fakeregfile_64x64.lef $(FLAT_LEF_DIR)/fakeram7_128x64.lef \
+                 $(BUILD)/slice/abstract/tsu_slice.lef
+
+.PHONY: flat-timing flat-timing-fault
+
+# ----------------------------------------------------------------------------
+# Databases
+# ----------------------------------------------------------------------------
+# The slice is read only as routed. The top is read from its final netlist
+# and SPEF once they exist, else from its latest stage DEF: a routed DEF is
+# extracted, a placed one gets wire estimates.
+FLAT_SLICE_NETLIST ?= $(BUILD)/slice/final/final.v
+FLAT_SLICE_SPEF    ?= $(BUILD)/slice/final/final.spef
+
+FLAT_TOP_STAGE := $(firstword $(if $(wildcard $(BUILD)/top/final/final.v),$(if $(wildcard $(BUILD)/top/final/final.spef),final)) \
+                              $(foreach stage,route cts place,$(if $(wildcard $(BUILD)/top/$(stage)/$(stage).def),$(stage))) \
+                              none)
+ifneq ($(filter flat-timing%,$(MAKECMDGOALS)),)
+ifeq ($(FLAT_TOP_STAGE),none)
+$(error flat timing: no final, routed, clock-tree or placed database of the top under $(BUILD)/top)
+endif
+ifeq ($(wildcard $(FLAT_SLICE_NETLIST)),)
+$(error flat timing: the slice netlist $(FLAT_SLICE_NETLIST) is missing)
+endif
+endif
+FLAT_TOP_TREE  := $(if $(filter final route cts,$(FLAT_TOP_STAGE)),1,0)
+FLAT_TOP_ROUTED := $(if $(filter route,$(FLAT_TOP_STAGE)),1,0)
+
+FLAT_TOP_DATABASE := $(if $(filter final,$(FLAT_TOP_STAGE)),$(BUILD)/top/final/final.spef,$(BUILD)/top/$(FLAT_TOP_STAGE)/$(FLAT_TOP_STAGE).def)
+
+ifeq ($(FLAT_TOP_STAGE),final)
+FLAT_TOP_NETLIST ?= $(BUILD)/top/final/final.v
+FLAT_TOP_SPEF    ?= $(BUILD)/top/final/final.spef
+FLAT_TOP_SOURCE  := extracted by the flow
+else
+FLAT_TOP_NETLIST ?= $(FLAT_DIR)/top/top_$(FLAT_TOP_STAGE).v
+FLAT_TOP_SPEF    ?= $(FLAT_DIR)/top/top_$(FLAT_TOP_STAGE).spef
+FLAT_TOP_SOURCE  := $(if $(filter 1,$(FLAT_TOP_ROUTED)),extracted from the routed DEF,estimated from the placed DEF)
+endif
+
+# top_stage_views STAGE
+define top_stage_views
+$$(FLAT_DIR)/top/top_$(1).v $$(FLAT_DIR)/top/top_$(1).spef &: $$(BUILD)/top/$(1)/$(1).def $$(FLAT_SCRIPTS)/top_parasitics.tcl
+	@mkdir -p $$(@D)
+	DEF=$$< LEFS="$$(FLAT_LEFS)" ROUTED=$(if $(filter route,$(1)),1,0) \
+	  OUT_NETLIST=$$(FLAT_DIR)/top/top_$(1).v OUT_SPEF=$$(FLAT_DIR)/top/top_$(1).spef \
+	  $$(FLAT_TIME) -o $$(FLAT_DIR)/top/top_$(1).time $$(FLAT_OPENROAD) -no_init -threads $$(FLAT_THREADS) -exit \
+	  $$(FLAT_SCRIPTS)/top_parasitics.tcl > $$(FLAT_DIR)/top/top_$(1).log 2>&1 \
+	  || { tail -20 $$(FLAT_DIR)/top/top_$(1).log; exit 1; }
+endef
+
+$(foreach stage,place cts route,$(eval $(call top_stage_views,$(stage))))
+
+# One parasitics file for the unit, each boundary net joined across its
+# slice pin
+$(FLAT_DIR)/unit.spef: $(FLAT_SLICE_SPEF) $(FLAT_TOP_SPEF) $(FLAT_SCRIPTS)/join_spef.py
+	@mkdir -p $(@D)
+	$(PYTHON) $(FLAT_SCRIPTS)/join_spef.py --top $(FLAT_TOP_SPEF) --slice $(FLAT_SLICE_SPEF) \
+	  --instances u_slice0 u_slice1 u_slice2 u_slice3 --output $@ > $(FLAT_DIR)/unit_spef.log \
+	  || { cat $(FLAT_DIR)/unit_spef.log; rm -f $@; exit 1; }
+	@cat $(FLAT_DIR)/unit_spef.log
+
+# ----------------------------------------------------------------------------
+# Sessions, one a corner and mode
+# ----------------------------------------------------------------------------
+# flat_session NAME, CORNER, MODE, SLICE NETLIST, UNIT SPEF, OUTPUT DIR
+# FLAT_PARASITICS = path reads the slice SPEF onto each copy by path and the
+# top SPEF beside it, unjoined, for comparison: the boundary nets then lack
+# the wire on the far side of each slice pin.
+FLAT_PARASITICS ?= joined
+flat_spef_inputs = $(if $(filter path,$(FLAT_PARASITICS)),$(FLAT_SLICE_SPEF) $(FLAT_TOP_SPEF),$(1))
+flat_spef_env    = $(if $(filter path,$(FLAT_PARASITICS)),SLICE_SPEF=$(FLAT_SLICE_SPEF) TOP_SPEF=$(FLAT_TOP_SPEF),UNIT_SPEF=$(1))
+
+define flat_session
+$(6)/$(1).txt: $(4) $$(FLAT_TOP_NETLIST) $$(call flat_spef_inputs,$(5)) $$(FLAT_SDC) $$(FLAT_SCRIPTS)/flat_timing.tcl \
+               scripts/targets/kit_views.tcl
+	@mkdir -p $(6)
+	@rm -f $$@
+	@echo "== flat timing $(1): top $$(FLAT_TOP_STAGE), slice $(4), parasitics $$(FLAT_PARASITICS)"
+	CORNER=$(2) MODE=$(3) OUTPUT=$$@ SLICE_NETLIST=$(4) TOP_NETLIST=$$(FLAT_TOP_NETLIST) $$(call flat_spef_env,$(5)) \
+	  SDC=$$(FLAT_SDC) TOP_TREE=$$(FLAT_TOP_TREE) TOP_STAGE=$$(FLAT_TOP_STAGE) TOP_DATABASE=$$(FLAT_TOP_DATABASE) \
+	  TOP_SPEF_SOURCE="$$(FLAT_TOP_SOURCE)" \
+	  $$(FLAT_TIME) -o $(6)/$(1).time $$(FLAT_STA) -no_init -threads $$(FLAT_THREADS) -exit \
+	  $$(FLAT_SCRIPTS)/flat_timing.tcl > $(6)/$(1).log 2>&1 \
+	  || { grep -v "^Warning 1212\|^Warning 198\|^Warning 1551" $(6)/$(1).log | tail -20; rm -f $$@; exit 1; }
+endef
+
+flat_part = $(word $(2),$(subst _, ,$(1)))
+$(foreach session,$(FLAT_SESSIONS),$(eval $(call flat_session,$(session),$(call flat_part,$(session),1),$(call flat_part,$(session),2),$(FLAT_SLICE_NETLIST),$(FLAT_DIR)/unit.spef,$(FLAT_DIR))))
+
+flat-timing: $(foreach session,$(FLAT_SESSIONS),$(FLAT_DIR)/$(session).txt)
+	$(PYTHON) $(FLAT_SCRIPTS)/flat_report.py --summary $(FLAT_DIR)/summary.txt $^
+
+# ----------------------------------------------------------------------------
+# Planted faults
+# ----------------------------------------------------------------------------
+# Slice copy 2 with ten times the resistance and capacitance of the others:
+# the worst setup path must move into that copy, which shows that every copy
+# is timed with its own parasitics. A slice SPEF cut off halfway must stop
+# the run before any timing.
+FLAT_FAULT_DIR := $(FLAT_DIR)/fault
+
+$(FLAT_FAULT_DIR)/unit.spef: $(FLAT_SLICE_SPEF) $(FLAT_TOP_SPEF) $(FLAT_SCRIPTS)/join_spef.py
+	@mkdir -p $(@D)
+	$(PYTHON) $(FLAT_SCRIPTS)/join_spef.py --top $(FLAT_TOP_SPEF) --slice $(FLAT_SLICE_SPEF) \
+	  --instances u_slice0 u_slice1 u_slice2 u_slice3 --scale u_slice2=10 --output $@ \
+	  > $(FLAT_FAULT_DIR)/unit_spef.log || { cat $(FLAT_FAULT_DIR)/unit_spef.log; rm -f $@; exit 1; }
+
+$(eval $(call flat_session,SS_func,SS,func,$(FLAT_SLICE_NETLIST),$(FLAT_FAULT_DIR)/unit.spef,$(FLAT_FAULT_DIR)))
+
+flat-timing-fault: $(FLAT_FAULT_DIR)/SS_func.txt
+	$(PYTHON) scripts/targets/expect_failure.py --pattern '^CHECK FAIL flat_timing: SS_func setup .* worst at u_slice2/' -- \
+	  $(PYTHON) $(FLAT_SCRIPTS)/flat_report.py --summary $(FLAT_FAULT_DIR)/summary.txt $<
+	head -c $$(( $$(stat -c %s $(FLAT_SLICE_SPEF)) / 2 )) $(FLAT_SLICE_SPEF) > $(FLAT_FAULT_DIR)/slice_cut.spef
+	$(PYTHON) scripts/targets/expect_failure.py --status 2 --pattern '^join_spef: ERROR .*slice_cut\.spef' -- \
+	  $(PYTHON) $(FLAT_SCRIPTS)/join_spef.py --top $(FLAT_TOP_SPEF) --slice $(FLAT_FAULT_DIR)/slice_cut.spef \
+	  --instances u_slice0 u_slice1 u_slice2 u_slice3 --output $(FLAT_FAULT_DIR)/unit_cut.spef
