@@ -241,7 +241,7 @@ registers. East of the slices a strip is kept free for the later move of
 the write port to the east edge. Table 7 derives the die from the slice
 outline of run slice-r11, as flow/top/floorplan.tcl does.
 
-.. table:: Table 7. Derivation of the top's outline (run top-r5)
+.. table:: Table 7. Derivation of the top's outline (run top-r16)
 
    ==================================  ========  ========  ======================================
    Item                                Set (um)  Got (um)  Reason
@@ -251,13 +251,13 @@ outline of run slice-r11, as flow/top/floorplan.tcl does.
                                                            pins, scheduler, router, queue RAMs
    channel between slices              12.0      11.61     plain routing, limit of the plan
    south channel, under S2 and S3      12.0      10.80     plain routing, feeds S3
-   north band                          70.0      70.20     28 um banks and 42 um of rows under
+   north band                          88.0      88.02     28 um banks and 60 um of rows under
                                                            them for the combiner and its routes
-   east strip                          24.0      24.03     about 1,500 vertical tracks for the
-                                                           moved write port
-   die width                                     302.72    70 + 2 x 98.55 + 11.61 + 24.03
-   die height                                    289.71    10.8 + 2 x 98.55 + 11.61 + 70.20
-   aspect                                        1.045     about 1.1:1
+   east strip                          36.0      36.02     vertical tracks for the moved write
+                                                           port, and the outline's aspect
+   die width                                     314.71    70 + 2 x 98.55 + 11.61 + 36.02
+   die height                                    307.53    10.8 + 2 x 98.55 + 11.61 + 88.02
+   aspect                                        1.023     about 1.1:1
    ==================================  ========  ========  ======================================
 
 Slice origins lie on a grid of 0.432 um in x and 2.16 um in y, common
@@ -274,7 +274,12 @@ register) spilled into the west column and the corner east of S3, 200 to
 routing found the rows under the banks over S0 short of horizontal tracks
 by 84,571 in all (run top-r4): every sector fans out over the whole line
 buffer, the read data runs east to the fabric register, and over the banks
-only M6 runs east and west. At 70 um that overflow halved (run top-r5).
+only M6 runs east and west. At 70 um that overflow halved (run top-r5). At 70 um global routing still left 112 gcell
+edges without a free track above S1's north-west corner, where the read
+data running east meets the sectors of S1 and S3 running west (run
+top-r9). At 88 um, with the read data registered beside the banks, every
+congested edge keeps a free track (run top-r10). The east strip grew with
+the band to keep the outline near square.
 
 9 Top macros
 ============
@@ -297,10 +302,11 @@ The 18 line buffer banks (``fakeregfile_64x64``) stand in nine pairs along
 the north edge, from about 7 um off the west edge to 2 um short of the
 fabric port region. Each pair is an R0 bank and an MY bank back to back, so that both
 banks' pins face outwards and every gap between pairs holds the pins of two
-banks. The pairs stand 22.19 um apart, which leaves gaps of about 5.7 um. The
-banks' tops lie 0.62 um under the die's edge (y 261.09 to 289.09 um), so
-that the rows under them hold the combiner's write drivers and the read
-side's first registers. Banks b and b+9 hold the same sector bits of
+banks. The pairs stand 23.52 um apart, which leaves gaps of about 6.8 um. The
+bank row lies on the 2.16 um grid that rows and M4 tracks share, so that
+every bank pin lands on an M4 track (run top-r12), with the banks' tops
+0.89 um under the die's edge (y 278.64 to 306.64 um). The rows under them
+hold the combiner's write drivers and each pair's read register. Banks b and b+9 hold the same sector bits of
 sectors p and p+2 and form a pair. The pairs stand in falling order of the
 first sector bit of bank b from west to east (4/13, 8/17, 3/12, 7/16, 2/11,
 6/15, 1/10, 5/14, 0/9), as the slices' sector pins do, so that the four
@@ -320,7 +326,7 @@ Table 9 lists the placement blockages. Rows are cut out of every one of
 them before the taps go in, so that no tap or endcap lies there and no row
 is left without a tap. Rows are also cut 2 um round every macro.
 
-.. table:: Table 9. Keep-outs (run top-r5)
+.. table:: Table 9. Keep-outs (run top-r16)
 
    ====================  ======================  =======================  =========================================
    Keep-out              x (um)                  y (um)                   Reason
@@ -328,8 +334,8 @@ is left without a tap. Rows are also cut 2 um round every macro.
    vertical channel      168.53 to 180.14        10.80 to 219.51          plain routing to S1 and S3
    middle channel        69.98 to 278.69         109.35 to 120.96         plain routing to S1
    south channel         69.98 to 278.69         0 to 10.80               plain routing to S3
-   east strip            278.69 to 302.72        120.96 to 219.51         kept free for the moved write port
-   corner east of S3     278.69 to 302.72        0 to 120.96              no logic of its own; buffers there led
+   east strip            278.69 to 314.71        120.96 to 219.51         kept free for the moved write port
+   corner east of S3     278.69 to 314.71        0 to 120.96              no logic of its own; buffers there led
                                                                           routes to S3 round the die (run top-r3)
    ====================  ======================  =======================  =========================================
 
@@ -337,32 +343,62 @@ The east strip keeps its routing tracks: it is a placement blockage only.
 Its rows are cut, so the later move must add rows and taps there with the
 register it places.
 
-11 Fabric port registers
-========================
+11 Fenced registers
+==================
 
 The registers on the fabric port (``fab_valid``, ``fab_addr`` and
 ``fab_data`` out, ``fab_credit`` in, 1,195 in all) are found from the ports,
 through buffers and inverters, and fenced (an exclusive region) into the
-north-east corner under the ``fab_`` pins: x 206.72 to 302.72 um, y 265.71
-to 289.71 um. The fence leaves the band under it open, so that clock and
-repair buffers of these registers, which join no group, are legalized close
-by. The buffers that the flow puts on the fabric ports join the fence. Scan
-swapping makes every flop anew, so the fence is built after the swap.
+north-east corner under the ``fab_`` pins: x 218.71 to 314.71 um, y 283.53
+to 307.53 um. The gate that merges each one's synchronous reset into its D
+pin joins the fence too, because it was otherwise placed beside the reset
+synchronizer (run top-r14). The fence leaves the band under it open, so
+that clock and repair buffers of these registers, which join no group, are
+legalized close by. The buffers that the flow puts on the fabric ports join
+the fence. Scan swapping makes every flop anew, so the fence is built after
+the swap.
+
+S1 and S3 are reached only through the middle and south channels, where no
+cell may stand, and repair buffers for those routes were legalized round the
+channels (run top-r10). The top's registers that drive the west-edge pins of
+S1 and S3 (``rdq_gnt``, ``rdd_``, ``tile_``, ``rst_n``), with any inverter or
+buffer that serves that one pin, are therefore fenced at the west end of
+the slice's channel, and each pin gets one ``BUFx12f_ASAP7_75t_R`` there,
+whose wire to the pin is kept from repair. The slices' request outputs
+(``rdq_req``, ``rdq_addr``) get the same cell at the mouth as a receiver,
+but their registers stay free, because each feeds the shared-memory
+address registers along the whole west edge (run top-r12). The request
+wires keep to M4 to M7, whose resistance is about half that of M2 and M3.
+The other channel wires may use every layer, because M4 and M6 hold only
+about 420 tracks across a channel (run top-r15). Table 10 gives the fences.
+
+.. table:: Table 10. Channel mouth fences (run top-r16)
+
+   ========  =================  =================  ============  =============
+   Slice     x (um)             y (um)             Cells fenced  Pins driven
+   ========  =================  =================  ============  =============
+   u_slice1  60.98 to 69.98     83.16 to 147.16    686           451
+   u_slice3  60.98 to 69.98     0 to 64.00         686           451
+   ========  =================  =================  ============  =============
+
+The channel wires are the top's longest unbuffered routes, about 200 um
+each, and their delay of about 90 ps leaves these paths the closest to
+their limit (section 6).
 
 12 Top pins
 ===========
 
-Table 10 gives the sides of the top's ports. Horizontal pins are on M4 and
+Table 11 gives the sides of the top's ports. Horizontal pins are on M4 and
 M6, vertical pins on M5 and M7, two tracks apart at least.
 
-.. table:: Table 10. Top pin sides
+.. table:: Table 11. Top pin sides
 
    ==========================================  ======  =======================================
    Ports                                       Edge    Place
    ==========================================  ======  =======================================
    ``smem_req``, ``smem_addr``, ``smem_gnt``,  west    eight bands of 35.71 um from the south;
    ``smem_rdata``                                      band k holds banks k, 8+k, 16+k, 24+k
-   ``fab_``                                    north   x 206.72 to 300.72 um, over the fence
+   ``fab_``                                    north   x 218.80 to 303.25 um, over the fence
    ``clk``                                     south   x 61.98 to 65.98 um, where the slice
                                                        branches leave
    ``desc_``, ``apb_``, ``apb_pclk``,          south   x 2 to 59.98 um, under the west column
@@ -378,11 +414,11 @@ placed there and a port's buffer would be legalized far from it.
 13 Top power grid
 =================
 
-Table 11 gives the top's grid. The slices carry theirs up to M6 with their
+Table 12 gives the top's grid. The slices carry theirs up to M6 with their
 M6 straps as supply pins; the top's M7 straps cross them and drop onto those
 straps. The top's supply pins are its M7 straps.
 
-.. table:: Table 11. Top power grid
+.. table:: Table 12. Top power grid
 
    =========  ==========  ==========  ==========  ===========================================
    Layer      Width (um)  Pitch (um)  Direction   Role
@@ -435,9 +471,9 @@ registers' mean. The banks' inputs need about 50 ps of hold, and their
 address and write data nets fan out to many banks, where hold buffers cost
 setup.
 
-Table 12 gives the balance at SS after the tree of run top-r5.
+Table 13 gives the balance at SS after the tree of run top-r5.
 
-.. table:: Table 12. Clock balance at SS (run top-r5)
+.. table:: Table 13. Clock balance at SS (run top-r5)
 
    ========================================  ================
    Item                                      Value

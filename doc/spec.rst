@@ -345,19 +345,41 @@ the slice would be about half that size and would reach only 64 B per cycle,
 so 32 lanes come nearest the estimates and are kept. The RTL implements 32
 lanes only. Table 9 gives the counts.
 
-.. table:: Table 9. Cell counts (runs slice-r11 and top-r5)
+.. table:: Table 9. Cell counts (runs slice-r11 and top-r16)
 
    ==================  ===========  =========  ==========  ========  ========
    Level               Synthesized  Registers  Placed      Macros    Estimate
    ==================  ===========  =========  ==========  ========  ========
    tsu_slice           20,778       4,731      27,402      8         60,000
-   tsu_top own cells   39,402       17,474     71,870      20        35,000
-   whole unit          122,514      36,398     181,478     52        275,000
+   tsu_top own cells   41,456       18,942     71,164      20        35,000
+   whole unit          124,568      37,866     180,772     52        275,000
    ==================  ===========  =========  ==========  ========  ========
 
 Placed counts include port buffers, repair and hold buffers and, for the
 slice, its clock tree and routed repair. The top's placed count is taken
 before its clock tree.
+
+Table 10 gives each level's area after placement and the outline that
+follows from it. The slice is a square at 56% of its synthesized area
+(floorplan document, section 1), and the top places the four slices, their
+channels, the west column, the north band and the east strip in an outline
+of about 1.1:1 (floorplan document, section 8).
+
+.. table:: Table 10. Areas after placement (runs slice-r11 and top-r16)
+
+   ==================  ===============  ==========  ==================  ===========
+   Level               Standard cells   Macros      Outline             Aspect
+   ==================  ===============  ==========  ==================  ===========
+   tsu_slice           3,878 um2        1,873 um2   98.55 x 98.55 um    1.0:1
+   tsu_top own cells   11,936 um2       4,936 um2   314.71 x 307.53 um  1.023:1
+   four slices         15,512 um2       7,490 um2   4 x 9,712 um2
+   ==================  ===============  ==========  ==================  ===========
+
+The top's macros are the 18 line buffer banks and the two queue RAMs; the
+slices count as their own row. The slice's placed cells and banks fill 59%
+of its core, and the top's own cells and macros 29% of the area that the
+slices leave, because the band, the channels and the east strip are sized
+by their routes rather than by their cells.
 
 10 Floorplan and clocking
 =========================
