@@ -45,7 +45,10 @@ Table 1 lists the findings of the architecture review.
        ``tile_`` input register, the enable register and the credit counter
        run on the ungated clock, and the slot phase comes from the top with
        each tile.
-     - * four-state reset simulation from all-ones and random starts
+     - * four-state reset simulation from all-ones and random starts, on
+         the RTL and on the routed netlists of run top-r16 with the slice
+         of run slice-r12 (``make check-xcheck-netlist``: no control output
+         unknown in 10,216 samples); closed there
        * reset_core and reset_both (first descriptor to each slice after
          reset)
        * idle (credits returned while idle)
@@ -83,7 +86,11 @@ Table 1 lists the findings of the architecture review.
        tester uses them only in shift. The slice's scan ports carry input
        and output delays in both modes.
      - * signoff --early, func and shift, at both levels
-       * scan shift simulation through every chain
+       * scan shift simulation through all 16 slice chains and all 80 unit
+         chains of the routed netlists (``make check-scan check-scan-top``,
+         run top-r16), seen to fail on a broken chain
+       * whole sign-off in shift at both levels with no unconstrained
+         endpoint (runs slice-r12 and top-r16); closed there
    * - DR-5
      - If ``sec_pause`` stops the gather of tile n after tile n+2 has started
        its reads, tile n+2's first rotation writes staging words that the

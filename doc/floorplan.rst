@@ -473,23 +473,26 @@ setup.
 
 Table 13 gives the balance at SS after the tree of run top-r5.
 
-.. table:: Table 13. Clock balance at SS (run top-r5)
+.. table:: Table 13. Clock balance at SS (run top-r16)
 
    ========================================  ================
    Item                                      Value
    ========================================  ================
-   tree builder's latency range              543 to 571 ps
-   top registers, mean latency               555.5 ps
-   slice insertion delay (view)              396.6 ps
-   slice clk pins, arrival                   149 to 161 ps
-   slice registers, pin plus insertion       546 to 558 ps
-   slices against the top's mean             -9.5 to +2.1 ps
+   top registers, mean latency               518.8 ps
+   slice insertion delay (view)              372.7 ps
+   slice clk pins, arrival                   146.0 to 156.9 ps
+   slice registers, pin plus insertion       518.7 to 529.6 ps
+   slices against their sector registers     +1.2 to +11.4 ps
    ========================================  ================
 
+The flat timing run on the routed unit (run top-r16) reads the flops'
+mid arrivals from 479.4 to 598.3 ps, a spread of 119.0 ps against the
+limit of 120 ps, with the slices' means between 498.9 and 582.2 ps.
+
 The tree is 9 to 12 levels deep: the tree builder spreads its upper levels
-round the ring of the top's logic, so its latency leaves only about 80 ps
-under the 650 ps limit. The same view's insertion delay of 396.6 ps puts
-the slices' pins about 150 ps after the port. The unpadded branches came
+round the ring of the top's logic. In run top-r5 its latency left only
+about 80 ps under the 650 ps limit, and the view's insertion delay of
+396.6 ps put the slices' pins about 150 ps after the port. The unpadded branches came
 within 50 ps of that and took four pad buffers in all, so a top tree more
 than about 40 ps shorter would leave the slices late, which padding cannot
 mend: the branch buffer would then have to move closer to the pins.

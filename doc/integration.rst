@@ -198,6 +198,5 @@ request falls, so that a read overlapping the assertion of ``rst_n``
 returns either the whole snapshot or zero with ``apb_pslverr``.
 
 The sign-off crossing check finds exactly these crossings and passes on the
-top's netlist after the clock tree. It judges their structure only, not the
-stability of the held data or crossings between reset domains, and it has
-not yet run on a final layout of the top.
+top's final layout (run top-r16). It judges their structure only, not the
+stability of the held data or crossings between reset domains.

@@ -92,3 +92,9 @@ slice-r12,slice,68fde26,place,28.7,0.0,-10.2,,,5698.1,23405
 slice-r12,slice,68fde26,cts,8.6,0.0,8.1,,,5972.9,25416
 slice-r12,slice,68fde26,global_route,-59.5,-62.0,2.8,,,6034.0,26429
 slice-r12,slice,68fde26,final,-0.0,-0.0,7.7,,0,6034.3,26431
+top-r16,top,537afae,place,40.3,0.0,-8.3,,,55639.4,70431
+top-r16,top,537afae,cts,-45.7,-61.1,13.3,,,56534.7,80488
+top-r16,top,537afae,first_route,-74.2,-332.2,0.4,,,56534.7,80488
+top-r16,top,537afae,global_route,-52.2,-334.1,14.4,9325,,57451.8,94012
+top-r16,top,537afae,route,-0.9,-4.6,14.5,,8,57536.3,94646
+top-r16,top,537afae,final,-20.7,-175.8,14.3,,8,57536.3,94646
