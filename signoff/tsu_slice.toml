@@ -24,16 +24,20 @@ lef   = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_64x64.lef"
 lib   = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib"
 model = ["rtl/models/fakeregfile_64x64.sv"]
 
+# Inputs change no earlier than 40 ps after the mean clock: a top
+# register's clock-to-output and its channel driver, which flat timing at FF
+# found on every path into the slices (run top-r16). The top's hold check
+# against the slice's hold view holds the top to that.
 [[timing.port]]
 name       = ["*"]
 modes      = ["func"]
-input_pct  = [0.0, 55.0]
+input_pct  = [6.1, 55.0]
 output_pct = [0.0, 60.0]
 
 [[timing.port]]
 name       = ["*"]
 modes      = ["shift"]
-input_pct  = [0.0, 50.0]
+input_pct  = [0.5, 50.0]
 output_pct = [0.0, 50.0]
 
 [[timing.port]]

@@ -56,34 +56,23 @@ proc rise_arrival {pin} {
   return [expr {($early + $late) / 2}]
 }
 
-estimate_parasitics -placement
-set target [mean_clock_arrival clk slow]
-set buffer_delay 60.0
-set dbu [$block getDbUnitsPerMicron]
-set macro_buffers {}
-foreach entry $macro_clock_pins {
-  lassign $entry pin flops
-  set macro [$pin getInst]
-  set name [$macro getName]
-  if {[dict exists $macro_buffers $name]} {
-    $pin connect [dict get $macro_buffers $name]
-    continue
-  }
-  lassign [$pin getAvgXY] found x y
-
-  # Feeds: each nearby flop's leaf net and the net ahead of its leaf buffer
+# The tree net near a macro whose arrival plus the buffer's delay comes
+# closest to the target; a far net is charged 1 ps a micron.
+proc macro_feed {x y flops buffer_delay target} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set near {}
   foreach flop $flops {
     lassign [$flop getLocation] fx fy
     lappend near [list [expr {double(abs($fx - $x) + abs($fy - $y)) / $dbu}] $flop]
   }
   set best ""
+  set best_cost 0
   foreach item [lrange [lsort -real -index 0 $near] 0 15] {
     lassign $item distance flop
     set clock_pin [$flop findITerm CLK]
     set feeds [list [$clock_pin getNet] [rise_arrival [get_pins [$flop getName]/CLK]]]
     foreach driver [[$clock_pin getNet] getITerms] {
-      if {[$driver isOutputSignal] && [[[$driver getInst] getMaster] getName] eq $clock_buffer} {
+      if {[$driver isOutputSignal] && [[[$driver getInst] getMaster] getName] eq $::clock_buffer} {
         set input [[$driver getInst] findITerm A]
         lappend feeds [$input getNet] [rise_arrival [get_pins [[$driver getInst] getName]/A]]
       }
@@ -97,6 +86,24 @@ foreach entry $macro_clock_pins {
       }
     }
   }
+  return $best
+}
+
+estimate_parasitics -placement
+set target [mean_clock_arrival clk slow]
+set dbu [$block getDbUnitsPerMicron]
+set macro_buffers {}
+set macro_places {}
+foreach entry $macro_clock_pins {
+  lassign $entry pin flops
+  set macro [$pin getInst]
+  set name [$macro getName]
+  if {[dict exists $macro_buffers $name]} {
+    $pin connect [dict get $macro_buffers $name]
+    continue
+  }
+  lassign [$pin getAvgXY] found x y
+  set best [macro_feed $x $y $flops 60.0 $target]
 
   set index [dict size $macro_buffers]
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_buffer] clkbuf_macro_$index]
@@ -108,7 +115,28 @@ foreach entry $macro_clock_pins {
   $buffer setPlacementStatus PLACED
   $pin connect $net
   dict set macro_buffers $name $net
+  dict set macro_places $name [list $buffer $pin $x $y $flops]
 }
+global_connect
+
+# Second pass with each buffer's own delay into its macro, as estimated
+# once it stands. With the first guess of 60 ps the banks' clock pins came
+# up to 37 ps after the flops' mean on the routed slice (run slice-r12).
+estimate_parasitics -placement
+set moved 0
+dict for {name place} $macro_places {
+  lassign $place buffer pin x y flops
+  set input_arrival [rise_arrival [get_pins [$buffer getName]/A]]
+  set macro_arrival [rise_arrival [get_pins [[$pin getInst] getName]/[[$pin getMTerm] getName]]]
+  if {$input_arrival eq "" || $macro_arrival eq ""} continue
+  set best [macro_feed $x $y $flops [expr {$macro_arrival - $input_arrival}] $target]
+  set input [$buffer findITerm A]
+  if {$best eq [$input getNet]} continue
+  $input disconnect
+  $input connect $best
+  incr moved
+}
+puts "cts: $moved macro clock buffers moved to another feed"
 global_connect
 detailed_placement
 puts [format "cts: %d macro clock buffers, flops' mean arrival %.1f ps" [dict size $macro_buffers] $target]

@@ -17,15 +17,22 @@ set middle      [expr {$edge_width / 2}]
 set_pin_length -hor_length $pin_length -ver_length $pin_length
 
 # Tile handshake at the south end of the west edge, under the top's
-# descriptor queue; read requests and return data along the rest of it
-set tile_end [expr {0.2 * $edge_height}]
+# descriptor queue, then read requests and return data. S1 and S3 are
+# reached from channels below their south-west corners, so the read pins
+# stand low on the edge, the requests lowest: at 95 um up the edge the
+# request wires reached 470 ps of transition (run top-r16). At two M4
+# tracks apart the 424 read pins need 41 um of edge.
+set tile_end    [expr {0.07 * $edge_height}]
+set request_end [expr {0.22 * $edge_height}]
+set read_end    [expr {0.67 * $edge_height}]
 set_io_pin_constraint -region "left:2-$tile_end" -pin_names [port_names {rst_n tile_*}]
-set_io_pin_constraint -region "left:$tile_end-[expr {$edge_height - 2}]" \
-  -pin_names [port_names {rdq_* rdd_*}]
+set_io_pin_constraint -region "left:$tile_end-$request_end" -pin_names [port_names {rdq_*}]
+set_io_pin_constraint -region "left:$request_end-$read_end" -pin_names [port_names {rdd_*}]
 
 # Sectors and the pause on the north edge
 set_io_pin_constraint -region top:* -pin_names [port_names {sec_*}]
 
-# Clock in the middle of the south edge, scan beside it
+# Clock in the middle of the south edge. Scan at its west end, where the
+# top's channel drivers stand nearest.
 set_io_pin_constraint -region "bottom:[expr {$middle - 1}]-[expr {$middle + 1}]" -pin_names [port_names {clk}]
-set_io_pin_constraint -region bottom:* -pin_names [port_names {scan_*}]
+set_io_pin_constraint -region "bottom:2-14" -pin_names [port_names {scan_*}]

@@ -45,7 +45,7 @@ set place_density  0.65
 # The top's wires to the read, tile and sector pins load each output with
 # about 60 fF, and no top buffer may stand in between
 set output_port_buffer BUFx12f_ASAP7_75t_R
-set setup_margin   0
+set setup_margin   20
 set slew_margin    10
 set hold_margin    8
 
