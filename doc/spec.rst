@@ -70,6 +70,24 @@ began completes with that snapshot. During an ``apb_presetn`` reset alone the
 
 Both resets may be asserted together, in either order, from any state.
 
+2.2 Clock tree
+--------------
+
+The tree of ``clk`` must keep its skew within 120 ps and its insertion delay
+within 650 ps, at SS and at FF, measured on the routed unit with the four
+slices linked into the top and the extracted wires of both levels joined at
+the slice pins.
+
+Skew is the spread of the clock arrival over every sink of the tree at one
+corner: every flop of ``clk`` and every clock pin of the line buffer, queue
+and staging memories, inside the slices too. Each arrival is propagated from
+the ``clk`` port through the built tree without the OCV derate, and counts at
+the middle of its early and late value, which differ only by the pin
+capacitance ranges of the Liberty views. Insertion delay is the latest
+arrival. The derate is left out because timing analysis already applies it
+to every launch and capture path, where it counts only on the part that the
+two do not share, so it says nothing of how well the tree is balanced.
+
 3 Operation
 ===========
 

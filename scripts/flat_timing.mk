@@ -89,7 +89,7 @@ flat_spef_env    = $(if $(filter path,$(FLAT_PARASITICS)),SLICE_SPEF=$(FLAT_SLIC
 
 define flat_session
 $(6)/$(1).txt: $(4) $$(FLAT_TOP_NETLIST) $$(call flat_spef_inputs,$(5)) $$(FLAT_SDC) $$(FLAT_SCRIPTS)/flat_timing.tcl \
-               scripts/targets/kit_views.tcl
+               scripts/targets/kit_views.tcl scripts/targets/clock_sinks.tcl
 	@mkdir -p $(6)
 	@rm -f $$@
 	@echo "== flat timing $(1): top $$(FLAT_TOP_STAGE), slice $(4), parasitics $$(FLAT_PARASITICS)"

@@ -17,9 +17,12 @@ REQUIRED = [
     "setup_into_slices_failing_endpoints", "setup_out_of_slices_failing_endpoints",
     "hold_into_slices_failing_endpoints", "hold_out_of_slices_failing_endpoints",
     "setup_inside_a_level_failing_endpoints", "hold_inside_a_level_failing_endpoints",
-    "clock_unit_flops_pins", "clock_unit_flops_spread_ps", "clock_unit_flops_latest_ps",
-    "clock_unit_all_spread_ps", "clock_unit_all_latest_ps", "clock_registers_without_arrival",
+    "clock_sinks", "clock_earliest_ps", "clock_insertion_ps", "clock_skew_ps", "clock_sinks_without_arrival",
 ]
+CLOCK_DEFINITION = ("Clock skew is the spread of the clk arrival over every sink of the tree (flop and memory clock "
+                    "pins, inside the slices too) at one corner, insertion the latest arrival; each sink counts at "
+                    "the middle of its early and late arrival, propagated through the extracted tree without the "
+                    "OCV derate.")
 
 
 def read_session(path):
@@ -60,8 +63,8 @@ def main():
     parser = argparse.ArgumentParser(description="Judge the flat timing sessions of the unit.")
     parser.add_argument("sessions", nargs="+", help="CORNER_MODE.txt written by flat_timing.tcl")
     parser.add_argument("--summary", required=True)
-    parser.add_argument("--skew-limit", type=float, default=120.0, help="ps, over the flops of clk")
-    parser.add_argument("--insertion-limit", type=float, default=650.0, help="ps, at SS")
+    parser.add_argument("--skew-limit", type=float, default=120.0, help="ps, over every sink of clk")
+    parser.add_argument("--insertion-limit", type=float, default=650.0, help="ps")
     args = parser.parse_args()
 
     failures = []
@@ -74,7 +77,6 @@ def main():
         except (OSError, ValueError) as error:
             print(f"CHECK FAIL flat_timing: ERROR {error}")
             return 2
-        corner = name.split("_")[0]
         if name == os.path.splitext(os.path.basename(args.sessions[0]))[0]:
             lines += [f"read: {note}" for note in notes if note.split()[0] in
                       ("file", "slice", "top", "parasitics", "constraints", "liberty", "leaf", "the")]
@@ -84,7 +86,7 @@ def main():
                            ("unconstrained_endpoints", "unconstrained endpoints"),
                            ("unclocked_register_pins", "register clock pins without a clock"),
                            ("other_setup_warnings", "other check_setup warnings (loops, generated clocks)"),
-                           ("clock_registers_without_arrival", "clk registers without a clock arrival")):
+                           ("clock_sinks_without_arrival", "clk sinks without a clock arrival")):
             if float(figures[key]) > 0:
                 failures.append(f"{name} {figures[key]} {label}")
         for check in ("setup", "hold"):
@@ -101,15 +103,13 @@ def main():
                 failures.append(f"{name} {check} WNS {worst:.1f} ps, TNS {figures[f'{check}_tns_ps']} ps, "
                                 f"{figures[f'{check}_failing_endpoints']} failing endpoints, worst at "
                                 f"{figures.get(f'{check}_worst_endpoint', '?')}")
-        spread = float(figures["clock_unit_flops_spread_ps"])
-        latest = float(figures["clock_unit_flops_latest_ps"])
-        clock_rows.append((name, figures["clock_unit_flops_pins"], figures["clock_unit_flops_earliest_ps"],
-                           latest, spread, figures["clock_unit_flops_late_max_ps"],
-                           figures["clock_unit_all_spread_ps"], figures["clock_unit_all_latest_ps"]))
-        if corner == "SS" and spread > args.skew_limit:
-            failures.append(f"{name} clock spread over the flops {spread:.1f} ps above {args.skew_limit:g}")
-        if corner == "SS" and latest > args.insertion_limit:
-            failures.append(f"{name} clock insertion {latest:.1f} ps above {args.insertion_limit:g}")
+        skew = float(figures["clock_skew_ps"])
+        insertion = float(figures["clock_insertion_ps"])
+        clock_rows.append((name, figures["clock_sinks"], float(figures["clock_earliest_ps"]), insertion, skew))
+        if skew > args.skew_limit:
+            failures.append(f"{name} clock skew {skew:.1f} ps above {args.skew_limit:g}")
+        if insertion > args.insertion_limit:
+            failures.append(f"{name} clock insertion {insertion:.1f} ps above {args.insertion_limit:g}")
         if usage:
             lines.append(f"run: {name} {usage['elapsed_s']:.0f} s, {usage['max_rss_gb']:.2f} GB")
 
@@ -123,20 +123,17 @@ def main():
     lines.append("Worst is the worst slack, the WNS where it is negative. Boundary columns give the worst slack of paths through a slice input or output pin, and the "
                  "failing endpoints whose worst path enters a slice, leaves one, or stays inside one level.")
     lines.append("")
-    lines.append(f"{'session':<10} {'flops':>7} {'earliest':>9} {'latest':>9} {'spread':>8} {'late max':>9} "
-                 f"{'spread with banks':>18} {'latest with banks':>18}")
-    for name, pins, earliest, latest, spread, late_max, all_spread, all_latest in clock_rows:
-        lines.append(f"{name:<10} {pins:>7} {float(earliest):>9.1f} {latest:>9.1f} {spread:>8.1f} "
-                     f"{float(late_max):>9.1f} {float(all_spread):>18.1f} {float(all_latest):>18.1f}")
+    lines.append(f"{'session':<10} {'sinks':>7} {'earliest':>9} {'insertion':>10} {'skew':>7}")
+    for name, sinks, earliest, insertion, skew in clock_rows:
+        lines.append(f"{name:<10} {sinks:>7} {earliest:>9.1f} {insertion:>10.1f} {skew:>7.1f}")
     lines.append("")
-    lines.append("Clock arrivals in ps at the clk pins of edge-triggered registers, each the middle of its early "
-                 "and late arrival; late max is the latest derated arrival.")
+    lines.append(CLOCK_DEFINITION + " Arrivals in ps from the clk port.")
     lines.append("")
     for failure in failures:
         lines.append(f"CHECK FAIL flat_timing: {failure}")
     if not failures:
         lines.append("CHECK PASS flat_timing: no negative slack, every driver annotated, every endpoint "
-                     "constrained, clock spread and insertion within limits at SS")
+                     "constrained, clock skew and insertion within limits")
     with open(args.summary, "w") as handle:
         handle.write("\n".join(lines) + "\n")
     print("\n".join(lines))

@@ -69,7 +69,9 @@ note "top stage [env_or TOP_STAGE unknown]"
 # ----------------------------------------------------------------------------
 # Views
 # ----------------------------------------------------------------------------
-source [file dirname [file normalize [info script]]]/../targets/kit_views.tcl
+set target_scripts [file dirname [file normalize [info script]]]/../targets
+source $target_scripts/kit_views.tcl
+source $target_scripts/clock_sinks.tcl
 read_kit_liberty $corner
 note "liberty libraries [llength [get_libs *]] at $corner"
 
@@ -340,57 +342,45 @@ foreach {check delay} {setup max hold min} {
 note "full worst paths in $paths_file"
 
 # ----------------------------------------------------------------------------
-# Clock arrival at every register of clk
+# Clock skew and insertion delay of clk
 # ----------------------------------------------------------------------------
-# Each pin counts at the middle of its early and late arrival, as the port
-# budgets' mean arrival does. Flops and banks are kept apart because the
-# banks get their own clock buffer at both levels.
+# Measured as check-clock measures them: the OCV derate is taken off, and
+# each sink counts at the middle of its early and late arrival.
+unset_timing_derate
 set groups [dict create]
-foreach pin [all_registers -clock [get_clocks clk] -edge_triggered -clock_pins] {
-  set late [get_property $pin arrival_max_rise]
-  set early [get_property $pin arrival_min_rise]
-  if {$late eq "" || $early eq ""} {
-    dict lappend groups unclocked [get_full_name $pin]
+set without_arrival 0
+dict for {name pin} [clock_sinks clk] {
+  set arrival [sink_arrival $pin]
+  if {![llength $arrival]} {
+    incr without_arrival
     continue
   }
-  set instance [$pin instance]
-  set name [get_full_name $pin]
-  set level [side $name]
-  set kind [expr {[string match fake* [get_property $instance ref_name]] ? "banks" : "flops"}]
-  set arrival [expr {($early + $late) / 2.0}]
-  foreach group [list "unit_$kind" "${level}_$kind" unit_all] {
-    dict lappend groups $group [list $arrival $late $name]
+  set master [get_property [get_cells -of_objects $pin] ref_name]
+  foreach group [list [sink_class $name $master tsu_top] all_sinks] {
+    dict lappend groups $group [list [lindex $arrival 0] $name]
   }
 }
-section "clock arrival of clk at $corner"
-puts $out [format "%-16s %7s %9s %9s %9s %9s %9s" group pins earliest latest spread mean late_max]
-foreach group [concat unit_all unit_flops unit_banks top_flops top_banks \
-                 [lmap slice $slices { string cat $slice _flops }] [lmap slice $slices { string cat $slice _banks }]] {
-  if {![dict exists $groups $group]} {
-    figure clock_${group}_pins 0
-    continue
-  }
+figure clock_sinks_without_arrival $without_arrival
+
+section "clock arrival of clk at $corner, without derate"
+puts $out [format "%-28s %7s %9s %9s %9s %9s" group sinks earliest latest spread mean]
+foreach group [concat all_sinks [lsort [dict keys [dict remove $groups all_sinks]]]] {
   set entries [lsort -real -index 0 [dict get $groups $group]]
   set arrivals [lmap entry $entries { lindex $entry 0 }]
   set earliest [lindex $arrivals 0]
   set latest [lindex $arrivals end]
   set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-  set late_max [tcl::mathfunc::max {*}[lmap entry $entries { lindex $entry 1 }]]
-  puts $out [format "%-16s %7d %9.1f %9.1f %9.1f %9.1f %9.1f" $group [llength $arrivals] \
-               $earliest $latest [expr {$latest - $earliest}] $mean $late_max]
-  figure clock_${group}_pins [llength $arrivals]
-  figure clock_${group}_earliest_ps [format %.1f $earliest]
-  figure clock_${group}_latest_ps [format %.1f $latest]
-  figure clock_${group}_spread_ps [format %.1f [expr {$latest - $earliest}]]
-  figure clock_${group}_mean_ps [format %.1f $mean]
-  figure clock_${group}_late_max_ps [format %.1f $late_max]
-  if {$group eq "unit_flops"} {
-    note "earliest flop [lindex $entries 0 2]"
-    note "latest flop [lindex $entries end 2]"
+  puts $out [format "%-28s %7d %9.1f %9.1f %9.1f %9.1f" $group [llength $arrivals] \
+               $earliest $latest [expr {$latest - $earliest}] $mean]
+  if {$group eq "all_sinks"} {
+    figure clock_sinks [llength $arrivals]
+    figure clock_earliest_ps [format %.1f $earliest]
+    figure clock_insertion_ps [format %.1f $latest]
+    figure clock_skew_ps [format %.1f [expr {$latest - $earliest}]]
+    note "earliest sink [lindex $entries 0 1]"
+    note "latest sink [lindex $entries end 1]"
   }
 }
-set unclocked_registers [expr {[dict exists $groups unclocked] ? [llength [dict get $groups unclocked]] : 0}]
-figure clock_registers_without_arrival $unclocked_registers
 
 progress "clock arrivals taken"
 puts $out "\nEND flat_timing $corner $mode"
