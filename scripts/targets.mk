@@ -39,20 +39,30 @@ check-slvt-fault:
 # ----------------------------------------------------------------------------
 # Utilization
 # ----------------------------------------------------------------------------
-UTIL_SLICE     ?= $(call latest,slice,,,,place.def,$(BUILD)/slice/place/place.def)
-UTIL_TOP       ?= $(call latest,top,,,,place.def,$(BUILD)/top/place/place.def)
-UTIL_SLICE_LEF ?= $(firstword $(wildcard $(BUILD)/slice/abstract/tsu_slice.lef) \
-                              $(BUILD)/top/standin/tsu_slice_standin.lef)
-UTIL_TARGET    ?= 56
-UTIL_TOLERANCE ?= 3
+# Judged at synthesis, flops as their scan twins, as the outline is sized;
+# the placed and routed figures stand beside it
+UTIL_SYNTH        ?= $(BUILD)/slice/synth/tsu_slice.v
+UTIL_PLACED       ?= $(wildcard $(BUILD)/slice/place/place.def)
+UTIL_ROUTED       ?= $(wildcard $(BUILD)/slice/final/final.def)
+UTIL_OUTLINE      ?= $(firstword $(UTIL_ROUTED) $(UTIL_PLACED) $(BUILD)/slice/floorplan/floorplan.def)
+UTIL_TOP          ?= $(call latest,top,,,,place.def,$(BUILD)/top/place/place.def)
+UTIL_SLICE_LEF    ?= $(firstword $(wildcard $(BUILD)/slice/abstract/tsu_slice.lef) \
+                                 $(BUILD)/top/standin/tsu_slice_standin.lef)
+UTIL_SCAN_TWINS   := flow/common/kit.tcl
+UTIL_SCAN_EXCLUDE ?= $(shell sed -n 's/^set scan_exclude *{\(.*\)}/\1/p' flow/slice/settings.tcl)
+UTIL_TARGET       ?= 56
+UTIL_TOLERANCE    ?= 1
+UTIL_COMMAND       = $(PYTHON) $(TARGETS)/utilization.py --synth $(UTIL_SYNTH) --outline $(UTIL_OUTLINE) \
+                     --scan-twins $(UTIL_SCAN_TWINS) --scan-exclude $(foreach pattern,$(UTIL_SCAN_EXCLUDE),'$(pattern)') \
+                     --target $(UTIL_TARGET) --tolerance $(UTIL_TOLERANCE)
 
 .PHONY: check-util check-util-fault
 check-util:
-	$(PYTHON) $(TARGETS)/utilization.py --slice $(UTIL_SLICE) --top $(UTIL_TOP) \
-	  --lef $(KIT_LEFS) $(UTIL_SLICE_LEF) --target $(UTIL_TARGET) --tolerance $(UTIL_TOLERANCE)
+	$(UTIL_COMMAND) $(if $(UTIL_PLACED),--placed $(UTIL_PLACED)) $(if $(UTIL_ROUTED),--routed $(UTIL_ROUTED)) \
+	  $(if $(wildcard $(UTIL_TOP)),--top $(UTIL_TOP)) --lef $(KIT_LEFS) $(UTIL_SLICE_LEF)
 
-# Cell LEFs whose every cell is three times as wide, so the same placement
-# fills far more of the core
+# Cell LEFs whose every cell is three times as wide, so the same netlist
+# fills far more of the outline
 UTIL_FAULT_LEFS := $(foreach vt,R L SL,$(TARGETS_DIR)/fault/cells_$(vt).lef)
 
 $(TARGETS_DIR)/fault/cells_%.lef: $(KIT_LEF_DIR)/asap7sc7p5t_28_%_1x_220121a.lef
@@ -60,10 +70,8 @@ $(TARGETS_DIR)/fault/cells_%.lef: $(KIT_LEF_DIR)/asap7sc7p5t_28_%_1x_220121a.lef
 	awk '/^MACRO /{ inside = 1 } /^SITE /{ inside = 0 } inside && $$1 == "SIZE" { $$2 = 3 * $$2 } { print }' $< > $@
 
 check-util-fault: $(UTIL_FAULT_LEFS)
-	$(EXPECT_FAIL) --pattern '^CHECK FAIL utilization: slice at .* above' -- \
-	  $(PYTHON) $(TARGETS)/utilization.py --slice $(UTIL_SLICE) \
-	  --lef $(filter-out %_1x_220121a.lef,$(KIT_LEFS)) $(UTIL_FAULT_LEFS) \
-	  --target $(UTIL_TARGET) --tolerance $(UTIL_TOLERANCE)
+	$(EXPECT_FAIL) --pattern '^CHECK FAIL utilization: slice at .* at synthesis, above' -- \
+	  $(UTIL_COMMAND) --lef $(filter-out %_1x_220121a.lef,$(KIT_LEFS)) $(UTIL_FAULT_LEFS)
 
 # ----------------------------------------------------------------------------
 # Four-state reset run
@@ -124,12 +132,15 @@ check-xcheck-fault: $(XCHECK_DIR)/fault/status
 	  $(PYTHON) $(TARGETS)/xcheck_report.py $(XCHECK_DIR)/fault/sim.log $< --label fault
 
 # ----------------------------------------------------------------------------
-# Clock skew and insertion delay, flat over the unit
+# Clock skew and insertion delay, slice alone and the whole unit
 # ----------------------------------------------------------------------------
-CLOCK_DIR     := $(TARGETS_DIR)/clock
+CLOCK_DIR     ?= $(TARGETS_DIR)/clock
+CLOCK_CORNERS := SS FF
+CLOCK_SLICES  := u_slice0 u_slice1 u_slice2 u_slice3
 STA_TOOL      ?= sta
 OPENROAD      ?= openroad
 CLOCK_RUN      = $(STA_TOOL) -no_init -exit
+JOIN_SPEF     := scripts/flat_timing/join_spef.py
 
 # Latest stage with a DEF, and whether its clock tree is built
 stage_of  = $(firstword $(foreach stage,final route cts place,$(if $(wildcard $(BUILD)/$(1)/$(stage)/$(stage).def),$(stage))))
@@ -139,12 +150,17 @@ CLOCK_SLICE_STAGE := $(call stage_of,slice)
 CLOCK_TOP_STAGE   := $(call stage_of,top)
 
 # A routed level brings its own netlist and extracted SPEF. Earlier stages
-# get both from their DEF, with wires estimated from the placement.
+# get both from their DEF, with wires estimated from the placement. Other
+# databases, such as a frozen copy of a routed run, are read by setting the
+# four file variables; a final netlist counts as one with its tree.
 extracted = $(and $(filter final,$(2)),$(wildcard $(BUILD)/$(1)/final/final.v),$(wildcard $(BUILD)/$(1)/final/final.spef))
-CLOCK_SLICE_NETLIST = $(if $(call extracted,slice,$(CLOCK_SLICE_STAGE)),$(BUILD)/slice/final/final.v,$(CLOCK_DIR)/slice_$(CLOCK_SLICE_STAGE).v)
-CLOCK_SLICE_SPEF    = $(if $(call extracted,slice,$(CLOCK_SLICE_STAGE)),$(BUILD)/slice/final/final.spef,$(CLOCK_DIR)/slice_$(CLOCK_SLICE_STAGE).spef)
-CLOCK_TOP_NETLIST   = $(if $(call extracted,top,$(CLOCK_TOP_STAGE)),$(BUILD)/top/final/final.v,$(CLOCK_DIR)/top_$(CLOCK_TOP_STAGE).v)
-CLOCK_TOP_SPEF      = $(if $(call extracted,top,$(CLOCK_TOP_STAGE)),$(BUILD)/top/final/final.spef,$(CLOCK_DIR)/top_$(CLOCK_TOP_STAGE).spef)
+CLOCK_SLICE_NETLIST ?= $(if $(call extracted,slice,$(CLOCK_SLICE_STAGE)),$(BUILD)/slice/final/final.v,$(CLOCK_DIR)/slice_$(CLOCK_SLICE_STAGE).v)
+CLOCK_SLICE_SPEF    ?= $(if $(call extracted,slice,$(CLOCK_SLICE_STAGE)),$(BUILD)/slice/final/final.spef,$(CLOCK_DIR)/slice_$(CLOCK_SLICE_STAGE).spef)
+CLOCK_TOP_NETLIST   ?= $(if $(call extracted,top,$(CLOCK_TOP_STAGE)),$(BUILD)/top/final/final.v,$(CLOCK_DIR)/top_$(CLOCK_TOP_STAGE).v)
+CLOCK_TOP_SPEF      ?= $(if $(call extracted,top,$(CLOCK_TOP_STAGE)),$(BUILD)/top/final/final.spef,$(CLOCK_DIR)/top_$(CLOCK_TOP_STAGE).spef)
+tree_of              = $(if $(filter %/final.v,$(1)),1,$(call has_tree,$(2)))
+CLOCK_SLICE_TREE    ?= $(call tree_of,$(CLOCK_SLICE_NETLIST),$(CLOCK_SLICE_STAGE))
+CLOCK_TOP_TREE      ?= $(call tree_of,$(CLOCK_TOP_NETLIST),$(CLOCK_TOP_STAGE))
 
 # def_netlist LEVEL, STAGE, LEF FILES
 define def_netlist
@@ -158,59 +174,85 @@ endef
 $(foreach stage,place cts route final,$(eval $(call def_netlist,slice,$(stage),$(KIT_LEFS))))
 $(foreach stage,place cts route final,$(eval $(call def_netlist,top,$(stage),$(KIT_LEFS) $(UTIL_SLICE_LEF))))
 
-$(CLOCK_DIR)/latency_slice.txt: $(CLOCK_SLICE_NETLIST) $(CLOCK_SLICE_SPEF) $(TARGETS)/clock_tree.tcl $(TARGETS)/kit_views.tcl
+# One SPEF for the unit, each boundary net joined across its slice pin
+$(CLOCK_DIR)/unit.spef: $(CLOCK_SLICE_SPEF) $(CLOCK_TOP_SPEF) $(JOIN_SPEF)
 	@mkdir -p $(@D)
-	LEVEL=slice OUTPUT=$@ SLICE_NETLIST=$(CLOCK_SLICE_NETLIST) SLICE_SPEF=$(CLOCK_SLICE_SPEF) \
-	  SLICE_TREE=$(call has_tree,$(CLOCK_SLICE_STAGE)) \
-	  $(CLOCK_RUN) $(TARGETS)/clock_tree.tcl > $(CLOCK_DIR)/slice.log 2>&1 || { rm -f $@; tail -20 $(CLOCK_DIR)/slice.log; exit 1; }
+	$(PYTHON) $(JOIN_SPEF) --top $(CLOCK_TOP_SPEF) --slice $(CLOCK_SLICE_SPEF) --instances $(CLOCK_SLICES) \
+	  --output $@ > $(CLOCK_DIR)/unit_spef.log || { cat $(CLOCK_DIR)/unit_spef.log; rm -f $@; exit 1; }
 
-$(CLOCK_DIR)/latency_unit.txt: $(CLOCK_SLICE_NETLIST) $(CLOCK_SLICE_SPEF) $(CLOCK_TOP_NETLIST) $(CLOCK_TOP_SPEF) \
-                               $(TARGETS)/clock_tree.tcl $(TARGETS)/kit_views.tcl
+$(CLOCK_DIR)/slice_%.tsv: $(CLOCK_SLICE_NETLIST) $(CLOCK_SLICE_SPEF) $(TARGETS)/clock_tree.tcl $(TARGETS)/clock_sinks.tcl $(TARGETS)/kit_views.tcl
 	@mkdir -p $(@D)
-	LEVEL=unit OUTPUT=$@ SLICE_NETLIST=$(CLOCK_SLICE_NETLIST) SLICE_SPEF=$(CLOCK_SLICE_SPEF) \
-	  TOP_NETLIST=$(CLOCK_TOP_NETLIST) TOP_SPEF=$(CLOCK_TOP_SPEF) \
-	  SLICE_TREE=$(call has_tree,$(CLOCK_SLICE_STAGE)) TOP_TREE=$(call has_tree,$(CLOCK_TOP_STAGE)) \
-	  $(CLOCK_RUN) $(TARGETS)/clock_tree.tcl > $(CLOCK_DIR)/unit.log 2>&1 || { rm -f $@; tail -20 $(CLOCK_DIR)/unit.log; exit 1; }
+	LEVEL=slice CORNER=$* OUTPUT=$@ SLICE_NETLIST=$(CLOCK_SLICE_NETLIST) SLICE_SPEF=$(CLOCK_SLICE_SPEF) \
+	  SLICE_TREE=$(CLOCK_SLICE_TREE) \
+	  $(CLOCK_RUN) $(TARGETS)/clock_tree.tcl > $(CLOCK_DIR)/slice_$*.log 2>&1 \
+	  || { rm -f $@; tail -20 $(CLOCK_DIR)/slice_$*.log; exit 1; }
+
+$(CLOCK_DIR)/unit_%.tsv: $(CLOCK_SLICE_NETLIST) $(CLOCK_TOP_NETLIST) $(CLOCK_DIR)/unit.spef \
+                         $(TARGETS)/clock_tree.tcl $(TARGETS)/clock_sinks.tcl $(TARGETS)/kit_views.tcl
+	@mkdir -p $(@D)
+	LEVEL=unit CORNER=$* OUTPUT=$@ SLICE_NETLIST=$(CLOCK_SLICE_NETLIST) TOP_NETLIST=$(CLOCK_TOP_NETLIST) \
+	  UNIT_SPEF=$(CLOCK_DIR)/unit.spef SLICE_TREE=$(CLOCK_SLICE_TREE) TOP_TREE=$(CLOCK_TOP_TREE) \
+	  $(CLOCK_RUN) $(TARGETS)/clock_tree.tcl > $(CLOCK_DIR)/unit_$*.log 2>&1 \
+	  || { rm -f $@; tail -20 $(CLOCK_DIR)/unit_$*.log; exit 1; }
 
 .PHONY: check-clock check-clock-fault
-check-clock: $(CLOCK_DIR)/latency_slice.txt $(CLOCK_DIR)/latency_unit.txt
-	@echo "stages read: slice $(CLOCK_SLICE_STAGE), top $(CLOCK_TOP_STAGE)"
-	$(PYTHON) $(TARGETS)/clock_report.py $^
+check-clock: $(foreach level,slice unit,$(foreach corner,$(CLOCK_CORNERS),$(CLOCK_DIR)/$(level)_$(corner).tsv))
+	$(PYTHON) $(TARGETS)/clock_report.py $^ --breakdown $(CLOCK_DIR)/breakdown.txt
 
-# Half of the slice's first level of clock buffers turned into hold delay
-# cells, which delays the registers behind them against the rest
-$(CLOCK_DIR)/fault/latency_slice.txt: $(CLOCK_SLICE_NETLIST) $(CLOCK_SLICE_SPEF) $(TARGETS)/clock_tree.tcl FORCE_XCHECK
+# Every clock buffer of the slice's tree with an odd index at its level
+# turned into a hold delay cell, which delays the sinks behind them against
+# the rest
+CLOCK_FAULT_DIR := $(CLOCK_DIR)/fault
+
+$(CLOCK_FAULT_DIR)/slice.v: $(CLOCK_SLICE_NETLIST)
 	@mkdir -p $(@D)
-	sed -E 's/^( *)BUFx[0-9]+[a-z]*_ASAP7_75t_(R|L|SL) (clkbuf_1_1_)/\1HB4xp67_ASAP7_75t_R \3/' $(CLOCK_SLICE_NETLIST) > $(@D)/slice.v
-	@test $$(grep -c '^ *HB4xp67_ASAP7_75t_R clkbuf_1_1_' $(@D)/slice.v) -gt 0 || { echo "check-clock-fault: no buffer changed"; exit 1; }
-	LEVEL=slice OUTPUT=$@ SLICE_NETLIST=$(@D)/slice.v SLICE_SPEF=$(CLOCK_SLICE_SPEF) SLICE_TREE=1 \
-	  $(CLOCK_RUN) $(TARGETS)/clock_tree.tcl > $(@D)/slice.log 2>&1 || { rm -f $@; tail -20 $(@D)/slice.log; exit 1; }
+	sed -E 's/^( *)BUFx[0-9]+[a-z]*_ASAP7_75t_(R|L|SL) (clkbuf_[0-9]+_[0-9]*[13579]_)/\1HB4xp67_ASAP7_75t_R \3/' $< > $@
+	@test $$(grep -c '^ *HB4xp67_ASAP7_75t_R clkbuf_' $@) -gt 0 || { echo "check-clock-fault: no buffer changed"; rm -f $@; exit 1; }
 
-check-clock-fault: $(CLOCK_DIR)/fault/latency_slice.txt
-	$(EXPECT_FAIL) --pattern '^CHECK FAIL clock: slice: (skew|insertion)' -- \
-	  $(PYTHON) $(TARGETS)/clock_report.py $<
+$(CLOCK_FAULT_DIR)/slice_%.tsv: $(CLOCK_FAULT_DIR)/slice.v $(CLOCK_SLICE_SPEF) $(TARGETS)/clock_tree.tcl $(TARGETS)/clock_sinks.tcl
+	LEVEL=slice CORNER=$* OUTPUT=$@ SLICE_NETLIST=$< SLICE_SPEF=$(CLOCK_SLICE_SPEF) SLICE_TREE=1 \
+	  $(CLOCK_RUN) $(TARGETS)/clock_tree.tcl > $(CLOCK_FAULT_DIR)/slice_$*.log 2>&1 \
+	  || { rm -f $@; tail -20 $(CLOCK_FAULT_DIR)/slice_$*.log; exit 1; }
+
+check-clock-fault: $(foreach corner,$(CLOCK_CORNERS),$(CLOCK_FAULT_DIR)/slice_$(corner).tsv)
+	$(EXPECT_FAIL) --pattern '^CHECK FAIL clock: slice at SS: (skew|insertion)' -- \
+	  $(PYTHON) $(TARGETS)/clock_report.py $^
 
 # ----------------------------------------------------------------------------
 # Static IR drop, slice and top added
 # ----------------------------------------------------------------------------
-IR_SLICE_REPORT ?= $(BUILD)/signoff/tsu_slice/report.json
-IR_TOP_REPORT   ?= $(BUILD)/signoff/tsu_top/report.json
+SIGNOFF_REPORTS ?= $(BUILD)/signoff
+IR_SLICE_REPORT ?= $(SIGNOFF_REPORTS)/tsu_slice/report.json
+IR_TOP_REPORT   ?= $(SIGNOFF_REPORTS)/tsu_top/report.json
+IR_ECO_REPORT   ?= $(SIGNOFF_REPORTS)/tsu_top_eco/report.json
 IR_LIMIT        ?= 3.0
+IR_SUM           = $(PYTHON) $(TARGETS)/ir_sum.py --slice $(IR_SLICE_REPORT) --limit $(IR_LIMIT)
 
-.PHONY: check-ir check-ir-fault
+.PHONY: check-ir check-ir-eco check-ir-fault
 check-ir:
-	$(PYTHON) $(TARGETS)/ir_sum.py --slice $(IR_SLICE_REPORT) --top $(IR_TOP_REPORT) --limit $(IR_LIMIT)
+	$(IR_SUM) --top $(IR_TOP_REPORT) --label base
 
-# Two reports whose drops add to more than the limit
+check-ir-eco:
+	$(IR_SUM) --top $(IR_ECO_REPORT) --label eco
+
+# Two reports whose VSS drops add to more than the limit, and a drop item
+# that the script cannot read
+IR_FAULT_ITEM = {"name": "drop/$(1)", "status": "pass", "text": "$(2) % (at most 2), 1.0 mV at cell (1.0, 1.0)"}
+
 check-ir-fault:
 	@mkdir -p $(TARGETS_DIR)/fault
-	printf '{"name": "slice_fault", "checks": {"ir": {"status": "pass"}}, "figures": {"ir_drop_pct": 1.6}}\n' \
-	  > $(TARGETS_DIR)/fault/ir_slice.json
-	printf '{"name": "top_fault", "checks": {"ir": {"status": "pass"}}, "figures": {"ir_drop_pct": 1.9}}\n' \
-	  > $(TARGETS_DIR)/fault/ir_top.json
-	$(EXPECT_FAIL) --pattern '^CHECK FAIL ir: slice and top together 3.500%' -- \
+	printf '{"name": "slice_fault", "figures": {"ir_drop_pct": 1.6}, "checks": {"ir": {"status": "pass", "items": [%s, %s]}}}\n' \
+	  '$(call IR_FAULT_ITEM,VDD,0.5)' '$(call IR_FAULT_ITEM,VSS,1.6)' > $(TARGETS_DIR)/fault/ir_slice.json
+	printf '{"name": "top_fault", "figures": {"ir_drop_pct": 1.9}, "checks": {"ir": {"status": "pass", "items": [%s, %s]}}}\n' \
+	  '$(call IR_FAULT_ITEM,VDD,1.2)' '$(call IR_FAULT_ITEM,VSS,1.9)' > $(TARGETS_DIR)/fault/ir_top.json
+	printf '{"name": "top_unread", "figures": {"ir_drop_pct": 1.9}, "checks": {"ir": {"status": "pass", "items": [%s]}}}\n' \
+	  '{"name": "drop/VSS", "text": "1.9 percent"}' > $(TARGETS_DIR)/fault/ir_unread.json
+	$(EXPECT_FAIL) --pattern '^CHECK FAIL ir: base VSS slice and top together 3.500%' -- \
 	  $(PYTHON) $(TARGETS)/ir_sum.py --slice $(TARGETS_DIR)/fault/ir_slice.json \
 	  --top $(TARGETS_DIR)/fault/ir_top.json --limit $(IR_LIMIT)
+	$(EXPECT_FAIL) --status 2 --pattern '^ir: ERROR base: .*unparsed ir item drop/VSS' -- \
+	  $(PYTHON) $(TARGETS)/ir_sum.py --slice $(TARGETS_DIR)/fault/ir_slice.json \
+	  --top $(TARGETS_DIR)/fault/ir_unread.json --limit $(IR_LIMIT)
 
 # ----------------------------------------------------------------------------
 # Scan shift through every chain
@@ -262,15 +304,25 @@ check-scan-fault: $(SCAN_DIR)/fault/status
 # ----------------------------------------------------------------------------
 # Idle power ratio
 # ----------------------------------------------------------------------------
-POWER_DIR     := $(TARGETS_DIR)/power
 POWER_BENCH   := $(TARGETS)/tsu_power_tb.sv
-POWER_TOP     ?= $(XCHECK_NET_TOP)
-POWER_SLICE   ?= $(XCHECK_NET_SLICE)
 POWER_LIMIT   ?= 15
-POWER_SPEF     = $(if $(filter %/final.v,$(1)),$(wildcard $(dir $(1))final.spef))
-POWER_SESSION  = SCOPE=tsu_power_tb/u_bench/dut SLICE_NETLIST=$(POWER_SLICE) TOP_NETLIST=$(POWER_TOP) \
-                 SLICE_SPEF=$(call POWER_SPEF,$(POWER_SLICE)) TOP_SPEF=$(call POWER_SPEF,$(POWER_TOP)) \
-                 $(STA_TOOL) -no_init -exit $(TARGETS)/idle_power.tcl
+
+# Revision of the top: base, or eco for the write-port move
+POWER_REVISION ?= base
+POWER_DIR      := $(TARGETS_DIR)/power/$(POWER_REVISION)
+ECO_BUILD      ?= $(BUILD)/eco
+POWER_TOP_base := $(BUILD)/top/final/final.v
+POWER_TOP_eco  := $(ECO_BUILD)/final/final.v
+POWER_TOP      ?= $(POWER_TOP_$(POWER_REVISION))
+POWER_SLICE    ?= $(BUILD)/slice/final/final.v
+
+# A routed netlist brings the extracted parasitics beside it
+POWER_SPEF        = $(if $(filter %/final.v,$(1)),$(wildcard $(dir $(1))final.spef))
+POWER_TOP_SPEF   ?= $(call POWER_SPEF,$(POWER_TOP))
+POWER_SLICE_SPEF ?= $(call POWER_SPEF,$(POWER_SLICE))
+POWER_SESSION     = SCOPE=tsu_power_tb/u_bench/dut SLICE_NETLIST=$(POWER_SLICE) TOP_NETLIST=$(POWER_TOP) \
+                    SLICE_SPEF=$(POWER_SLICE_SPEF) TOP_SPEF=$(POWER_TOP_SPEF) \
+                    $(STA_TOOL) -no_init -exit $(TARGETS)/idle_power.tcl
 
 $(POWER_DIR)/run/files.f: design.json $(POWER_BENCH) $(TARGETS)/sim_files.py $(KIT_MODELS_L_SL) $(POWER_TOP) $(POWER_SLICE)
 	$(PYTHON) $(TARGETS)/sim_files.py --design design.json --netlist $(POWER_TOP) $(POWER_SLICE) \
@@ -301,6 +353,53 @@ check-idle-power-fault: | $(POWER_DIR)/busy_power.txt
 	$(EXPECT_FAIL) --pattern '^CHECK FAIL idle_power: idle at 100.00%' -- \
 	  $(PYTHON) $(TARGETS)/idle_report.py --busy $(POWER_DIR)/busy_power.txt --idle $(POWER_DIR)/busy_power.txt \
 	  --limit $(POWER_LIMIT)
+
+# ----------------------------------------------------------------------------
+# Results: IR and idle power figures of each revision, drop maps
+# ----------------------------------------------------------------------------
+RESULTS_DIR       ?= $(TARGETS_DIR)/results
+RESULTS_REVISIONS ?= base eco
+IMAGE_DIR         ?= doc/images
+IR_MAP_LEFS       ?= $(KIT_LEF_DIR)/fakeregfile_64x64.lef $(KIT_LEF_DIR)/fakeram7_128x64.lef $(UTIL_SLICE_LEF)
+IR_REPORT_base    := $(IR_TOP_REPORT)
+IR_REPORT_eco     := $(IR_ECO_REPORT)
+LEVEL_base        := tsu_top
+LEVEL_eco         := tsu_top_eco
+
+# Runs named in the pictures' titles
+RUN_tsu_slice     ?= slice-r12
+RUN_tsu_top       ?= top-r16
+RUN_tsu_top_eco   ?= eco
+
+# A check that fails still leaves its figures; one that cannot run stops here
+record = { $(1) > $(2).part; status=$$?; cat $(2).part; \
+           if [ $$status -ge 2 ]; then rm -f $(2).part; exit $$status; fi; mv $(2).part $(2); }
+
+.PHONY: results FORCE_RESULTS
+FORCE_RESULTS:
+
+results: $(IMAGE_DIR)/ir_tsu_slice.png \
+         $(foreach revision,$(RESULTS_REVISIONS),$(IMAGE_DIR)/ir_$(LEVEL_$(revision)).png \
+           $(RESULTS_DIR)/ir_$(revision).txt $(RESULTS_DIR)/idle_$(revision).txt)
+	@echo "results: $(RESULTS_REVISIONS)"
+	@grep -h '^FIGURE\|^CHECK' $(foreach revision,$(RESULTS_REVISIONS),$(RESULTS_DIR)/ir_$(revision).txt \
+	  $(RESULTS_DIR)/idle_$(revision).txt)
+
+$(IMAGE_DIR)/ir_%.png: FORCE_RESULTS
+	$(PYTHON) $(TARGETS)/ir_map.py --ir-dir $(SIGNOFF_REPORTS)/$*/ir --def $(SIGNOFF_REPORTS)/$*/layout/final.def \
+	  --lef $(IR_MAP_LEFS) --title "$*, run $(RUN_$*)" --output $@
+
+$(RESULTS_DIR)/ir_%.txt: FORCE_RESULTS
+	@mkdir -p $(@D)
+	@$(call record,$(IR_SUM) --top $(IR_REPORT_$*) --label $*,$@)
+
+# The power reports come from a make of their own, whose variables follow
+# the revision
+$(RESULTS_DIR)/idle_%.txt: FORCE_RESULTS
+	@mkdir -p $(@D)
+	$(MAKE) --no-print-directory POWER_REVISION=$* $(TARGETS_DIR)/power/$*/busy_power.txt $(TARGETS_DIR)/power/$*/idle_power.txt
+	@$(call record,$(PYTHON) $(TARGETS)/idle_report.py --busy $(TARGETS_DIR)/power/$*/busy_power.txt \
+	  --idle $(TARGETS_DIR)/power/$*/idle_power.txt --limit $(POWER_LIMIT),$@)
 
 # ----------------------------------------------------------------------------
 # All

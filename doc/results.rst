@@ -1,0 +1,209 @@
+==========================================
+Willowherb-TSU IR drop and idle power
+==========================================
+
+1 Design
+========
+
+Willowherb-TSU is built as one hardened slice, ``tsu_slice``, placed four
+times in the top, ``tsu_top``. The static IR drop of a cell in a slice is the
+top's drop at the slice's supply pins plus the slice's own drop, so the
+specification shares the limit of 3% a rail as 1.0% inside a slice and 2.0%
+at the top. Sign-off judges each level against its share. The unit's sum and
+the idle standard-cell power are the project's own checks, and this document
+gives their results with sign-off's figures for each level. Every figure
+names the run that made it. Both revisions of the top are delivered, the base
+and the write-port move (the ECO revision). The ECO revision has no figures
+yet (section 4).
+
+2 Static IR drop
+================
+
+2.1 Method
+----------
+
+Sign-off's ir check solves the static drop of each supply net on the routed
+database. The supply is ideal at the level's own pins, which are 57 M6
+shapes a rail on the slice and 29 M7 shapes a rail on the top. The load is
+the power of the testbench's workload run over its sustained window (483 to
+1,548 ns) at TT and 0.7 V. Each 64x64 bank adds 2.0 mW and each 128x64 RAM
+1.5 mW to its Liberty power, and at the top each slice counts with the
+108.1 mW of its own run. The bank power rests on their typical-only views
+and on those added figures, so every drop in this section is an estimate.
+
+The unit's drop on a rail is taken as the slice's worst plus the top's worst
+(``make check-ir``). The top's worst is the largest drop over its whole
+grid, the slices' pins included, so that sum bounds the drop at every cell
+of a slice from above.
+
+2.2 Figures
+-----------
+
+Table 1 gives sign-off's items ``drop/VDD`` and ``drop/VSS`` of each level.
+
+.. table:: Table 1. Static drop per level and rail (estimates)
+
+   =========  ==========  ====  ========  ======  =========  ===============================================  =======
+   Level      Run         Rail  Drop (%)  (mV)    Limit (%)  Worst node (um)                                  Verdict
+   =========  ==========  ====  ========  ======  =========  ===============================================  =======
+   tsu_slice  slice-r12   VDD   0.468     3.27    1.0        output516 (47.79, 96.39)                         pass
+   tsu_slice  slice-r12   VSS   0.469     3.28    1.0        output527 (44.55, 96.12)                         pass
+   tsu_top    top-r16     VDD   2.258     15.8    2.0        channel_u_slice3_rdd_data_243 (69.39, 8.37)      miss
+   tsu_top    top-r16     VSS   2.312     16.2    2.0        channel_u_slice3_rdd_data_245 (69.39, 8.10)      miss
+   =========  ==========  ====  ========  ======  =========  ===============================================  =======
+
+Table 2 gives the unit's sum of each rail.
+
+.. table:: Table 2. Static drop of the unit (estimates)
+
+   ========  ====  =========  =======  =======  =========  =====================
+   Revision  Rail  Slice (%)  Top (%)  Sum (%)  Limit (%)  Check
+   ========  ====  =========  =======  =======  =========  =====================
+   base      VDD   0.468      2.258    2.726    3.0        check-ir, pass
+   base      VSS   0.469      2.312    2.781    3.0        check-ir, pass
+   ECO       both                               3.0        check-ir-eco, not run
+   ========  ====  =========  =======  =======  =========  =====================
+
+The slice keeps within its share with half of it to spare. Its worst cells
+are the ``sec_`` output buffers under the north edge. The top misses its
+2.0% share on both rails at the channel-mouth drivers of S3 in the
+south-west corner, 451 ``BUFx12f_ASAP7_75t_R`` in a strip of 9 um under two
+M7 straps. The drivers of S1 at the middle channel's mouth form the second
+hot spot. This miss stands in signoff/pending. The unit stays within 3% on
+both rails, with 0.22 points to spare on VSS.
+
+2.3 Drop maps
+-------------
+
+Figures 1 and 2 draw the node voltages that sign-off's ir check writes for
+each rail. Each square bin of 1.08 um shows the worst cell node in it. The
+solver gives each macro one node, which fills the macro's outline, and a
+circle marks the worst node of the rail.
+
+.. figure:: images/ir_tsu_slice.png
+   :width: 640
+
+   Figure 1. Static drop of the slice, run slice-r12 (estimate)
+
+.. figure:: images/ir_tsu_top.png
+   :width: 640
+
+   Figure 2. Static drop of the top, run top-r16 (estimate)
+
+3 Idle standard-cell power
+==========================
+
+3.1 Method
+----------
+
+The testbench's workload run (``+test=workload``, seed 1) runs on the routed
+netlists of the top and the slice, with the kit's cell models and without
+cell delays, in the four-state simulator. It dumps the activity of the whole
+unit. The sustained window (``busy_start_ns`` to ``busy_end_ns``) and the
+idle window (``idle_start_ns`` to ``idle_end_ns``, clocks running and no
+traffic) are cut from the dump at the times that the run prints. The timer
+links the top with its four slices, reads the routed top's extracted
+parasitics and the slice's on each copy, annotates each window and reports
+power at TT. Standard-cell power is the total less the macros. The ratio of
+idle to sustained standard-cell power is limited to 15%. It leaves the
+banks' power out, so it rests on their typical-only views only through
+their pin loads. The macro column of Table 3 rests on them wholly and is an
+estimate.
+
+3.2 Figures
+-----------
+
+The gate-level run of the base passed (``BENCH PASS``) with the same figures
+as the RTL: 128 B per cycle sustained, a first-line latency of 20 cycles,
+and the windows at 483 to 1,548 ns and 4,899 to 6,999 ns. Table 3 gives the
+power of each window.
+
+.. table:: Table 3. Power of the base, run top-r16 with slice-r12, TT
+
+   ==========  ==============  ==========  =============  =====  ==============  =================
+   Window      Time (ns)       Sequential  Combinational  Clock  Standard cells  Macros (estimate)
+   ==========  ==============  ==========  =============  =====  ==============  =================
+   sustained   483 to 1,548    68.07       86.39          36.85  191.29          419.14
+   idle        4,899 to 6,999  6.04        7.62           5.54   19.21           160.03
+   ==========  ==============  ==========  =============  =====  ==============  =================
+
+Power is given in mW.
+
+Table 4 gives the ratio of each revision.
+
+.. table:: Table 4. Idle standard-cell power
+
+   ========  ==============  ======  =====  ==========================
+   Revision  Layout          Ratio   Limit  Check
+   ========  ==============  ======  =====  ==========================
+   base      top-r16         10.04%  15%    check-idle-power, pass
+   ECO                               15%    check-idle-power, not run
+   ========  ==============  ======  =====  ==========================
+
+Idle standard-cell power is 10.04% of the sustained load, within the limit
+of 15%. This figure replaces the estimate of 7.7% of run top-r5, which was
+taken on the placed top without parasitics. In the idle window the clock
+network takes 5.54 mW, the registers 6.04 mW and the combinational cells
+7.62 mW, and 0.17 mW of the total is leakage.
+
+The layout tool's own timer, given the same netlists, parasitics and
+windows, reads 204.78 mW sustained and 19.24 mW idle, a ratio of 9.39%. It
+differs from the figures above mainly in the combinational cells of the
+sustained window (99.58 mW against 86.39 mW), and agrees within 0.2% in the
+idle window. Sign-off's power check of runs
+top-r16 and slice-r12 over the same sustained window gives 109.5 mW for the
+top's own standard cells and 25.5 mW for a slice, which is 211.6 mW for the
+unit with four slices. Sign-off counts each slice with the power of its own
+run. Filler, decap and tap cells have no view in the timer's libraries, so
+their leakage is left out of both windows.
+
+4 Not run and open
+==================
+
+The following checks were not run or are not met:
+
+* The ECO revision has neither a sign-off report nor a routed netlist yet,
+  so ``make check-ir-eco``, ``make check-idle-power POWER_REVISION=eco`` and
+  its drop map fail for that reason. ``make results`` runs both revisions by
+  default, so it fails until the ECO revision's report and netlist exist.
+* The top's static drop misses its 2.0% share on both rails (Table 1).
+* The activity comes from a run without cell delays, so glitch power is left
+  out of both windows. One seed was run.
+* The drop of the unit is a bound from the two levels' worst nodes. No flat
+  solve of the unit with the slices' grids was made.
+
+5 Regenerating the results
+==========================
+
+Table 5 lists the make targets. The sign-off reports are read from
+``SIGNOFF_REPORTS`` (``build/signoff``), and the routed netlists of the base
+from ``build/top/final`` and ``build/slice/final``.
+
+.. table:: Table 5. Targets
+
+   ==============================================  ==============================================================
+   Target                                          Action
+   ==============================================  ==============================================================
+   ``make check-ir``                               sums the slice's and the base top's drop of each rail
+   ``make check-ir-eco``                           the same with the ECO revision's sign-off report
+   ``make check-ir-fault``                         one sum above the limit and one unread item, each seen to fail
+   ``make check-idle-power``                       runs the workload on the routed base and judges the ratio
+   ``make check-idle-power POWER_REVISION=eco``    the same on the ECO revision's netlist (``ECO_BUILD``)
+   ``make check-idle-power-fault``                 the sustained window read as the idle one, seen to fail
+   ``make results``                                both revisions' figures under ``build/targets/results`` and
+                                                   the drop maps in doc/images
+   ==============================================  ==============================================================
+
+``POWER_TOP_base``, ``POWER_TOP_eco`` and ``POWER_SLICE`` point the power
+run at other netlists, whose extracted parasitics are read from the
+``final.spef`` beside each (``POWER_TOP_SPEF`` and ``POWER_SLICE_SPEF``
+override them). ``BUILD`` moves every output, so that a copy of the routed
+layouts is measured without touching the flow's folders::
+
+    make results RESULTS_REVISIONS=base BUILD=OUT SIGNOFF_REPORTS=REPORTS \
+      POWER_TOP_base=COPY/top/final/final.v POWER_SLICE=COPY/slice/final/final.v
+
+``RUN_tsu_slice``, ``RUN_tsu_top`` and ``RUN_tsu_top_eco`` name the runs in
+the pictures' titles. On the base, the workload run took 8 minutes and
+wrote a dump of 10.7 GB, cutting the two windows out of it took 21 minutes,
+and the two power reports took 9 and 6 minutes side by side.
