@@ -13,6 +13,7 @@ set_extraction_rules_file -flow $platform_dir/rcx_patterns.rules
 proc hook_after_detailed_route {} {
   set extract [list -ext_model_file $::platform_dir/rcx_patterns.rules]
   set design  [list -case_ports -slew_margin $::slew_margin]
+  if {[info exists ::max_wire_length]} { lappend design -max_wire_length $::max_wire_length }
   repair_routed_timing -setup_margin $::setup_margin -hold_margin $::hold_margin \
     -extract_args $extract -design_args $design
 
@@ -35,9 +36,11 @@ proc hook_routability {report} {
 }
 
 # Block abstract that keeps the shapes within edge_detail of the boundary
-# and closes the layers in use inside it
+# and closes the layers in use inside it. The shapes are kept as drawn
+# (bloat factor 0): the default growth merged the west edge's pins, their
+# wires and the grid's via pads into one wide M4 block (run top-r16).
 proc hook_write_abstract {file} {
-  write_abstract_lef -edge_detail $::abstract_edge_detail $file
+  write_abstract_lef -bloat_factor 0 -edge_detail $::abstract_edge_detail $file
 }
 
 # Layer range of the unbuffered channel wires to the far slices
