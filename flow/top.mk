@@ -67,7 +67,8 @@ $(eval $(call top_stage,place,$(top_DIR)/floorplan/done,$(top_DIR)/floorplan/flo
   $(FLOW_COMMON)/scan.tcl flow/top/scan_chains.tcl flow/top/pins.tcl flow/top/channel_drivers.tcl flow/top/paths.tcl))
 $(eval $(call top_stage,cts,$(top_DIR)/place/done,$(top_DIR)/place/place.odb,\
   INPUT_DB=$(abspath $(top_DIR)/place/place.odb),\
-  flow/top/clock_branches.tcl flow/top/clock_balance.tcl flow/top/clock_report.tcl flow/top/paths.tcl))
+  flow/top/clock_branches.tcl flow/top/clock_balance.tcl flow/top/port_leaves.tcl \
+  flow/top/clock_report.tcl flow/top/paths.tcl))
 $(eval $(call top_stage,route,$(top_DIR)/cts/done,$(top_DIR)/cts/cts.odb,\
   INPUT_DB=$(abspath $(top_DIR)/cts/cts.odb),\
   flow/top/paths.tcl))
@@ -79,13 +80,17 @@ $(eval $(call top_stage,final,$(top_DIR)/repair/done,$(top_DIR)/repair/repair.od
   $(FLOW_COMMON)/final.tcl flow/top/paths.tcl))
 
 # Stream merge: cells, queue RAMs and the slice's own GDS into the routed DEF.
-# The line buffer banks have no layout, so empty fake* cells are allowed.
-$(top_DIR)/final/final.gds: $(top_DIR)/final/done $(BUILD)/slice/final/final.gds
+# The banks have no layout. Their pin metal is drawn from their LEF, because
+# the slice's grid vias over its banks would otherwise stand alone (rule
+# M4.W.3), and sign-off fills only the top's own black boxes (run top-r16).
+$(top_DIR)/final/final.gds: $(top_DIR)/final/done $(BUILD)/slice/final/final.gds $(FLOW_COMMON)/blackbox_pins.py
 	cd $(@D) && $(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py \
 	  --template $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt --output klayout.lyt \
 	  --lef-files $$(sed -n 's/^lef //p' views.txt) --reference-dir . > gds.log 2>&1
+	cd $(@D) && $(PYTHON) $(CURDIR)/$(FLOW_COMMON)/blackbox_pins.py bank_pins.gds klayout.lyt \
+	  fakeregfile_64x64 $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_64x64.lef >> gds.log 2>&1
 	cd $(@D) && GDS_ALLOW_EMPTY='fake.*' $(KLAYOUT) -zz -rd design_name=tsu_top -rd in_def=final.def \
-	  -rd in_files="$$(sed -n 's/^gds //p' views.txt)" -rd seal_file="" -rd out_file=final.gds \
+	  -rd in_files="$$(sed -n 's/^gds //p' views.txt) bank_pins.gds" -rd seal_file="" -rd out_file=final.gds \
 	  -rd tech_file=klayout.lyt -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py >> gds.log 2>&1 \
 	  || { tail -20 gds.log; exit 1; }
 

@@ -16,8 +16,14 @@ write_timing_model -library_name ${design}_$corner -cell_name $design $out/${des
 # above reaches the edge pins between them instead of meeting a closed layer.
 if {$corner eq "slow"} {
   if {[info commands hook_write_abstract] ne ""} {
-    hook_write_abstract $out/$design.lef
+    hook_write_abstract $out/$design.edge.lef
   } else {
-    write_abstract_lef -bloat_occupied_layers $out/$design.lef
+    write_abstract_lef -bloat_occupied_layers $out/$design.edge.lef
   }
+
+  # The block's own wire on each pin joins the pin's port, so that the level
+  # above sees it as the pin's metal and not as an obstruction over the pin.
+  set python [expr {[info exists ::env(PYTHON)] ? $::env(PYTHON) : "python3"}]
+  set band [expr {[info exists abstract_edge_detail] ? $abstract_edge_detail : 0}]
+  puts [exec $python $flow_common/abstract_pins.py $out/$design.edge.lef $out/$design.lef $band]
 }
