@@ -183,7 +183,7 @@ proc scan_drive_port {term net flop chain} {
       if {[llength [$old getITerms]] == 0} { odb::dbNet_destroy $old }
     }
   }
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::port_buffer] scan_out_buffer_$chain]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::output_port_buffer] scan_out_buffer_$chain]
   set port_net [odb::dbNet_create $block scan_out_net_$chain]
   [$buffer findITerm A] connect $net
   [$buffer findITerm Y] connect $port_net

@@ -41,13 +41,14 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]
 
 # The top places no buffer between a slice pin and its nearest top cell, and
-# its routes to the read, tile and sector pins run 60 to 200 um on M4 to M7.
+# its routes to the read, tile, sector and scan pins run 60 to 200 um on M4
+# to M7.
 # Those outputs are timed into 60 fF. Those inputs, and the scan inputs,
 # which the top drives from the same channel mouths, see up to 250 ps of
 # transition there. The flow and sign-off time the inputs from the driving
 # cell, which OpenSTA puts ahead of a transition, so the 250 ps holds in the
 # timing views alone, whose constraints leave out the driving cell.
-set channel_outputs [get_ports -filter {direction == output} {rdq_* rdd_* tile_* sec_*}]
+set channel_outputs [get_ports -filter {direction == output} {rdq_* rdd_* tile_* sec_* scan_out[*]}]
 set channel_inputs  [get_ports -filter {direction == input} {rdq_* rdd_* tile_* sec_* scan_en scan_in[*]}]
 set_load 60 $channel_outputs
 set_input_transition 250 $channel_inputs

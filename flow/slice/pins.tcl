@@ -20,17 +20,21 @@ set_pin_length -hor_length $pin_length -ver_length $pin_length
 # descriptor queue, then read requests and return data. S1 and S3 are
 # reached from channels below their south-west corners, so the read pins
 # stand low on the edge, the requests lowest: at 95 um up the edge the
-# request wires reached 470 ps of transition (run top-r16). At two M4
-# tracks apart the 424 read pins need 41 um of edge.
+# request wires reached 470 ps of transition (run top-r16), and at 66 um
+# the return wires 354 ps (run top-r17). At two M4 tracks apart the 424
+# read pins need 41 um of edge.
 set tile_end    [expr {0.07 * $edge_height}]
-set request_end [expr {0.22 * $edge_height}]
-set read_end    [expr {0.67 * $edge_height}]
+set request_end [expr {0.20 * $edge_height}]
+set read_end    [expr {0.60 * $edge_height}]
 set_io_pin_constraint -region "left:2-$tile_end" -pin_names [port_names {rst_n tile_*}]
 set_io_pin_constraint -region "left:$tile_end-$request_end" -pin_names [port_names {rdq_*}]
 set_io_pin_constraint -region "left:$request_end-$read_end" -pin_names [port_names {rdd_*}]
 
-# Sectors and the pause on the north edge
-set_io_pin_constraint -region top:* -pin_names [port_names {sec_*}]
+# Sectors and the pause on the middle of the north edge. The top's bank
+# pairs are ordered to meet them there; left free, the pins followed the
+# slice's placement to the east end and the sector wires crowded the middle
+# channel (run top-r24).
+set_io_pin_constraint -region "top:30-80" -pin_names [port_names {sec_*}]
 
 # Clock in the middle of the south edge. Scan at its west end, where the
 # top's channel drivers stand nearest.
