@@ -5,7 +5,9 @@
 # may stand. Repair buffers for those routes were legalized round the
 # channels, into the north band (run top-s3a), so each west-edge pin of the
 # two slices gets one strong cell in the fence at its channel's mouth, and
-# the wire between that cell and the pin is kept from repair.
+# the wire between that cell and the pin is kept from repair. Their scan
+# pins, at the west end of their south edges, get one too: driven by the
+# chains' last flops, they saw up to 458 ps of transition (run top-r16).
 set channel_block [ord::get_db_block]
 proc net_driver {net} {
   foreach iterm [$net getITerms] {
@@ -42,7 +44,7 @@ dict for {slice_name mouth} $channel_mouth {
     if {[$iterm getNet] eq "NULL"} continue
     set pin_name [[$iterm getMTerm] getName]
     set matched 0
-    foreach pattern $channel_pins {
+    foreach pattern $channel_driven_pins {
       if {[string match $pattern $pin_name]} { set matched 1 }
     }
     if {!$matched} continue
@@ -79,7 +81,9 @@ foreach name $channel_nets {
 # The request wires keep to the upper layers, whose resistance is about half
 # that of M2 and M3, where the router has a command for it. Those layers
 # hold only about 420 tracks across a channel, so the other wires keep the
-# whole stack (run top-r15).
+# whole stack (run top-r15). Holding the return wires to the upper half of
+# the read pins as well pushed others onto detours, up to 591 ps of
+# transition (run top-r20).
 set ::channel_nets $channel_layer_nets
 run_hook channel_routing
 puts "channel_drivers: [llength $channel_nets] slice pins driven from the channel mouths"

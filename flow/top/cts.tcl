@@ -124,6 +124,12 @@ detailed_placement
 puts [format "cts: %d memory clock buffers, registers' mean arrival %.1f ps" [dict size $memory_buffers] $target]
 
 # ----------------------------------------------------------------------------
+# Port registers
+# ----------------------------------------------------------------------------
+source $::env(LEVEL_DIR)/port_leaves.tcl
+detailed_placement
+
+# ----------------------------------------------------------------------------
 # Repair in both modes
 # ----------------------------------------------------------------------------
 # Setup is repaired in func without the hold delay cells, which would be

@@ -131,7 +131,7 @@ if {[llength $rams] != 2} {
   error "floorplan: expected two descriptor queue RAMs, found [llength $rams]"
 }
 set ram_width 16.72
-set ram_y     [snap_down 10.8 0.27]
+set ram_y     [snap_down $queue_y $grid_y]
 set ram_x0    [snap_down $queue_x $grid_x]
 set ram_x1    [snap_down [expr {$ram_x0 + $ram_width + $queue_gap}] $grid_x]
 place_macro -macro_name [lindex $rams 0 0] -location [list $ram_x0 $ram_y] -orientation MY -exact
@@ -315,8 +315,8 @@ set mouth_boxes [dict create \
                  [expr {($slice_y_south + $slice_height + $slice_y_north) / 2 - $channel_mouth_height / 2}] \
                  $slice_x_west \
                  [expr {($slice_y_south + $slice_height + $slice_y_north) / 2 + $channel_mouth_height / 2}]] \
-  u_slice3 [list [expr {$slice_x_west - $channel_mouth_width}] 0 \
-                 $slice_x_west $channel_mouth_height]]
+  u_slice3 [list [expr {$slice_x_west - $south_mouth_width}] 0 \
+                 $slice_x_west $south_mouth_height]]
 dict for {slice_name box} $mouth_boxes {
   set region [odb::dbRegion_create $block channel_$slice_name]
   lassign [lmap value $box {um $value}] x1 y1 x2 y2

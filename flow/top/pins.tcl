@@ -45,7 +45,7 @@ for {set bank_in_group 0} {$bank_in_group < 8} {incr bank_in_group} {
 }
 
 # North: fabric port over the fabric output region at the north-east
-set fabric_from [format %.3f [expr {$pin_width - 96.0}]]
+set fabric_from [format %.3f [expr {$pin_width - $::fabric_width}]]
 set fabric_to   [format %.3f [expr {$pin_width - 2.0}]]
 set_io_pin_constraint -pin_names [port_names {fab_*}] -region top:$fabric_from-$fabric_to
 
@@ -55,8 +55,8 @@ set clock_from [format %.3f [expr {$pin_slice_west - 8.0}]]
 set clock_to   [format %.3f [expr {$pin_slice_west - 4.0}]]
 set_io_pin_constraint -pin_names clk -region bottom:$clock_from-$clock_to
 
-# South: descriptor, APB, APB clock, resets and scan under the west column.
-# Nothing may be placed under the south channel, so a port there would have
-# its buffer far from it.
-set south_to [format %.3f [expr {$pin_slice_west - 10.0}]]
+# South: descriptor, APB, APB clock, resets and scan under the west column,
+# west of S3's channel fence. Nothing may be placed under the south channel
+# or in the fence, so a port there would have its buffer far from it.
+set south_to [format %.3f [expr {$pin_slice_west - $::south_mouth_width - 2.0}]]
 set_io_pin_constraint -pin_names [port_names {desc_* apb_* rst_n scan_*}] -region bottom:2-$south_to

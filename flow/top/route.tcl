@@ -64,6 +64,22 @@ if {!$routable || $setup < $route_setup_floor} {
 # Detailed routing
 # ----------------------------------------------------------------------------
 detailed_route -output_drc $out/drc.rpt -droute_end_iter $droute_iterations
+
+# The repair on extracted wires leaves every net on a slice pin as globally
+# routed. For the sector wires over the slices it had put its buffers off
+# the route, in the west column, which cost up to 350 ps where global
+# routing had met setup within 17 ps (runs top-r17 to top-r20).
+set slice_pin_nets 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] ne $slice_master} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK}} continue
+    $net setDoNotTouch 1
+    incr slice_pin_nets
+  }
+}
+puts "route: $slice_pin_nets nets on slice pins kept from the repair on extracted wires"
 run_hook after_detailed_route
 check_antennas -report_file $out/antenna.rpt
 

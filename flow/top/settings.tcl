@@ -31,21 +31,32 @@ foreach corner {slow typical fast} {
 set west_column    70.0
 set channel        12.0
 set north_band     88.0
-set east_strip     36.0
-set fabric_width   96.0
+# The strip takes the moved write port's buffers and routes, and brings the
+# outline to 1.1:1
+set east_strip     59.6
+# The fabric fence keeps its west end over the band's last bank pair, and
+# reaches the east edge across the wider strip
+set fabric_width   119.6
 set fabric_depth   24.0
 
 # West-edge pins of S1 and S3 have their top registers fenced at the west
 # end of their channel, and one driver there, set back by a few sites.
 set channel_pins          {rdq_* rdd_* tile_* rst_n}
+set channel_driven_pins   {rdq_* rdd_* tile_* rst_n scan_*}
 set channel_mouth_width   9.0
 set channel_mouth_height  64.0
+# S3's fence lies along the south edge, at the south channel's mouth, under
+# the queue RAMs. Its drivers then spread under five M7 straps instead of
+# two, and no wire climbs the fence's height to the channel (run top-r16).
+set south_mouth_width     25.0
+set south_mouth_height    19.44
 set channel_driver        BUFx12f_ASAP7_75t_R
 set channel_mouth_setback 3.0
 set channel_layers        M4-M7
 set channel_layer_pins    {rdq_*}
 set bank_margin    5.0
 set queue_x        16.0
+set queue_y        21.6
 set queue_gap      10.0
 set macro_grid_x   0.432
 set macro_grid_y   2.16
@@ -82,6 +93,8 @@ set memory_buffer_delay 60.0
 set memory_clock_advance 40.0
 set clock_pad_cell      BUFx2_ASAP7_75t_R
 set clock_pad_delay     22.0
+# Port registers further than this from their mean arrival change leaf
+set port_leaf_tolerance 15.0
 
 # ----------------------------------------------------------------------------
 # Routing and final
