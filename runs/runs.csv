@@ -98,3 +98,62 @@ top-r16,top,537afae,first_route,-74.2,-332.2,0.4,,,56534.7,80488
 top-r16,top,537afae,global_route,-52.2,-334.1,14.4,9325,,57451.8,94012
 top-r16,top,537afae,route,-0.9,-4.6,14.5,,8,57536.3,94646
 top-r16,top,537afae,final,-20.7,-175.8,14.3,,8,57536.3,94646
+slice-r14,slice,1ca5b1a+,place,30.8,0.0,-6.5,,,5662.4,22783
+slice-r14,slice,1ca5b1a+,cts,-0.4,-0.4,8.1,,,5850.7,23916
+slice-r14,slice,1ca5b1a+,global_route,-55.4,-83.7,7.6,,,5917.4,25140
+slice-r14,slice,1ca5b1a+,final,-6.7,-6.7,4.4,,,5917.5,25141
+slice-r15,slice,1ca5b1a+,place,29.5,0.0,-6.5,,,5656.8,22695
+slice-r15,slice,1ca5b1a+,cts,10.0,0.0,8.0,,,5893.4,24347
+slice-r15,slice,1ca5b1a+,global_route,-54.1,-92.6,12.6,,,5958.5,25408
+slice-r15,slice,1ca5b1a+,final,19.2,0.0,14.3,,,5994.7,25903
+slice-r16,slice,1ca5b1a+,place,43.9,0.0,-6.1,,,5659.8,22723
+slice-r16,slice,1ca5b1a+,cts,26.1,0.0,8.2,,,5888.9,23953
+slice-r16,slice,1ca5b1a+,global_route,-94.8,-244.3,10.8,,,5941.4,24988
+slice-r16,slice,1ca5b1a+,final,-4.8,-4.8,13.8,,,5971.0,25389
+slice-r17,slice,1ca5b1a+,place,31.8,0.0,-5.6,,,5666.0,22666
+slice-r17,slice,1ca5b1a+,cts,25.7,0.0,8.0,,,5882.3,23898
+slice-r17,slice,1ca5b1a+,global_route,-66.9,-142.5,10.0,,,5936.0,24781
+slice-r17,slice,1ca5b1a+,final,27.8,0.0,14.2,,,5965.4,25134
+slice-r18,slice,8fb200b,place,50.2,0.0,-5.6,,,5659.7,22643
+slice-r18,slice,8fb200b,cts,27.2,0.0,8.2,,,5893.6,23899
+slice-r18,slice,8fb200b,global_route,-56.1,-399.9,10.3,,,5933.3,24729
+slice-r18,slice,8fb200b,final,17.0,0.0,14.2,,,5957.6,25058
+top-r17,top,1ca5b1a+,place,0.9,0.0,-8.2,,,55785.3,71760
+top-r17,top,1ca5b1a+,cts,-1.4,-1.4,10.1,,,56586.2,79569
+top-r17,top,1ca5b1a+,route,-117.1,-714.7,2.4,,,57413.5,91402
+top-r17,top,1ca5b1a+,final,-117.9,-722.2,2.4,,,57413.5,91402
+top-r18,top,1ca5b1a+,place,33.1,0.0,-8.4,,,55735.5,70911
+top-r18,top,1ca5b1a+,cts,-2.6,-6.8,10.1,,,56893.9,81635
+top-r18,top,1ca5b1a+,route,-22.4,-66.2,12.5,,,57863.2,95818
+top-r18,top,1ca5b1a+,final,-22.5,-68.5,2.7,,,57863.2,95818
+top-r19,top,1ca5b1a+,place,13.7,0.0,-8.4,,,55659.4,71429
+top-r19,top,1ca5b1a+,cts,-71.5,-7070.9,-24.3,,,56941.5,81450
+top-r19,top,1ca5b1a+,global_route,-144.1,-17806.2,-19.4,,,57850.7,94280
+top-r20,top,1ca5b1a+,place,-46.1,-398.6,-8.4,,,55682.0,72310
+top-r20,top,1ca5b1a+,cts,-73.0,-1080.8,12.0,,,56546.7,80956
+top-r20,top,1ca5b1a+,route,-85.2,-136.5,11.9,,,57286.6,90690
+top-r20,top,1ca5b1a+,final,-88.9,-141.6,11.7,,,57286.6,90690
+top-r21,top,1ca5b1a+,place,12.3,0.0,-8.4,,,55726.2,72031
+top-r21,top,1ca5b1a+,cts,-32.0,-228.4,10.9,,,56909.7,83981
+top-r21,top,1ca5b1a+,global_route,-111.2,-4664.7,9.7,,,58128.3,100842
+top-r22,top,1ca5b1a+,place,-30.0,-140.8,-8.4,,,55744.1,70814
+top-r22,top,1ca5b1a+,cts,-49.6,-347.6,10.2,,,56670.0,79994
+top-r22,top,1ca5b1a+,route,-232.1,-3678.4,11.8,,,57431.8,91460
+top-r22,top,1ca5b1a+,final,-231.9,-4089.8,11.8,,,57431.8,91460
+top-r23,top,1ca5b1a+,place,1.5,0.0,-8.0,,,55979.0,74446
+top-r23,top,1ca5b1a+,cts,-30.9,-1185.8,12.6,,,57172.0,84846
+top-r23,top,1ca5b1a+,global_route,-138.6,-5542.8,13.8,,,58078.0,97891
+top-r24,top,1ca5b1a+,place,-5.3,-14.4,-8.0,,,55873.0,75546
+top-r24,top,1ca5b1a+,cts,-27.7,-1053.7,12.1,,,56934.2,83622
+top-r24,top,1ca5b1a+,global_route,-350.7,-12315.8,12.3,,,57734.6,95431
+top-r25,top,1ca5b1a+,place,-61.4,-1671.8,-8.6,,,55721.7,72723
+top-r25,top,1ca5b1a+,cts,-48.2,-3264.3,10.9,,,56654.6,80931
+top-r25,top,1ca5b1a+,global_route,-164.6,-658.1,11.9,,,57531.2,93175
+top-r26,top,1ca5b1a+,place,17.4,0.0,-8.5,,,55835.4,72497
+top-r26,top,1ca5b1a+,cts,-70.3,-5626.7,11.3,,,56888.1,82604
+top-r26,top,1ca5b1a+,global_route,-50.2,-105.1,9.6,,,57754.2,94993
+top-r27,top,a8ab1e5,place,16.2,0.0,-8.5,,,55705.7,71012
+top-r27,top,a8ab1e5,cts,-48.4,-1332.3,10.9,,,56601.0,79529
+top-r27,top,a8ab1e5,global_route,-11.0,,,57,,,
+top-r27,top,a8ab1e5,route,1.6,0.0,12.1,,0,57609.1,93766
+top-r27,top,a8ab1e5,final,-4.0,-143.7,14.5,,0,57609.1,93766
