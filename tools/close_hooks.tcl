@@ -1,0 +1,13 @@
+# ============================================================================
+# close_hooks.tcl : laypnr's repair for the top's last closure stage
+# ============================================================================
+# Sourced by flow/top/close.tcl when CLOSE_HOOKS names this file.
+
+# Repair on exactly extracted wires, every net priced as the final stage
+# and sign-off price it, for any gain; the nets on slice pins stay as they
+# are, and slew and capacitance are left to the earlier repairs.
+proc hook_close_timing {} {
+  set extract [list -ext_model_file $::platform_dir/rcx_patterns.rules -exact]
+  repair_routed_timing -setup_margin $::close_setup_margin -hold_margin $::hold_margin \
+    -extract_args $extract -skip_design -all_gains
+}
