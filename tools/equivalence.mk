@@ -19,6 +19,15 @@ equiv-slice:
 equiv-top:
 	$(EQUIV_PROVE) top tsu_top design.json top --box tsu_slice
 
+# The write-port revision keeps the top's synthesized netlist, so the top's
+# synthesis stages serve its proof as hints. They are copied, because the
+# proof refuses a path through a link.
+.PHONY: equiv-eco-top
+equiv-eco-top:
+	rm -rf $(BUILD)/eco/synth && mkdir -p $(BUILD)/eco/synth
+	cp -rL $(BUILD)/top/synth/stages $(BUILD)/eco/synth/stages
+	$(EQUIV_PROVE) eco tsu_top design.json eco-top --box tsu_slice
+
 # ----------------------------------------------------------------------------
 # Fault
 # ----------------------------------------------------------------------------
