@@ -14,6 +14,8 @@ include tools/tools.mk
 -include tools/four_state.mk
 -include tools/equivalence.mk
 -include scripts/flat_timing.mk
+-include eco/eco.mk
+-include flow/handoff.mk
 
 .PHONY: all
 all: bench

@@ -121,11 +121,18 @@ Table 1 lists the findings of the architecture review.
        need 641 vertical tracks in a plain 10 um east channel, where nothing
        can be placed.
      - serious
-     - A 24 um strip on the east edge (x 342 to 366, y 142 to 284) is kept
-       free of cells in the base, which gives about 1,500 vertical tracks.
-       The ECO places its buffers there (see R2-2).
+     - A strip on the east edge beside S1 (36 um in run top-r16) is kept
+       free of cells in the base, with its routing tracks. The revision
+       spreads the 1,195 pins over the northern 60% of the east edge and
+       routes their wires through the strip. Its buffers stand in the north
+       band's rows east of the fence, because the strip has no rows or
+       rails.
      - * floorplan check script (strip empty in the base)
-       * ECO run (disturbed instances counted, routing clean)
+       * run eco-r1: 4.67% of the top's instances added or moved and no
+         slice instance (``make check-eco-disturbed``, with its fault);
+         8 router markers, all at the slices' edges as in the base;
+         sign-off's timing meets the 55% fabric output budget and misses
+         the 50% shared-memory input budget by 10.6 ps (open)
    * - DR-8
      - The 18 line-buffer banks hold exactly the 1,152 data bits, so the
        line address, tag, error and poison marks have no place.
@@ -202,8 +209,15 @@ now settles them.
      - serious
      - The fabric output register stays at the north-east corner in the
        base, within reach of both edges. The ECO adds only data buffers and
-       routes, and moves the pins.
-     - frozen clock-tree check of the ECO run (not yet run)
+       routes, and moves the pins. Its script holds every clock net and
+       clock cell, and may only size the port registers, which keep their
+       clock nets.
+     - * run eco-r1: the base's 864 clock-tree cells stand unchanged
+         in the revision's DEF; 567 fabric registers were sized and 102 of
+         them shifted within their fence, on their own clock nets
+       * sign-off's frozen check of the revision (ports, logic, clock tree,
+         pins but the ``fab_`` ones, outline): 7 of 7 items passed, run
+         eco-r1
    * - R2-3
      - A refused shared-memory read leaves a hole in a rotation that the
        deskew and the two staging write cycles have no slot for.

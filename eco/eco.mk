@@ -1,0 +1,99 @@
+# ============================================================================
+# eco.mk : write-port move on the routed top, and its gates
+# ============================================================================
+# The revision starts from the routed base top. ECO_BASE_DIR names the
+# folder of its final stage (final.odb, final.spef, final.def).
+ECO_BASE_DIR  ?= $(BUILD)/top/final
+ECO_SLICE_LEF ?= $(top_SLICE_LEF)
+eco_DIR       := $(BUILD)/eco
+eco_SDC       := eco/tsu_top_eco.sdc
+eco_ENV        = LEVEL_DIR=$(CURDIR)/flow/top SDC=$(abspath $(eco_SDC)) THREADS=$(THREADS) \
+                 SLICE_LEF=$(abspath $(ECO_SLICE_LEF))
+
+# ----------------------------------------------------------------------------
+# eco_stage STAGE, SCRIPT, UPSTREAM DONE, FILES IT READS, ENV
+# ----------------------------------------------------------------------------
+# Each stage reruns when the content of what it reads changes.
+define eco_stage
+$$(eco_DIR)/$(1)/inputs.sha: $(3) stamps-always
+	@mkdir -p $$(@D)
+	@$$(STAMP) $$@ $(4) $(2) $$(STAGE_TCL) flow/top/settings.tcl flow/top/paths.tcl \
+	  flow/constraints/tsu_top.sdc $$(eco_SDC) $$(ECO_SLICE_LEF) "word:$$(PNR_VERSION)"
+
+$$(eco_DIR)/$(1)/done: $$(eco_DIR)/$(1)/inputs.sha
+	@rm -f $$@
+	@echo "== $(1)-eco"
+	cd $$(@D) && $$(eco_ENV) STAGE_DIR=$$(abspath $$(@D)) $(5) \
+	  $$(PNR_RUN) $$(CURDIR)/$(2) > log.txt 2>&1 || { tail -20 log.txt; exit 1; }
+	@cat $$(@D)/summary.txt 2>/dev/null || true
+	@touch $$@
+endef
+
+$(eval $(call eco_stage,move,eco/move.tcl,$(ECO_BASE_DIR)/final.odb,\
+  $(ECO_BASE_DIR)/final.odb $(ECO_BASE_DIR)/final.spef,\
+  INPUT_DB=$(abspath $(ECO_BASE_DIR)/final.odb) ECO_BASE_DIR=$(abspath $(ECO_BASE_DIR))))
+$(eval $(call eco_stage,route,eco/route.tcl,$(eco_DIR)/move/done,\
+  $(eco_DIR)/move/move.odb $(eco_DIR)/move/held.txt tools/eco_hooks.tcl,\
+  INPUT_DB=$(abspath $(eco_DIR)/move/move.odb) ECO_HELD=$(abspath $(eco_DIR)/move/held.txt) \
+  ECO_HOOKS=$(CURDIR)/tools/eco_hooks.tcl))
+$(eval $(call eco_stage,final,flow/top/final.tcl,$(eco_DIR)/route/done,\
+  $(eco_DIR)/route/route.odb $(FLOW_COMMON)/final.tcl,\
+  INPUT_DB=$(abspath $(eco_DIR)/route/route.odb)))
+
+# Stream merge with the slice's own GDS and the banks' pin metal, as for the
+# base top
+$(eco_DIR)/final/final.gds: $(eco_DIR)/final/done $(FLOW_COMMON)/blackbox_pins.py
+	cd $(@D) && $(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py \
+	  --template $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt --output klayout.lyt \
+	  --lef-files $$(sed -n 's/^lef //p' views.txt) --reference-dir . > gds.log 2>&1
+	cd $(@D) && $(PYTHON) $(CURDIR)/$(FLOW_COMMON)/blackbox_pins.py bank_pins.gds klayout.lyt \
+	  fakeregfile_64x64 $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_64x64.lef >> gds.log 2>&1
+	cd $(@D) && GDS_ALLOW_EMPTY='fake.*' $(KLAYOUT) -zz -rd design_name=tsu_top -rd in_def=final.def \
+	  -rd in_files="$$(sed -n 's/^gds //p' views.txt) bank_pins.gds" -rd seal_file="" -rd out_file=final.gds \
+	  -rd tech_file=klayout.lyt -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py >> gds.log 2>&1 \
+	  || { tail -20 gds.log; exit 1; }
+
+.PHONY: move-eco route-eco final-eco eco-top
+move-eco: $(eco_DIR)/move/done
+route-eco: $(eco_DIR)/route/done
+final-eco: $(eco_DIR)/final/done
+eco-top: $(eco_DIR)/final/final.gds
+
+# ----------------------------------------------------------------------------
+# Disturbed instances against the base
+# ----------------------------------------------------------------------------
+ECO_SLICE_DEF ?= $(BUILD)/slice/final/final.def
+ECO_DISTURBED  = $(PYTHON) scripts/targets/eco_disturbed.py --base $(ECO_BASE_DIR)/final.def
+
+.PHONY: check-eco-disturbed check-eco-disturbed-fault
+check-eco-disturbed: $(call eco_flow,$(eco_DIR)/final/done)
+	$(ECO_DISTURBED) --eco $(eco_DIR)/final/final.def --slice-base $(ECO_SLICE_DEF) --slice-eco $(ECO_SLICE_DEF)
+
+# The revised top with every synthesized gate one site east, far more
+# instances moved than the top may have
+check-eco-disturbed-fault: $(call eco_flow,$(eco_DIR)/final/done)
+	@mkdir -p $(eco_DIR)/fault
+	awk '/^COMPONENTS/ { inside = 1 } /^END COMPONENTS/ { inside = 0 } \
+	  inside && $$2 ~ /^_[0-9]+_$$/ && $$0 ~ /PLACED \(/ { sub(/PLACED \( [0-9]+/, "PLACED ( " $$(NF-4) + 54) } \
+	  { print }' $(eco_DIR)/final/final.def > $(eco_DIR)/fault/final.def
+	$(EXPECT_FAIL) --pattern '^CHECK FAIL eco_disturbed: top' -- \
+	  $(ECO_DISTURBED) --eco $(eco_DIR)/fault/final.def --slice-base $(ECO_SLICE_DEF) --slice-eco $(ECO_SLICE_DEF)
+
+# ----------------------------------------------------------------------------
+# Gates after the top's flow
+# ----------------------------------------------------------------------------
+# The same routed checks and slack gate as the base top, on the revision's
+# configuration and its final summary.
+# NO_FLOW=1 runs the gates on layouts already built.
+eco_flow   = $(if $(NO_FLOW),,$(1))
+ECO_SIGNOFF = $(or $(SIGNOFF_RUN),$(SIGNOFF) run)
+
+.PHONY: test-eco test-routed-eco test-slack-eco
+test-routed-eco: $(call eco_flow,eco-top)
+	$(ECO_SIGNOFF) signoff/tsu_top_eco.toml --only $(ROUTED_CHECKS) --out $(SIGNOFF_OUT)/ci_top_eco_routed
+
+test-slack-eco: $(call eco_flow,eco-top)
+	$(PYTHON) scripts/check_stage_slack.py $(eco_DIR)/final/summary.txt tsu_top_eco signoff/pending
+
+test-eco: $(call eco_flow,eco-top)
+	$(MAKE) -k test-routed-eco test-slack-eco check-eco-disturbed check-eco-disturbed-fault equiv-eco-top
