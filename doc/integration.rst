@@ -129,27 +129,122 @@ In shift mode both clock pins carry the 100 MHz shift clock.
 7 Hand-off views
 ================
 
-``make handoff`` builds the views of Table 5 for the base and the ECO
-revision, from a clean checkout and the installed tools. None of them is
-committed. The Liberty views are generated from the routed layout and its
-extracted parasitics. The SRAM macros are abstract models of the kit, so
-timing through them is an estimate.
+7.1 Revisions
+-------------
 
-.. table:: Table 5. Hand-off views
+``make handoff`` builds the views of every revision from its routed
+database, one folder a revision under ``build/handoff``, from a clean
+checkout and the installed tools. None of them is committed. Table 5 lists
+the revisions.
 
-   ========  ====================================  ============================
-   View      tsu_top                               tsu_slice
-   ========  ====================================  ============================
-   GDS       merged layout with the slices         layout
-   LEF       block abstract                        block abstract
-   Liberty   SS 0.63 V 100 C and FF timing views   SS and FF timing views
-   Netlist   routed Verilog, slices as instances   routed Verilog
-   SPEF      extracted parasitics                  extracted parasitics
-   SDC       ``func`` and ``shift``                ``func`` and ``shift``
-   ========  ====================================  ============================
+.. table:: Table 5. Revisions
 
-The ECO revision adds the ECO script and its own top-level views. The slice
-views are the same in both revisions.
+   ======  =========  ===============================  ==================================
+   Folder  Design     Routed database                  Status
+   ======  =========  ===============================  ==================================
+   slice   tsu_slice  the slice's final stage          signed off (run slice-r12), the
+                                                       same in both top revisions
+   base    tsu_top    the top's final stage            base floorplan, not signed off
+                                                       (run top-r16)
+   eco     tsu_top    the ECO's final stage, built on  write port on the east edge,
+                      the base's routed database       tighter port budgets (Table 3);
+                                                       awaits the top-level owner's
+                                                       approval
+   ======  =========  ===============================  ==================================
+
+The ECO revision is delivered beside the base because the write-port move
+awaits the top-level owner's approval after netlist freeze. Both top
+revisions instantiate the same slice views. The ``eco`` folder is built
+only where the ECO stage is part of the checkout.
+
+7.2 Files
+---------
+
+Table 6 lists the files of each folder, where NAME is the folder's design.
+Every file is made from the revision's own routed database, except the GDS,
+which is the revision's stream merge.
+
+.. table:: Table 6. Files of a revision
+
+   ========================  =========  =============================================
+   File                      Folders    Contents and how it is made
+   ========================  =========  =============================================
+   NAME.gds                  all        merged layout, copied from the revision's
+                                        stream merge; the top's holds the slices'
+                                        layout
+   NAME.lef                  all        block abstract; the slice keeps the shapes
+                                        within 1 um of its edge, the top blocks M1 to
+                                        M7 over its whole area
+   NAME_slow.lib             all        timing view at SS, 0.63 V, 100 C
+   NAME_typical.lib          all        timing view at TT, 0.70 V, 25 C
+   NAME_fast.lib             all        timing view at FF, 0.77 V, 0 C
+   NAME.v                    all        routed netlist; the top's has the slices and
+                                        the banks as instances
+   NAME_slow.spef            all        extracted parasitics, used at SS
+   NAME_typical.spef         all        the same parasitics, used at TT
+   NAME_fast.spef            all        the same parasitics, used at FF
+   NAME_func.sdc             all        constraints of ``func`` mode
+   NAME_shift.sdc            all        constraints of ``shift`` mode
+   SHA256SUMS                all        checksums of the files above
+   eco/                      eco        the ECO's scripts, constraints and makefile,
+                                        copied from the checkout's eco folder
+   ========================  =========  =============================================
+
+Each timing view is written by the layout tool in a session that loads only
+its own corner's libraries, because with several corners loaded the fast
+view takes the slow clock-to-output. The views are written in ``func`` mode
+from the revision's constraints without the ports' driving cells, which
+would otherwise count into every arc. The top's views are timed with the
+slice views of the same hand-off. A view leaves out path exceptions
+with ``-through`` or ``-to``, such as the false paths to the scan inputs in
+``func``, so it can be pessimistic on those paths. The banks and queue RAMs
+have abstract, typical-only views in the kit, so timing through them is an
+estimate.
+
+ASAP7 has one set of extraction rules, with a single model and no corner
+variants, so no RC corner can be extracted for it. The parasitics are
+extracted once, with those rules, and the three SPEF files of a folder are
+copies of that one extraction. They represent typical interconnect, and
+the slow and fast views use the same wire values with their own cell
+delays. Sign-off takes the same rules and also uses one set for every
+corner.
+
+Each mode's SDC is written from the revision's constraints as read in that
+mode, on the routed database with its parasitics and all three corners
+loaded. The port delays then refer to one register clock pin near the
+mean clock arrival (``-reference_pin``), so the file needs no procedure
+of the project's. The driving cells are kept, without a library name, so
+that any corner's library supplies the cell.
+
+7.3 Checks
+----------
+
+Before a folder is complete, ``make handoff`` reads it back in OpenROAD.
+The abstract must hold the block with its two supply pins, each timing view
+must hold the same pins as the abstract, and the netlist the same ports.
+The netlist is then timed at the three corners in each mode, with each
+corner's SPEF and the mode's SDC, and every driver with a load must be
+annotated by the SPEF. ``make check-handoff-fault`` shows the check
+failing on a timing view with one pin renamed and on a SPEF cut short.
+
+Table 7 gives the worst ``clk`` slack of these checks for the slice and
+the base, from the databases of runs slice-r12 and top-r16. They come from
+the flow's own extraction and are a check of the views, not sign-off
+figures. Sign-off extracts the same databases afresh, with its own via
+resistances, and read +6.9 ps (slice) and -23.9 ps (base) of setup at SS.
+The ECO folder has not yet been built from the ECO's routed database, so
+it has no row.
+
+.. table:: Table 7. Worst clk slack of the read-back check, in ps
+
+   ======  =====  ==========  =========  ==========  ==========  =========  ==========
+   Folder  Mode   Setup SS    Setup TT   Setup FF    Hold SS     Hold TT    Hold FF
+   ======  =====  ==========  =========  ==========  ==========  =========  ==========
+   slice   func   +0.6        +101.4     +149.2      +32.9       +19.3      +8.4
+   slice   shift  +3,412.3    +3,928.1   +4,186.5    +32.9       +19.3      +8.4
+   base    func   -20.6       +105.1     +158.8      +44.2       +26.8      +14.9
+   base    shift  +682.5      +2,075.4   +2,828.9    +35.0       +21.1      +8.3
+   ======  =====  ==========  =========  ==========  ==========  =========  ==========
 
 8 Clock-domain crossings
 ========================
@@ -159,10 +254,10 @@ asynchronous reset pins. Every signal that passes between them goes through
 a two-flop synchronizer, or is held stable by a request and acknowledge
 handshake whose strobes are synchronized. The synchronizers' first stages
 are not scanned, and the constraints bound every path between the two
-clocks to one ``clk`` period (667 ps) with no hold check. Table 6 lists the
+clocks to one ``clk`` period (667 ps) with no hold check. Table 8 lists the
 crossings.
 
-.. table:: Table 6. Clock-domain crossings
+.. table:: Table 8. Clock-domain crossings
 
    ====================  ===============  =================================  ======================================
    Signal                Direction        Synchronizer                       Why it is safe
