@@ -239,9 +239,19 @@ scheduler, the return router, the descriptor queue and the APB registers.
 The north band holds the line buffer, the write combiner and the fabric port
 registers. East of the slices a strip is kept free for the later move of
 the write port to the east edge. Table 7 derives the die from the slice
-outline of run slice-r11, as flow/top/floorplan.tcl does.
+outline, as flow/top/floorplan.tcl does.
 
-.. table:: Table 7. Derivation of the top's outline (run top-r16)
+The height follows from the data flow alone: the south channel that feeds
+S3, two slices and the channel between them, and the north band, which
+holds the 28 um banks and the combiner's rows under them. The width has
+one free term, the east strip. The moved write port puts its 1,195 pins on
+the northern 60% of the east edge, 184.5 um, and its wires run from the
+fabric register in the north-east corner down through the strip. At
+59.6 um the strip gives 1,240 M5 and 930 M7 tracks across, about 1.8 tracks
+a signal on those two layers, and it brings the outline to 1.1:1, the
+target of the plan.
+
+.. table:: Table 7. Derivation of the top's outline (run top-r27)
 
    ==================================  ========  ========  ======================================
    Item                                Set (um)  Got (um)  Reason
@@ -253,11 +263,11 @@ outline of run slice-r11, as flow/top/floorplan.tcl does.
    south channel, under S2 and S3      12.0      10.80     plain routing, feeds S3
    north band                          88.0      88.02     28 um banks and 60 um of rows under
                                                            them for the combiner and its routes
-   east strip                          36.0      36.02     vertical tracks for the moved write
-                                                           port, and the outline's aspect
-   die width                                     314.71    70 + 2 x 98.55 + 11.61 + 36.02
+   east strip                          59.6      59.60     tracks for the moved write port's
+                                                           1,195 wires, and the outline's aspect
+   die width                                     338.31    70 + 2 x 98.55 + 11.61 + 59.60
    die height                                    307.53    10.8 + 2 x 98.55 + 11.61 + 88.02
-   aspect                                        1.023     about 1.1:1
+   aspect                                        1.100     1.1:1, 1.08 to 1.12
    ==================================  ========  ========  ======================================
 
 Slice origins lie on a grid of 0.432 um in x and 2.16 um in y, common
@@ -279,7 +289,8 @@ edges without a free track above S1's north-west corner, where the read
 data running east meets the sectors of S1 and S3 running west (run
 top-r9). At 88 um, with the read data registered beside the banks, every
 congested edge keeps a free track (run top-r10). The east strip grew with
-the band to keep the outline near square.
+the band, to 36 um in run top-r16 (1.023:1), and to 59.6 um in run
+top-r17, which set the outline at 1.1:1.
 
 9 Top macros
 ============
@@ -326,7 +337,7 @@ Table 9 lists the placement blockages. Rows are cut out of every one of
 them before the taps go in, so that no tap or endcap lies there and no row
 is left without a tap. Rows are also cut 2 um round every macro.
 
-.. table:: Table 9. Keep-outs (run top-r16)
+.. table:: Table 9. Keep-outs (run top-r27)
 
    ====================  ======================  =======================  =========================================
    Keep-out              x (um)                  y (um)                   Reason
@@ -334,8 +345,8 @@ is left without a tap. Rows are also cut 2 um round every macro.
    vertical channel      168.53 to 180.14        10.80 to 219.51          plain routing to S1 and S3
    middle channel        69.98 to 278.69         109.35 to 120.96         plain routing to S1
    south channel         69.98 to 278.69         0 to 10.80               plain routing to S3
-   east strip            278.69 to 314.71        120.96 to 219.51         kept free for the moved write port
-   corner east of S3     278.69 to 314.71        0 to 120.96              no logic of its own; buffers there led
+   east strip            278.69 to 338.31        120.96 to 219.51         kept free for the moved write port
+   corner east of S3     278.69 to 338.31        0 to 120.96              no logic of its own; buffers there led
                                                                           routes to S3 round the die (run top-r3)
    ====================  ======================  =======================  =========================================
 
@@ -349,7 +360,7 @@ register it places.
 The registers on the fabric port (``fab_valid``, ``fab_addr`` and
 ``fab_data`` out, ``fab_credit`` in, 1,195 in all) are found from the ports,
 through buffers and inverters, and fenced (an exclusive region) into the
-north-east corner under the ``fab_`` pins: x 218.71 to 314.71 um, y 283.53
+north-east corner under the ``fab_`` pins: x 218.71 to 338.31 um, y 283.53
 to 307.53 um. The gate that merges each one's synchronous reset into its D
 pin joins the fence too, because it was otherwise placed beside the reset
 synchronizer (run top-r14). The fence leaves the band under it open, so
@@ -370,20 +381,28 @@ but their registers stay free, because each feeds the shared-memory
 address registers along the whole west edge (run top-r12). The request
 wires keep to M4 to M7, whose resistance is about half that of M2 and M3.
 The other channel wires may use every layer, because M4 and M6 hold only
-about 420 tracks across a channel (run top-r15). Table 10 gives the fences.
+about 420 tracks across a channel (run top-r15). S1's and S3's scan pins,
+at the west end of their south edges, get a driver at the mouth too (run
+top-r17). S1's fence stands across the middle channel's mouth. S3's lies
+along the south edge, at the south channel's mouth, under the queue RAMs,
+so that its drivers spread under five M7 straps where a 9 um column had
+two, and no wire climbs the fence's height to reach the channel (run
+top-r17). Table 10 gives the fences.
 
-.. table:: Table 10. Channel mouth fences (run top-r16)
+.. table:: Table 10. Channel mouth fences (run top-r27)
 
    ========  =================  =================  ============  =============
    Slice     x (um)             y (um)             Cells fenced  Pins driven
    ========  =================  =================  ============  =============
-   u_slice1  60.98 to 69.98     83.16 to 147.16    686           451
-   u_slice3  60.98 to 69.98     0 to 64.00         686           451
+   u_slice1  60.98 to 69.98     83.16 to 147.16    686           484
+   u_slice3  44.98 to 69.98     0 to 19.44         686           484
    ========  =================  =================  ============  =============
 
-The channel wires are the top's longest unbuffered routes, about 200 um
-each, and their delay of about 90 ps leaves these paths the closest to
-their limit (section 6).
+The channel wires are the top's longest unbuffered routes, up to about
+200 um each. With the slices' read pins in the lower 60% of their west
+edges they reach the pins with at most 320 ps of transition, and a channel
+wire that the closure stage finds over its limit is held to M4 to M7 and
+routed again (run top-r27).
 
 12 Top pins
 ===========

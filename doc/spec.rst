@@ -383,19 +383,19 @@ follows from it. The slice is a square at 56% of its synthesized area
 channels, the west column, the north band and the east strip in an outline
 of about 1.1:1 (floorplan document, section 8).
 
-.. table:: Table 10. Areas after placement (runs slice-r11 and top-r16)
+.. table:: Table 10. Areas after placement (runs slice-r18 and top-r27)
 
    ==================  ===============  ==========  ==================  ===========
    Level               Standard cells   Macros      Outline             Aspect
    ==================  ===============  ==========  ==================  ===========
-   tsu_slice           3,878 um2        1,873 um2   98.55 x 98.55 um    1.0:1
-   tsu_top own cells   11,936 um2       4,936 um2   314.71 x 307.53 um  1.023:1
-   four slices         15,512 um2       7,490 um2   4 x 9,712 um2
+   tsu_slice           3,787 um2        1,873 um2   98.55 x 98.55 um    1.0:1
+   tsu_top own cells   11,921 um2       4,936 um2   338.31 x 307.53 um  1.100:1
+   four slices         15,148 um2       7,490 um2   4 x 9,712 um2
    ==================  ===============  ==========  ==================  ===========
 
 The top's macros are the 18 line buffer banks and the two queue RAMs; the
-slices count as their own row. The slice's placed cells and banks fill 59%
-of its core, and the top's own cells and macros 29% of the area that the
+slices count as their own row. The slice's placed cells and banks fill 58%
+of its core, and the top's own cells and macros 26% of the area that the
 slices leave, because the band, the channels and the east strip are sized
 by their routes rather than by their cells.
 
@@ -405,8 +405,9 @@ by their routes rather than by their cells.
 The outlines, macro places, pin sides, power grid, clock structure and port
 budgets of both levels are derived in the floorplan document. The slice is a
 square of 98.55 um sized at 56% utilization of its synthesized area, and the
-top is 302.7 um by 289.7 um with the four slices in one orientation,
-channels under 12 um and a 24 um strip on the east edge kept free of cells.
+top is 338.31 um by 307.53 um (1.1:1) with the four slices in one
+orientation, channels under 12 um and a 59.6 um strip on the east edge kept
+free of cells.
 
 11 Provision for the write-port move
 ====================================
@@ -416,6 +417,6 @@ edge, with the shared-memory input budget at 50% and the fabric output
 budget at 55%. The clock tree and the RTL stay frozen for that change. The
 base therefore keeps the fabric output register and its clock leaves at the
 north-east corner, within reach of both the north and the east edge, and
-keeps the 24 um east strip free of cells. The move adds only data buffers
+keeps the 59.6 um east strip free of cells. The move adds only data buffers
 and routes between that register and the new pins, and moves the pins, so
 that no clocked register leaves its clock leaf.

@@ -40,16 +40,13 @@ $(eval $(call eco_stage,final,flow/top/final.tcl,$(eco_DIR)/route/done,\
   $(eco_DIR)/route/route.odb $(FLOW_COMMON)/final.tcl,\
   INPUT_DB=$(abspath $(eco_DIR)/route/route.odb)))
 
-# Stream merge with the slice's own GDS and the banks' pin metal, as for the
-# base top
-$(eco_DIR)/final/final.gds: $(eco_DIR)/final/done $(FLOW_COMMON)/blackbox_pins.py
+# Stream merge with the slice's own GDS, as for the base top
+$(eco_DIR)/final/final.gds: $(eco_DIR)/final/done
 	cd $(@D) && $(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py \
 	  --template $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt --output klayout.lyt \
 	  --lef-files $$(sed -n 's/^lef //p' views.txt) --reference-dir . > gds.log 2>&1
-	cd $(@D) && $(PYTHON) $(CURDIR)/$(FLOW_COMMON)/blackbox_pins.py bank_pins.gds klayout.lyt \
-	  fakeregfile_64x64 $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_64x64.lef >> gds.log 2>&1
 	cd $(@D) && GDS_ALLOW_EMPTY='fake.*' $(KLAYOUT) -zz -rd design_name=tsu_top -rd in_def=final.def \
-	  -rd in_files="$$(sed -n 's/^gds //p' views.txt) bank_pins.gds" -rd seal_file="" -rd out_file=final.gds \
+	  -rd in_files="$$(sed -n 's/^gds //p' views.txt)" -rd seal_file="" -rd out_file=final.gds \
 	  -rd tech_file=klayout.lyt -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py >> gds.log 2>&1 \
 	  || { tail -20 gds.log; exit 1; }
 

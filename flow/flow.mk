@@ -74,13 +74,17 @@ $$(eval $$(call layout_stage,$(1),final,$$($(1)_DIR)/route/done,$$($(1)_DIR)/rou
   INPUT_DB=$$(abspath $$($(1)_DIR)/route/route.odb)))
 
 # Stream merge: cells' layouts into the routed DEF. The banks have no
-# layout, so empty fake* cells are allowed.
-$$($(1)_DIR)/final/final.gds: $$($(1)_DIR)/final/done
+# layout; their pin metal is drawn from their LEF, so that the level's grid
+# vias over them do not stand alone (rule M4.W.3) wherever the stream is
+# used, and the level above finds the block drawn as in this stream.
+$$($(1)_DIR)/final/final.gds: $$($(1)_DIR)/final/done $$(FLOW_COMMON)/blackbox_pins.py
 	cd $$(@D) && $$(PYTHON) $$(FLOW_HOME)/util/generate_klayout_tech.py \
 	  --template $$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt --output klayout.lyt \
 	  --lef-files $$$$(sed -n 's/^lef //p' views.txt) --reference-dir . > gds.log 2>&1
+	cd $$(@D) && $$(PYTHON) $$(CURDIR)/$$(FLOW_COMMON)/blackbox_pins.py bank_pins.gds klayout.lyt \
+	  fakeregfile_64x64 $$(FLOW_HOME)/platforms/asap7/lef/fakeregfile_64x64.lef >> gds.log 2>&1
 	cd $$(@D) && GDS_ALLOW_EMPTY='fake.*' $$(KLAYOUT) -zz -rd design_name=$(2) -rd in_def=final.def \
-	  -rd in_files="$$$$(sed -n 's/^gds //p' views.txt)" -rd seal_file="" -rd out_file=final.gds \
+	  -rd in_files="$$$$(sed -n 's/^gds //p' views.txt) bank_pins.gds" -rd seal_file="" -rd out_file=final.gds \
 	  -rd tech_file=klayout.lyt -rd layer_map="" -r $$(FLOW_HOME)/util/def2stream.py >> gds.log 2>&1 \
 	  || { tail -20 gds.log; exit 1; }
 

@@ -83,17 +83,14 @@ $(eval $(call top_stage,final,$(top_DIR)/close/done,$(top_DIR)/close/close.odb,\
   $(FLOW_COMMON)/final.tcl flow/top/paths.tcl))
 
 # Stream merge: cells, queue RAMs and the slice's own GDS into the routed DEF.
-# The banks have no layout. Their pin metal is drawn from their LEF, because
-# the slice's grid vias over its banks would otherwise stand alone (rule
-# M4.W.3), and sign-off fills only the top's own black boxes (run top-r16).
-$(top_DIR)/final/final.gds: $(top_DIR)/final/done $(BUILD)/slice/final/final.gds $(FLOW_COMMON)/blackbox_pins.py
+# The banks have no layout; the slice's stream carries their pin metal, for
+# its own banks and the line buffer's.
+$(top_DIR)/final/final.gds: $(top_DIR)/final/done $(BUILD)/slice/final/final.gds
 	cd $(@D) && $(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py \
 	  --template $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt --output klayout.lyt \
 	  --lef-files $$(sed -n 's/^lef //p' views.txt) --reference-dir . > gds.log 2>&1
-	cd $(@D) && $(PYTHON) $(CURDIR)/$(FLOW_COMMON)/blackbox_pins.py bank_pins.gds klayout.lyt \
-	  fakeregfile_64x64 $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_64x64.lef >> gds.log 2>&1
 	cd $(@D) && GDS_ALLOW_EMPTY='fake.*' $(KLAYOUT) -zz -rd design_name=tsu_top -rd in_def=final.def \
-	  -rd in_files="$$(sed -n 's/^gds //p' views.txt) bank_pins.gds" -rd seal_file="" -rd out_file=final.gds \
+	  -rd in_files="$$(sed -n 's/^gds //p' views.txt)" -rd seal_file="" -rd out_file=final.gds \
 	  -rd tech_file=klayout.lyt -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py >> gds.log 2>&1 \
 	  || { tail -20 gds.log; exit 1; }
 
