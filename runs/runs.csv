@@ -157,3 +157,6 @@ top-r27,top,a8ab1e5,cts,-48.4,-1332.3,10.9,,,56601.0,79529
 top-r27,top,a8ab1e5,global_route,-11.0,,,57,,,
 top-r27,top,a8ab1e5,route,1.6,0.0,12.1,,0,57609.1,93766
 top-r27,top,a8ab1e5,final,-4.0,-143.7,14.5,,0,57609.1,93766
+eco-r2,top,5981512,global_route,-73.5,-15420.1,13.8,,,57968.7,96811
+eco-r2,top,5981512,route,-68.9,-17140.3,14.4,,0,57968.7,96811
+eco-r2,top,5981512,final,-68.8,-16831.9,14.4,,0,57968.7,96811
