@@ -128,11 +128,12 @@ Table 1 lists the findings of the architecture review.
        band's rows east of the fence, because the strip has no rows or
        rails.
      - * floorplan check script (strip empty in the base)
-       * run eco-r1: 4.67% of the top's instances added or moved and no
-         slice instance (``make check-eco-disturbed``, with its fault);
-         8 router markers, all at the slices' edges as in the base;
-         sign-off's timing meets the 55% fabric output budget and misses
-         the 50% shared-memory input budget by 10.6 ps (open)
+       * run eco-r2, on the base of run top-r27 with a 59.6 um strip:
+         5.79% of the top's instances added or moved and no slice instance
+         (``make check-eco-disturbed``, with its fault); no router marker;
+         sign-off's timing meets the 50% shared-memory input budget and
+         misses the 55% fabric output budget by 16.3 ps on 30 outputs and
+         the fab_credit input by 9.5 ps (open, signoff/pending)
    * - DR-8
      - The 18 line-buffer banks hold exactly the 1,152 data bits, so the
        line address, tag, error and poison marks have no place.
@@ -216,8 +217,8 @@ now settles them.
          in the revision's DEF; 567 fabric registers were sized and 102 of
          them shifted within their fence, on their own clock nets
        * sign-off's frozen check of the revision (ports, logic, clock tree,
-         pins but the ``fab_`` ones, outline): 7 of 7 items passed, run
-         eco-r1
+         pins but the ``fab_`` ones, outline): 7 of 7 items passed, runs
+         eco-r1 and eco-r2
    * - R2-3
      - A refused shared-memory read leaves a hole in a rotation that the
        deskew and the two staging write cycles have no slot for.

@@ -13,8 +13,7 @@ at the top. Sign-off judges each level against its share. The unit's sum and
 the idle standard-cell power are the project's own checks, and this document
 gives their results with sign-off's figures for each level. Every figure
 names the run that made it. Both revisions of the top are delivered, the base
-and the write-port move (the ECO revision). The ECO revision has no figures
-yet (section 4).
+(run top-r27) and the write-port move (the ECO revision, run eco-r2).
 
 2 Static IR drop
 ================
@@ -46,10 +45,10 @@ Table 1 gives sign-off's items ``drop/VDD`` and ``drop/VSS`` of each level.
    =========  ==========  ====  ========  ======  =========  ===============================================  =======
    Level      Run         Rail  Drop (%)  (mV)    Limit (%)  Worst node (um)                                  Verdict
    =========  ==========  ====  ========  ======  =========  ===============================================  =======
-   tsu_slice  slice-r12   VDD   0.468     3.27    1.0        output516 (47.79, 96.39)                         pass
-   tsu_slice  slice-r12   VSS   0.469     3.28    1.0        output527 (44.55, 96.12)                         pass
-   tsu_top    top-r16     VDD   2.258     15.8    2.0        channel_u_slice3_rdd_data_243 (69.39, 8.37)      miss
-   tsu_top    top-r16     VSS   2.312     16.2    2.0        channel_u_slice3_rdd_data_245 (69.39, 8.10)      miss
+   tsu_slice  slice-r18   VDD   0.535     3.74    1.0        output441 (66.91, 95.85)                         pass
+   tsu_slice  slice-r18   VSS   0.490     3.43    1.0        output594 (58.81, 96.12)                         pass
+   tsu_top    top-r27     VDD   2.059     14.4    2.0        u_write_combiner.g_bank[11] (114.92, 292.56)     miss
+   tsu_top    top-r27     VSS   2.054     14.4    2.0        u_write_combiner.g_bank[11] (114.92, 292.56)     miss
    =========  ==========  ====  ========  ======  =========  ===============================================  =======
 
 Table 2 gives the unit's sum of each rail.
@@ -59,18 +58,19 @@ Table 2 gives the unit's sum of each rail.
    ========  ====  =========  =======  =======  =========  =====================
    Revision  Rail  Slice (%)  Top (%)  Sum (%)  Limit (%)  Check
    ========  ====  =========  =======  =======  =========  =====================
-   base      VDD   0.468      2.258    2.726    3.0        check-ir, pass
-   base      VSS   0.469      2.312    2.781    3.0        check-ir, pass
-   ECO       both                               3.0        check-ir-eco, not run
+   base      VDD   0.535      2.059    2.594    3.0        check-ir, pass
+   base      VSS   0.490      2.054    2.544    3.0        check-ir, pass
+   ECO       both                               3.0        check-ir-eco, ECO_IR
    ========  ====  =========  =======  =======  =========  =====================
 
 The slice keeps within its share with half of it to spare. Its worst cells
 are the ``sec_`` output buffers under the north edge. The top misses its
-2.0% share on both rails at the channel-mouth drivers of S3 in the
-south-west corner, 451 ``BUFx12f_ASAP7_75t_R`` in a strip of 9 um under two
-M7 straps. The drivers of S1 at the middle channel's mouth form the second
-hot spot. This miss stands in signoff/pending. The unit stays within 3% on
-both rails, with 0.22 points to spare on VSS.
+2.0% share on both rails by 0.06 points, at a line-buffer bank in the
+middle of the north band, the point of the band farthest from the ends of
+the M7 straps that feed it. In run top-r16 the worst node was among the
+channel-mouth drivers of S3 (2.31%); their fence now lies along the south
+edge under five straps. This miss stands in signoff/pending. The unit
+stays within 3% on both rails, with 0.41 points to spare on VDD.
 
 2.3 Drop maps
 -------------
@@ -83,12 +83,12 @@ circle marks the worst node of the rail.
 .. figure:: images/ir_tsu_slice.png
    :width: 640
 
-   Figure 1. Static drop of the slice, run slice-r12 (estimate)
+   Figure 1. Static drop of the slice, run slice-r18 (estimate)
 
 .. figure:: images/ir_tsu_top.png
    :width: 640
 
-   Figure 2. Static drop of the top, run top-r16 (estimate)
+   Figure 2. Static drop of the top, run top-r27 (estimate)
 
 3 Idle standard-cell power
 ==========================
@@ -118,14 +118,16 @@ as the RTL: 128 B per cycle sustained, a first-line latency of 20 cycles,
 and the windows at 483 to 1,548 ns and 4,899 to 6,999 ns. Table 3 gives the
 power of each window.
 
-.. table:: Table 3. Power of the base, run top-r16 with slice-r12, TT
+.. table:: Table 3. Power of both revisions, runs top-r27 and eco-r2 with slice-r18, TT
 
-   ==========  ==============  ==========  =============  =====  ==============  =================
-   Window      Time (ns)       Sequential  Combinational  Clock  Standard cells  Macros (estimate)
-   ==========  ==============  ==========  =============  =====  ==============  =================
-   sustained   483 to 1,548    68.07       86.39          36.85  191.29          419.14
-   idle        4,899 to 6,999  6.04        7.62           5.54   19.21           160.03
-   ==========  ==============  ==========  =============  =====  ==============  =================
+   ========  ==========  ==============  ==========  =============  =====  ==============  =================
+   Revision  Window      Time (ns)       Sequential  Combinational  Clock  Standard cells  Macros (estimate)
+   ========  ==========  ==============  ==========  =============  =====  ==============  =================
+   base      sustained   483 to 1,548    69.85       83.15          34.62  187.60          419.14
+   base      idle        4,899 to 6,999  6.06        9.24           6.10   21.40           160.03
+   ECO       sustained   483 to 1,548    70.31       94.76          34.73  199.78          419.14
+   ECO       idle        4,899 to 6,999  6.06        11.39          6.10   23.56           160.03
+   ========  ==========  ==============  ==========  =============  =====  ==============  =================
 
 Power is given in mW.
 
@@ -136,36 +138,25 @@ Table 4 gives the ratio of each revision.
    ========  ==============  ======  =====  ==========================
    Revision  Layout          Ratio   Limit  Check
    ========  ==============  ======  =====  ==========================
-   base      top-r16         10.04%  15%    check-idle-power, pass
-   ECO                               15%    check-idle-power, not run
+   base      top-r27         11.41%  15%    check-idle-power, pass
+   ECO       eco-r2          11.79%  15%    check-idle-power, pass
    ========  ==============  ======  =====  ==========================
 
-Idle standard-cell power is 10.04% of the sustained load, within the limit
-of 15%. This figure replaces the estimate of 7.7% of run top-r5, which was
-taken on the placed top without parasitics. In the idle window the clock
-network takes 5.54 mW, the registers 6.04 mW and the combinational cells
-7.62 mW, and 0.17 mW of the total is leakage.
-
-The layout tool's own timer, given the same netlists, parasitics and
-windows, reads 204.78 mW sustained and 19.24 mW idle, a ratio of 9.39%. It
-differs from the figures above mainly in the combinational cells of the
-sustained window (99.58 mW against 86.39 mW), and agrees within 0.2% in the
-idle window. Sign-off's power check of runs
-top-r16 and slice-r12 over the same sustained window gives 109.5 mW for the
-top's own standard cells and 25.5 mW for a slice, which is 211.6 mW for the
-unit with four slices. Sign-off counts each slice with the power of its own
-run. Filler, decap and tap cells have no view in the timer's libraries, so
-their leakage is left out of both windows.
+Idle standard-cell power is 11.41% of the sustained load on the base and
+11.79% on the ECO revision, within the limit of 15%. These figures replace
+the estimate of 7.7% of run top-r5, which was taken on the placed top
+without parasitics, and the 10.04% measured the same way on run top-r16.
+The ECO revision's data buffers to the east-edge pins add 11.6 mW to the
+sustained and 2.2 mW to the idle window. Filler, decap and tap cells have
+no view in the timer's libraries, so their leakage is left out of both
+windows.
 
 4 Not run and open
 ==================
 
 The following checks were not run or are not met:
 
-* The ECO revision has neither a sign-off report nor a routed netlist yet,
-  so ``make check-ir-eco``, ``make check-idle-power POWER_REVISION=eco`` and
-  its drop map fail for that reason. ``make results`` runs both revisions by
-  default, so it fails until the ECO revision's report and netlist exist.
+* The ECO revision's power and IR items: ECO_IR_NOTE
 * The top's static drop misses its 2.0% share on both rails (Table 1).
 * The activity comes from a run without cell delays, so glitch power is left
   out of both windows. One seed was run.
