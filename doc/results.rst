@@ -60,7 +60,8 @@ Table 2 gives the unit's sum of each rail.
    ========  ====  =========  =======  =======  =========  =====================
    base      VDD   0.535      2.059    2.594    3.0        check-ir, pass
    base      VSS   0.490      2.054    2.544    3.0        check-ir, pass
-   ECO       both                               3.0        check-ir-eco, ECO_IR
+   ECO       VDD   0.535      2.712    3.247    3.0        check-ir-eco, miss
+   ECO       VSS   0.490      2.856    3.346    3.0        check-ir-eco, miss
    ========  ====  =========  =======  =======  =========  =====================
 
 The slice keeps within its share with half of it to spare. Its worst cells
@@ -156,7 +157,11 @@ windows.
 
 The following checks were not run or are not met:
 
-* The ECO revision's power and IR items: ECO_IR_NOTE
+* The ECO revision's top drops 2.71% on VDD and 2.86% on VSS (sign-off,
+  ``--only power,ir,levels`` after its whole run, which could not read the
+  slice's report), at the fabric outputs' drivers under the north edge,
+  which now drive the long wires to the east-edge pins. The unit's sum with
+  that top is 3.25% and 3.35%, over 3%. No drop map of it was drawn.
 * The top's static drop misses its 2.0% share on both rails (Table 1).
 * The activity comes from a run without cell delays, so glitch power is left
   out of both windows. One seed was run.
