@@ -46,3 +46,22 @@ the fabric registers' clock arrives about 70 ps after the port registers'
 mean from which the budget counts. Rows and rails in the strip, which the
 base keeps free, would let the ECO place repeaters beside the pins; that
 is the next change.
+
+4 Sign-off
+==========
+
+The whole run (``signoff run signoff/tsu_top_eco.toml``, 57 minutes) passed
+24 checks, frozen among them (7 of 7: ports, logic, clock tree, pins but
+``fab_``, outline), and failed slack (above), routing (the base's 472
+end-of-line keep-outs at the slices' edge pins), DRC (the base's V4 marker)
+and the record. Its power, IR and levels items could not read the slice's
+report, which a slice run was writing at the time; run again on their own
+(``--only power,ir,levels``) they gave::
+
+   drop/VDD: 2.7117 % (at most 2), 19 mV at output48275 (230.202, 306.99)
+   drop/VSS: 2.8561 % (at most 2), 20 mV at output48248 (273.078, 307.26)
+
+The worst nodes are the fabric outputs' drivers under the north edge,
+which now drive the long wires to the east edge; the unit's sum is 3.25%
+and 3.35%. Idle standard-cell power is 11.79% of sustained. Excerpt:
+runs/signoff/tsu_top_eco.txt.

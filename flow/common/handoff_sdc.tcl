@@ -33,7 +33,7 @@ read_spef $::env(SPEF)
 # The SPEF is read first because the port delays count from the mean clock
 # arrival of the routed tree. The SDC turns that into one register's clock
 # pin (-reference_pin) chosen over all three corners, and the file written
-# carries the pin, so it needs no helper from the project.
+# carries the pin, so it reads without the sign-off command's own SDC procedures.
 set ::SIGNOFF_MODE $mode
 read_sdc $::env(SDC)
 write_sdc $out/${design}_$mode.sdc
