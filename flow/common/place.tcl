@@ -17,6 +17,9 @@ global_placement -skip_io -density $place_density
 source $::env(LEVEL_DIR)/pins.tcl
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \
   -corner_avoidance 2 -min_distance 2 -min_distance_in_tracks
+if {[file exists $::env(LEVEL_DIR)/keepouts.tcl]} {
+  source $::env(LEVEL_DIR)/keepouts.tcl
+}
 
 # A buffer at every port, so that no port meets logic straight
 buffer_ports -inputs -buffer_cell $port_buffer

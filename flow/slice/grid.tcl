@@ -14,8 +14,11 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 # Straps at 2.7 um keep every row end beside a bank within 2.7 um of a strap.
 # At 5.4 um, the clock buffers of the banks at such ends dropped 8.6 mV over
-# their rails.
-add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 2.7 -offset 0.3
+# their rails. The first pair stands 1 um in from the west edge: at 0.3 um
+# its via stacks put M4 pads 0.04 um beyond the ends of the west-edge pins,
+# inside the end-of-line keep-out of every top wire that lands on such a pin
+# (472 markers in sign-off's router check, run top-r27).
+add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 2.7 -offset 1.0
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
