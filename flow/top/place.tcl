@@ -45,6 +45,28 @@ foreach port [$block getBTerms] {
 
 source $::env(LEVEL_DIR)/channel_drivers.tcl
 
+# The south slices' sector wires leave their pins on the middle channel's
+# side and cross the channel and a north slice to their one register each
+# in the band, with no row on the way. Left to the repair, the buffers of
+# S2's wires were legalized into the west column and led 240 of its 288
+# wires west along the middle channel, which overflowed by 2,400 gcells
+# (the trials before run top-r28). Held whole, each wire is driven by the
+# slice's output buffer to the band, as run top-r27 routed most of them.
+set south_y [tcl::mathfunc::min {*}[lmap inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $slice_master} continue
+  lindex [$inst getLocation] 1
+}]]
+set sector_nets 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $slice_master || [lindex [$inst getLocation] 1] != $south_y} continue
+  foreach iterm [$inst getITerms] {
+    if {![string match sec_* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
+    [$iterm getNet] setDoNotTouch 1
+    incr sector_nets
+  }
+}
+puts "place: $sector_nets sector wires of the south slices held from repair"
+
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
