@@ -79,7 +79,7 @@ $(FLAT_DIR)/unit.spef: $(FLAT_SLICE_SPEF) $(FLAT_TOP_SPEF) $(FLAT_SCRIPTS)/join_
 # ----------------------------------------------------------------------------
 # Sessions, one a corner and mode
 # ----------------------------------------------------------------------------
-# flat_session NAME, CORNER, MODE, SLICE NETLIST, UNIT SPEF, OUTPUT DIR
+# flat_session NAME, CORNER, MODE, SLICE NETLIST, UNIT SPEF, OUTPUT DIR[, SDC]
 # FLAT_PARASITICS = path reads the slice SPEF onto each copy by path and the
 # top SPEF beside it, unjoined, for comparison: the boundary nets then lack
 # the wire on the far side of each slice pin.
@@ -88,13 +88,13 @@ flat_spef_inputs = $(if $(filter path,$(FLAT_PARASITICS)),$(FLAT_SLICE_SPEF) $(F
 flat_spef_env    = $(if $(filter path,$(FLAT_PARASITICS)),SLICE_SPEF=$(FLAT_SLICE_SPEF) TOP_SPEF=$(FLAT_TOP_SPEF),UNIT_SPEF=$(1))
 
 define flat_session
-$(6)/$(1).txt: $(4) $$(FLAT_TOP_NETLIST) $$(call flat_spef_inputs,$(5)) $$(FLAT_SDC) $$(FLAT_SCRIPTS)/flat_timing.tcl \
+$(6)/$(1).txt: $(4) $$(FLAT_TOP_NETLIST) $$(call flat_spef_inputs,$(5)) $$(FLAT_SDC) $(7) $$(FLAT_SCRIPTS)/flat_timing.tcl \
                scripts/targets/kit_views.tcl scripts/targets/clock_sinks.tcl
 	@mkdir -p $(6)
 	@rm -f $$@
 	@echo "== flat timing $(1): top $$(FLAT_TOP_STAGE), slice $(4), parasitics $$(FLAT_PARASITICS)"
 	CORNER=$(2) MODE=$(3) OUTPUT=$$@ SLICE_NETLIST=$(4) TOP_NETLIST=$$(FLAT_TOP_NETLIST) $$(call flat_spef_env,$(5)) \
-	  SDC=$$(FLAT_SDC) TOP_TREE=$$(FLAT_TOP_TREE) TOP_STAGE=$$(FLAT_TOP_STAGE) TOP_DATABASE=$$(FLAT_TOP_DATABASE) \
+	  SDC=$(if $(7),$(7),$$(FLAT_SDC)) TOP_TREE=$$(FLAT_TOP_TREE) TOP_STAGE=$$(FLAT_TOP_STAGE) TOP_DATABASE=$$(FLAT_TOP_DATABASE) \
 	  TOP_SPEF_SOURCE="$$(FLAT_TOP_SOURCE)" \
 	  $$(FLAT_TIME) -o $(6)/$(1).time $$(FLAT_STA) -no_init -threads $$(FLAT_THREADS) -exit \
 	  $$(FLAT_SCRIPTS)/flat_timing.tcl > $(6)/$(1).log 2>&1 \
@@ -122,10 +122,22 @@ $(FLAT_FAULT_DIR)/unit.spef: $(FLAT_SLICE_SPEF) $(FLAT_TOP_SPEF) $(FLAT_SCRIPTS)
 	  --instances u_slice0 u_slice1 u_slice2 u_slice3 --scale u_slice2=10 --output $@ \
 	  > $(FLAT_FAULT_DIR)/unit_spef.log || { cat $(FLAT_FAULT_DIR)/unit_spef.log; rm -f $@; exit 1; }
 
-$(eval $(call flat_session,SS_func,SS,func,$(FLAT_SLICE_NETLIST),$(FLAT_FAULT_DIR)/unit.spef,$(FLAT_FAULT_DIR)))
+# The same session reads the constraints with the output delay of one port
+# taken away: that port must count as an unconstrained endpoint, while the
+# reset synchronizers' first stages, bounded by set_max_delay, and the
+# slices' scan_out ports, cut by a false path in func, must not.
+$(FLAT_FAULT_DIR)/fault.sdc: $(FLAT_SDC)
+	@mkdir -p $(@D)
+	printf '%s\n' "source $(abspath $(FLAT_SDC))" \
+	  "# planted fault: a timed output port without its output delay" \
+	  "unset_output_delay -clock [get_clocks clk] [get_ports {desc_done}]" > $@
+
+$(eval $(call flat_session,SS_func,SS,func,$(FLAT_SLICE_NETLIST),$(FLAT_FAULT_DIR)/unit.spef,$(FLAT_FAULT_DIR),$(FLAT_FAULT_DIR)/fault.sdc))
 
 flat-timing-fault: $(FLAT_FAULT_DIR)/SS_func.txt
 	$(PYTHON) scripts/targets/expect_failure.py --pattern '^CHECK FAIL flat_timing: SS_func setup .* worst at u_slice2/' -- \
+	  $(PYTHON) $(FLAT_SCRIPTS)/flat_report.py --summary $(FLAT_FAULT_DIR)/summary.txt $<
+	$(PYTHON) scripts/targets/expect_failure.py --pattern '^CHECK FAIL flat_timing: SS_func 1 unconstrained endpoints' -- \
 	  $(PYTHON) $(FLAT_SCRIPTS)/flat_report.py --summary $(FLAT_FAULT_DIR)/summary.txt $<
 	head -c $$(( $$(stat -c %s $(FLAT_SLICE_SPEF)) / 2 )) $(FLAT_SLICE_SPEF) > $(FLAT_FAULT_DIR)/slice_cut.spef
 	$(PYTHON) scripts/targets/expect_failure.py --status 2 --pattern '^join_spef: ERROR .*slice_cut\.spef' -- \

@@ -218,7 +218,76 @@ regexp {There are (\d+) unconstrained endpoints} $setup_check -> unconstrained
 regexp {There are (\d+) register/latch pins with no clock} $setup_check -> no_clock
 set other_warnings [llength [lsearch -all -regexp [split $setup_check "\n"] \
   {^Warning: (?!There are \d+ (unconstrained endpoints|register/latch pins with no clock))}]]
+# Of the endpoints that check_setup lists, two kinds are constrained on
+# purpose and do not count: one that only an unclocked input reaches, such
+# as a reset synchronizer's first stage, whose path the SDC bounds with
+# set_max_delay (a path with that bound reaches it); and one whose every
+# path an SDC false path removes, such as a slice's scan_out in func (it is
+# constrained once the false paths are read as no-ops). What is left has no
+# constraint at all and counts.
+proc listed_endpoints {text} {
+  set names {}
+  set in_list 0
+  foreach line [split $text "\n"] {
+    if {[regexp {^Warning: There are \d+ unconstrained endpoints} $line]} { set in_list 1; continue }
+    if {$in_list && [regexp {^  (\S+)$} $line -> name]} { lappend names $name; continue }
+    set in_list 0
+  }
+  return $names
+}
+proc endpoint_object {name} {
+  set object [get_pins -quiet $name]
+  if {![llength $object]} { set object [get_ports -quiet $name] }
+  if {![llength $object]} { error "flat_timing: unconstrained endpoint $name not found" }
+  return $object
+}
+set bounded {}
+set excepted {}
+set missing {}
+if {$unconstrained > 0} {
+  set listed [listed_endpoints $setup_check]
+  if {[llength $listed] != $unconstrained} {
+    error "flat_timing: check_setup counts $unconstrained unconstrained endpoints and lists [llength $listed]"
+  }
+  set others {}
+  foreach name $listed {
+    set report [capture { report_checks -to [endpoint_object $name] -path_delay max -format end }]
+    if {[string match "*No paths found*" $report] || ![regexp {\d} $report]} {
+      lappend others $name
+    } else {
+      lappend bounded $name
+    }
+  }
+  if {[llength $others]} {
+    # The timer has the command both globally and in its own namespace,
+    # where read_sdc may evaluate the file: both are set aside
+    set set_aside {}
+    foreach command {::set_false_path ::sta::set_false_path} {
+      if {[info commands $command] eq ""} continue
+      rename $command ${command}_kept
+      proc $command {args} {}
+      lappend set_aside $command
+    }
+    set code [catch { read_sdc $::env(SDC) } result]
+    foreach command $set_aside {
+      rename $command {}
+      rename ${command}_kept $command
+    }
+    if {$code} { error "flat_timing: constraints without false paths: $result" }
+    set still [listed_endpoints [capture {
+      check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks
+    }]]
+    foreach name $others {
+      if {$name in $still} { lappend missing $name } else { lappend excepted $name }
+    }
+    read_sdc $::env(SDC)
+  }
+  set unconstrained [llength $missing]
+}
 figure unconstrained_endpoints $unconstrained
+note "endpoints bounded by set_max_delay alone: [llength $bounded] [join $bounded]"
+note "endpoints whose every path an SDC false path removes: [llength $excepted]\
+  [join [lrange $excepted 0 7]][expr {[llength $excepted] > 8 ? " ..." : ""}]"
 figure unclocked_register_pins $no_clock
 figure other_setup_warnings $other_warnings
 section "check_setup"
