@@ -7,8 +7,11 @@ ECO_BASE_DIR  ?= $(BUILD)/top/final
 ECO_SLICE_LEF ?= $(top_SLICE_LEF)
 eco_DIR       := $(BUILD)/eco
 eco_SDC       := eco/tsu_top_eco.sdc
+# The layout tool's timer reads the fabric outputs 28 ps or more below
+# sign-off (eco/tsu_top_eco.sdc); its stages aim at sign-off's reading.
+ECO_OUTPUT_RELIEF := 28.0
 eco_ENV        = LEVEL_DIR=$(CURDIR)/flow/top SDC=$(abspath $(eco_SDC)) THREADS=$(THREADS) \
-                 SLICE_LEF=$(abspath $(ECO_SLICE_LEF))
+                 SLICE_LEF=$(abspath $(ECO_SLICE_LEF)) ECO_OUTPUT_RELIEF=$(ECO_OUTPUT_RELIEF)
 
 # ----------------------------------------------------------------------------
 # eco_stage STAGE, SCRIPT, UPSTREAM DONE, FILES IT READS, ENV
@@ -18,7 +21,8 @@ define eco_stage
 $$(eco_DIR)/$(1)/inputs.sha: $(3) stamps-always
 	@mkdir -p $$(@D)
 	@$$(STAMP) $$@ $(4) $(2) $$(STAGE_TCL) flow/top/settings.tcl flow/top/paths.tcl \
-	  flow/constraints/tsu_top.sdc $$(eco_SDC) $$(ECO_SLICE_LEF) "word:$$(PNR_VERSION)"
+	  flow/constraints/tsu_top.sdc $$(eco_SDC) $$(ECO_SLICE_LEF) "word:$$(PNR_VERSION)" \
+	  "word:relief=$$(ECO_OUTPUT_RELIEF)"
 
 $$(eco_DIR)/$(1)/done: $$(eco_DIR)/$(1)/inputs.sha
 	@rm -f $$@
