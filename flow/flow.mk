@@ -97,7 +97,8 @@ $$($(1)_DIR)/abstract/view.sdc: $$($(1)_DIR)/final/done $$($(1)_SDC)
 	@mkdir -p $$(@D)
 	grep -v set_driving_cell $$($(1)_SDC) > $$@
 
-$$($(1)_DIR)/abstract/done: $$($(1)_DIR)/abstract/view.sdc $$(FLOW_COMMON)/abstract.tcl
+$$($(1)_DIR)/abstract/done: $$($(1)_DIR)/abstract/view.sdc $$(FLOW_COMMON)/abstract.tcl \
+                            $$(FLOW_COMMON)/abstract_pins.py $$(FLOW_COMMON)/abstract_cuts.py
 	@rm -f $$@
 	@for corner in slow typical fast; do \
 	  ( cd $$(@D) && LEVEL_DIR=$$(CURDIR)/flow/$(1) SDC=$$(abspath $$(@D))/view.sdc THREADS=$$(THREADS) \

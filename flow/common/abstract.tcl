@@ -25,5 +25,12 @@ if {$corner eq "slow"} {
   # above sees it as the pin's metal and not as an obstruction over the pin.
   set python [expr {[info exists ::env(PYTHON)] ? $::env(PYTHON) : "python3"}]
   set band [expr {[info exists abstract_edge_detail] ? $abstract_edge_detail : 0}]
-  puts [exec $python $flow_common/abstract_pins.py $out/$design.edge.lef $out/$design.lef $band]
+  puts [exec $python $flow_common/abstract_pins.py $out/$design.edge.lef $out/$design.pins.lef $band]
+
+  # The block's own cuts near its edges, which the abstract writer leaves
+  # out, so that the level above keeps its vias on the edge pins clear of
+  # them. V4 and V5 join the pin layers M4 and M5 to the layers around them.
+  set routed_def [file join [file dirname $::env(INPUT_DB)] final.def]
+  puts [exec $python $flow_common/abstract_cuts.py $out/$design.pins.lef $out/$design.lef \
+    $routed_def $tech_lef $band V4 V5]
 }
