@@ -31,6 +31,22 @@ report_stage $out close_start
 file rename -force $out/summary.txt $out/summary_start.txt
 
 # ----------------------------------------------------------------------------
+# Port registers far from the mean
+# ----------------------------------------------------------------------------
+# Sign-off holds each port register within 5% of the period (33.3 ps) of
+# the port registers' mean arrival. The tree's stage moves those further
+# than 15 ps from it by the placement's wire estimates, and two fabric
+# registers still came 60 ps late on the extracted tree (run top-r28). On
+# the extracted wires, a register more than close_port_tolerance off moves
+# to a nearby leaf of the same clock gate, and both leaf nets are routed
+# again with the channel wires below.
+set close_port_tolerance 20.0
+set ::port_leaves_extracted 1
+set port_leaf_tolerance $close_port_tolerance
+source $::env(LEVEL_DIR)/port_leaves.tcl
+set port_nets [lsort -unique $port_moved_nets]
+
+# ----------------------------------------------------------------------------
 # Channel wires over their transition limit
 # ----------------------------------------------------------------------------
 # A channel wire keeps its driver at the mouth and may take no buffer, so
@@ -55,11 +71,13 @@ foreach line [split $slews \n] {
   if {$on_slice && [$net getName] ni $slow_nets} { lappend slow_nets [$net getName] }
 }
 puts "close: [llength $slow_nets] channel wires over their transition limit"
-if {[llength $slow_nets]} {
-  set ::channel_nets $slow_nets
-  run_hook channel_routing
+if {[llength $slow_nets] || [llength $port_nets]} {
+  if {[llength $slow_nets]} {
+    set ::channel_nets $slow_nets
+    run_hook channel_routing
+  }
   global_route -start_incremental
-  foreach name $slow_nets {
+  foreach name [concat $slow_nets $port_nets] {
     set wire [[$block findNet $name] getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
   }
