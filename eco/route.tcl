@@ -23,12 +23,13 @@ foreach {layer adjustment} $routing_adjustments {
 # the repair, so that it reaches only the moved port's paths and the
 # shared-memory inputs.
 #
-# The base keeps 8 markers where top wires meet the slices' edge shapes
-# (run top-r16), which no iteration clears. Each route stops after
-# eco_droute_iterations or eco_droute_seconds, because the router would
-# otherwise start afresh on them for most of an hour (run eco-r1).
-set eco_droute_iterations 16
-set eco_droute_seconds    480
+# Each route stops after eco_droute_iterations or eco_droute_seconds. At
+# 16 iterations and 480 s, while the base still kept markers at the slices'
+# edges, the route of run eco-r3's first trial ended with 33 markers
+# beside the fabric fence; the base of run top-r28 has none, so the router
+# now has 64 iterations and 20 minutes to clear the revision's own.
+set eco_droute_iterations 64
+set eco_droute_seconds    1200
 proc route_in_detail {report} {
   if {[info commands hook_eco_detailed_route] ne ""} {
     hook_eco_detailed_route $report
