@@ -216,8 +216,10 @@ SIGNOFF_STEPS := build-slice build-top $(if $(ECO_STAGE),build-eco) signoff-tsu_
                  $(if $(ECO_SIGNOFF),signoff-tsu_top_eco) \
                  $(filter-out $(SIGNOFF_LANE_LEVELS) signoff-tsu_slice,$(SIGNOFF_LANE_CHECKS))
 
-# whole_run CONFIGURATION, CORES
-whole_run = $(SIGNOFF) run signoff/$(1).toml -j $(2) --out $(SIGNOFF_OUT)/$(1)
+# whole_run CONFIGURATION, CORES. SIGNOFF_RECORD=1 writes each run's
+# figures to runs/signoff.csv, for a release run whose record is committed.
+SIGNOFF_RECORD ?=
+whole_run = $(SIGNOFF) run signoff/$(1).toml -j $(2) --out $(SIGNOFF_OUT)/$(1) $(if $(SIGNOFF_RECORD),--record)
 
 so.run.build-slice = $(STEP_BUILD) THREADS=8 handoff-slice
 so.run.build-top   = $(STEP_BUILD) THREADS=8 handoff-top
