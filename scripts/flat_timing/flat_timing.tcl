@@ -205,7 +205,20 @@ progress "annotation checked"
 # ----------------------------------------------------------------------------
 set ::clock_tree_built $top_tree
 set ::SIGNOFF_MODE $mode
+# Every false path that the constraints set is noted, so that the endpoints
+# it cuts can be told from those without any constraint (below)
+set ::false_path_calls {}
+foreach command {::set_false_path ::sta::set_false_path} {
+  if {[info commands $command] eq ""} continue
+  rename $command ${command}_kept
+  proc $command {args} "lappend ::false_path_calls \$args; uplevel 1 \[linsert \$args 0 ${command}_kept\]"
+}
 read_sdc $::env(SDC)
+foreach command {::set_false_path ::sta::set_false_path} {
+  if {[info commands ${command}_kept] eq ""} continue
+  rename $command {}
+  rename ${command}_kept $command
+}
 note "clocks [lmap clock [all_clocks] { get_name $clock }], propagated $top_tree"
 
 progress "constraints read"
@@ -259,28 +272,17 @@ if {$unconstrained > 0} {
     }
   }
   if {[llength $others]} {
-    # The timer has the command both globally and in its own namespace,
-    # where read_sdc may evaluate the file: both are set aside
-    set set_aside {}
-    foreach command {::set_false_path ::sta::set_false_path} {
-      if {[info commands $command] eq ""} continue
-      rename $command ${command}_kept
-      proc $command {args} {}
-      lappend set_aside $command
-    }
-    set code [catch { read_sdc $::env(SDC) } result]
-    foreach command $set_aside {
-      rename $command {}
-      rename ${command}_kept $command
-    }
-    if {$code} { error "flat_timing: constraints without false paths: $result" }
+    # The false paths are taken off, the endpoints checked again, and the
+    # false paths set back as the constraints had them
+    foreach call $::false_path_calls { eval [linsert $call 0 unset_path_exceptions] }
     set still [listed_endpoints [capture {
       check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks
     }]]
+    foreach call $::false_path_calls { eval [linsert $call 0 set_false_path] }
     foreach name $others {
       if {$name in $still} { lappend missing $name } else { lappend excepted $name }
     }
-    read_sdc $::env(SDC)
+    note "false paths taken off and set back for that check: [llength $::false_path_calls]"
   }
   set unconstrained [llength $missing]
 }
