@@ -67,7 +67,7 @@ $(eval $(call top_stage,place,$(top_DIR)/floorplan/done,$(top_DIR)/floorplan/flo
   $(FLOW_COMMON)/scan.tcl flow/top/scan_chains.tcl flow/top/pins.tcl flow/top/channel_drivers.tcl flow/top/paths.tcl))
 $(eval $(call top_stage,cts,$(top_DIR)/place/done,$(top_DIR)/place/place.odb,\
   INPUT_DB=$(abspath $(top_DIR)/place/place.odb),\
-  flow/top/clock_branches.tcl flow/top/clock_balance.tcl flow/top/port_leaves.tcl \
+  flow/top/clock_branches.tcl flow/top/clock_balance.tcl flow/top/clock_pads.tcl flow/top/port_leaves.tcl \
   flow/top/clock_report.tcl flow/top/paths.tcl))
 $(eval $(call top_stage,route,$(top_DIR)/cts/done,$(top_DIR)/cts/cts.odb,\
   INPUT_DB=$(abspath $(top_DIR)/cts/cts.odb),\
@@ -77,7 +77,7 @@ $(eval $(call top_stage,repair,$(top_DIR)/route/done,$(top_DIR)/route/route.odb,
   flow/top/paths.tcl))
 $(eval $(call top_stage,close,$(top_DIR)/repair/done,$(top_DIR)/repair/repair.odb,\
   INPUT_DB=$(abspath $(top_DIR)/repair/repair.odb) CLOSE_HOOKS=$(CURDIR)/tools/close_hooks.tcl,\
-  tools/close_hooks.tcl flow/top/port_leaves.tcl flow/top/paths.tcl))
+  tools/close_hooks.tcl flow/top/port_leaves.tcl flow/top/clock_pads.tcl flow/top/paths.tcl))
 $(eval $(call top_stage,final,$(top_DIR)/close/done,$(top_DIR)/close/close.odb,\
   INPUT_DB=$(abspath $(top_DIR)/close/close.odb),\
   $(FLOW_COMMON)/final.tcl flow/top/paths.tcl))

@@ -55,26 +55,7 @@ proc mean_arrival {pins} {
   return [expr {$sum / $count}]
 }
 
-# Buffers in a row ahead of the instance's input, placed beside it
-proc pad_ahead {inst count} {
-  set block [ord::get_db_block]
-  set input [$inst findITerm A]
-  set net [$input getNet]
-  lassign [$inst getLocation] x y
-  for {set index 0} {$index < $count} {incr index} {
-    set name [$inst getName]_pad[incr ::clock_pads]
-    set pad [odb::dbInst_create $block [[ord::get_db] findMaster $::clock_pad_cell] $name]
-    set out [odb::dbNet_create $block ${name}_net]
-    $out setSigType CLOCK
-    [$pad findITerm A] connect $net
-    [$pad findITerm Y] connect $out
-    $pad setLocation $x $y
-    $pad setPlacementStatus PLACED
-    set net $out
-  }
-  $input disconnect
-  $input connect $net
-}
+source [file join [file dirname [info script]] clock_pads.tcl]
 
 set slice_insertion [view_insertion [file rootname $::env(SLICE_LEF)]_slow.lib]
 if {$slice_insertion eq ""} { error "cts: no max_clock_tree_path in the slice's slow view" }

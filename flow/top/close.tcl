@@ -47,6 +47,60 @@ source $::env(LEVEL_DIR)/port_leaves.tcl
 set port_nets [lsort -unique $port_moved_nets]
 
 # ----------------------------------------------------------------------------
+# Slice branches far behind the latest slice
+# ----------------------------------------------------------------------------
+# The unit's clock skew counts every sink, inside the slices too, and the
+# slices' trees are alike, so the spread of their clk pins adds to it, and
+# more than the pins show, since each tree starts from its own input slew:
+# on run top-r29 the pins of S0 to S2 stood 21.8, 11.2 and 12.9 ps behind
+# S3's, their flops' means 45.6, 13.1 and 37.5 ps, and the unit read
+# 121.2 ps against 120 (flat timing, S0's flops the earliest sinks). A
+# branch more than close_slice_window behind the latest slice's pin gets
+# pad buffers ahead of its own buffer, each about clock_pad_delay, as the
+# tree's stage pads them; the new nets are routed with the others below.
+set close_slice_window 10.0
+source $::env(LEVEL_DIR)/clock_pads.tcl
+set clock_pads 0
+set slice_pins [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $slice_master} continue
+  set clock_pin [$inst findITerm clk]
+  if {$clock_pin eq "NULL"} continue
+  dict set slice_pins [$inst getName] [rise_arrival [sta::db_to_sta_pin $clock_pin]]
+}
+set latest [tcl::mathfunc::max {*}[dict values $slice_pins]]
+set base_insts [$block getInsts]
+set pad_count 0
+dict for {name arrival} $slice_pins {
+  set gap [expr {$latest - $arrival}]
+  set count [expr {$gap > $close_slice_window ? int(ceil(($gap - $close_slice_window) / $clock_pad_delay)) : 0}]
+  puts [format "close: %s clock pin at %.1f ps, %.1f ps behind the latest, %d pads" $name $arrival $gap $count]
+  if {$count == 0} continue
+  set branch [$block findInst clk_slice_$name]
+  if {$branch eq "NULL"} { error "close: no branch buffer clk_slice_$name" }
+  lappend port_nets [[[$branch findITerm A] getNet] getName]
+  pad_ahead $branch $count
+  incr pad_count $count
+}
+if {$pad_count} {
+  # Only the pads move to sites of their own; every other cell is held
+  set held {}
+  foreach inst $base_insts {
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+  detailed_placement
+  foreach inst $held { $inst setPlacementStatus PLACED }
+  foreach net [$block getNets] {
+    if {[string match clk_slice_*_pad*_net [$net getName]] && [$net getWire] eq "NULL"} {
+      lappend port_nets [$net getName]
+    }
+  }
+  set port_nets [lsort -unique $port_nets]
+}
+
+# ----------------------------------------------------------------------------
 # Channel wires over their transition limit
 # ----------------------------------------------------------------------------
 # A channel wire keeps its driver at the mouth and may take no buffer, so
