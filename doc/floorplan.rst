@@ -116,7 +116,8 @@ for the top's routes and straps. Table 4 gives its layers.
    =========  ==========  ==========  ==========  ==================================
    M1, M2     0.018       0.54        horizontal  rails along the rows
    M5         0.12        2.7         vertical    straps, joined to M2 and M6,
-                                                  cut over the banks
+                                                  cut over the banks; the first
+                                                  pair 1.0 um from the west edge
    M5, banks  0.216       1.08        vertical    straps over each bank, joined to
                                                   its M4 supply pins and to M6
    M6         0.288       5.4         horizontal  straps and supply pins
@@ -130,6 +131,15 @@ the banks' clock buffers, lie within 2.7 um of a strap. The static drop inside
 the slice is limited to 1.0% of the supply, its share of the 3% a rail.
 Sign-off's IR check of run slice-r11 read 0.48% (3.4 mV, at the ``sec_``
 output buffers under the north edge), with the banks at 2.5 mV.
+
+The first strap pair stands 1.0 um in from the west edge. At 0.3 um its via
+stacks put an M4 pad 0.04 um beyond the end of every west-edge pin, where a
+top wire landing on the pin has its end-of-line keep-out: sign-off's router
+check of the top counted 472 such markers (run top-r27). For the same
+reason the slice keeps its own V4 cuts more than 0.6 um from the west edge
+and its own M4 out of 0.46 to 0.6 um there, so that its wires reach those
+pins from M3 and no cut of its own stands beside a top via on a pin (run
+slice-r19). The abstract carries no cut shapes, so the top cannot see them.
 
 Signal routing uses M2 to M6 and the clock M4 to M6.
 
@@ -184,9 +194,13 @@ least a 4 fF load. The delays count from the mean clock arrival at the
 registers.
 
 The top's plain channels hold no buffer between a slice pin and the nearest
-top cell. The sectors of the southern slices cross the northern slices on M7
-for about 140 um, and the read and tile wires of S1 and S3 run 140 to 270 um
-through the channels, which is about 60 fF at a pin. The slice is therefore
+top cell. The sectors of the southern slices cross the middle channel and
+the northern slices on M7 for about 140 um to their one register each in
+the band; the top holds those wires whole from placement on, because a
+repeater can stand nowhere on their way, and the repair's buffers for S2's
+sectors, legalized into the west column, once led 240 of them west along
+the middle channel, which overflowed (the trials of run top-r28). The read
+and tile wires of S1 and S3 run 140 to 270 um through the channels, which is about 60 fF at a pin. The slice is therefore
 built for those loads, as Table 6 gives. Each ``rdq_``, ``tile_`` and
 ``sec_`` output is timed into 60 fF and driven by its own
 ``BUFx12f_ASAP7_75t_R``, which repair may not size down, so that the output
@@ -443,8 +457,8 @@ straps. The top's supply pins are its M7 straps.
    Layer      Width (um)  Pitch (um)  Direction   Role
    =========  ==========  ==========  ==========  ===========================================
    M1, M2     0.018       0.54        horizontal  rails along the rows
-   M5         0.12        5.4         vertical    straps over the top's rows, joined to M2
-   M5         0.12        2.16        vertical    straps over each bank and queue RAM, joined
+   M5         0.12        2.7         vertical    straps over the top's rows, joined to M2
+   M5         0.216       1.08        vertical    straps over each bank and queue RAM, joined
                                                   to their M4 supply pins and to M6
    M6         0.288       5.4         horizontal  straps over the top's rows
    M7         0.544       10.8        vertical    straps over the whole die, the slices too,
@@ -459,8 +473,14 @@ slice, which is the only layer on which the top crosses a slice.
 
 The static drop limit of 3% a rail is shared as 1.0% inside a slice and
 2.0% at the top. The 18 banks count 36 mW and the queue RAMs 3 mW, all in
-the north band and the west column's south end. The top's drop has not been
-measured yet.
+the north band and the west column's south end. With core M5 straps every
+5.4 um and 0.12 um memory straps every 2.16 um, the band's banks set the
+top's drop at 2.06% (run top-r27), and the ECO revision's fabric output
+drivers, a row of them between two straps under the north edge, 2.86% (run
+eco-r2). Sign-off's solver, run on those two layouts with the grid built
+again, read 2.06% with the core straps at 2.7 um and 1.72% once the memory
+straps were those of the slice's staging banks; run top-r28 reads 1.72% on
+VDD and 1.50% on VSS.
 
 14 Top clock
 ============

@@ -160,3 +160,13 @@ top-r27,top,a8ab1e5,final,-4.0,-143.7,14.5,,0,57609.1,93766
 eco-r2,top,5981512,global_route,-73.5,-15420.1,13.8,,,57968.7,96811
 eco-r2,top,5981512,route,-68.9,-17140.3,14.4,,0,57968.7,96811
 eco-r2,top,5981512,final,-68.8,-16831.9,14.4,,0,57968.7,96811
+slice-r19,slice,b6b0efa,place,35.0,0.0,-6.6,,,5678.6,22851
+slice-r19,slice,b6b0efa,cts,17.0,0.0,8.5,,,5908.4,24377
+slice-r19,slice,b6b0efa,global_route,-35.3,-189.4,11.0,,,5974.7,25339
+slice-r19,slice,b6b0efa,final,21.3,0.0,13.6,,0,6008.2,25792
+top-r28,top,d118665,place,16.5,0.0,-8.1,,,55602.9,71100
+top-r28,top,d118665,cts,5.7,0.0,11.4,,,56632.5,80033
+top-r28,top,d118665,global_route,-24.0,,,253,,,
+top-r28,top,d118665,route,0.7,0.0,12.9,,0,57612.8,94543
+top-r28,top,d118665,close,3.1,0.0,16.4,,0,57634.7,94835
+top-r28,top,d118665,final,3.1,0.0,16.4,,0,57634.7,94835
