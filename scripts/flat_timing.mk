@@ -122,22 +122,24 @@ $(FLAT_FAULT_DIR)/unit.spef: $(FLAT_SLICE_SPEF) $(FLAT_TOP_SPEF) $(FLAT_SCRIPTS)
 	  --instances u_slice0 u_slice1 u_slice2 u_slice3 --scale u_slice2=10 --output $@ \
 	  > $(FLAT_FAULT_DIR)/unit_spef.log || { cat $(FLAT_FAULT_DIR)/unit_spef.log; rm -f $@; exit 1; }
 
-# The same session reads the constraints with the output delay of one port
-# taken away: that port must count as an unconstrained endpoint, while the
-# reset synchronizers' first stages, bounded by set_max_delay, and the
-# slices' scan_out ports, cut by a false path in func, must not.
+# The same session reads the constraints without the descriptor port's
+# input delays: the registers behind those inputs must count as
+# unconstrained endpoints, while the reset synchronizers' first stages,
+# bounded by set_max_delay, and the slices' scan_out ports, cut by a false
+# path in func, must not. (An output port without its delay is no endpoint
+# to the timer, and a delay against a reference pin cannot be unset.)
 $(FLAT_FAULT_DIR)/fault.sdc: $(FLAT_SDC)
 	@mkdir -p $(@D)
-	printf '%s\n' "source $(abspath $(FLAT_SDC))" \
-	  "# planted fault: a timed output port without its output delay" \
-	  "unset_output_delay -clock [get_clocks clk] [get_ports {desc_done}]" > $@
+	sed '/^set_input_delay .*\$$desc_in$$/d' $(FLAT_SDC) > $@
+	@test $$(( $$(wc -l < $(FLAT_SDC)) - $$(wc -l < $@) )) -eq 2 \
+	  || { echo "flat timing fault: the descriptor input delays were not found in $(FLAT_SDC)"; exit 1; }
 
 $(eval $(call flat_session,SS_func,SS,func,$(FLAT_SLICE_NETLIST),$(FLAT_FAULT_DIR)/unit.spef,$(FLAT_FAULT_DIR),$(FLAT_FAULT_DIR)/fault.sdc))
 
 flat-timing-fault: $(FLAT_FAULT_DIR)/SS_func.txt
 	$(PYTHON) scripts/targets/expect_failure.py --pattern '^CHECK FAIL flat_timing: SS_func setup .* worst at u_slice2/' -- \
 	  $(PYTHON) $(FLAT_SCRIPTS)/flat_report.py --summary $(FLAT_FAULT_DIR)/summary.txt $<
-	$(PYTHON) scripts/targets/expect_failure.py --pattern '^CHECK FAIL flat_timing: SS_func 1 unconstrained endpoints' -- \
+	$(PYTHON) scripts/targets/expect_failure.py --pattern '^CHECK FAIL flat_timing: SS_func [0-9]+ unconstrained endpoints' -- \
 	  $(PYTHON) $(FLAT_SCRIPTS)/flat_report.py --summary $(FLAT_FAULT_DIR)/summary.txt $<
 	head -c $$(( $$(stat -c %s $(FLAT_SLICE_SPEF)) / 2 )) $(FLAT_SLICE_SPEF) > $(FLAT_FAULT_DIR)/slice_cut.spef
 	$(PYTHON) scripts/targets/expect_failure.py --status 2 --pattern '^join_spef: ERROR .*slice_cut\.spef' -- \
