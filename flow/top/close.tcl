@@ -43,6 +43,7 @@ file rename -force $out/summary.txt $out/summary_start.txt
 set close_port_tolerance 20.0
 set ::port_leaves_extracted 1
 set port_leaf_tolerance $close_port_tolerance
+set port_leaf_reach 45.0
 source $::env(LEVEL_DIR)/port_leaves.tcl
 set port_nets [lsort -unique $port_moved_nets]
 

@@ -92,6 +92,55 @@ dict for {name iterm} $port_pins {
 set port_values [dict values $port_arrivals]
 set port_mean [expr {[tcl::mathop::+ {*}$port_values] / [llength $port_values]}]
 
+# On the extracted tree, the registers that a port reaches through logic of
+# more than one input are checked too, as sign-off counts every register on
+# a port's paths: fab_credit's register, behind an AND gate, came 74 ps
+# after the mean at sign-off of run top-r29. The mean stays that of the
+# registers at the ends of the ports' single chains.
+proc port_cone_registers {bterm depth_limit} {
+  set found {}
+  set nets [list [$bterm getNet]]
+  set seen [dict create]
+  for {set depth 0} {$depth < $depth_limit && [llength $nets]} {incr depth} {
+    set next {}
+    foreach net $nets {
+      if {$net eq "NULL" || [dict exists $seen [$net getName]]} continue
+      dict set seen [$net getName] 1
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$inst isBlock]} continue
+        if {[$bterm getIoType] eq "OUTPUT" ? ![$iterm isOutputSignal] : ![$iterm isInputSignal]} continue
+        if {[[$inst getMaster] isSequential]} { lappend found $inst; continue }
+        foreach other [$inst getITerms] {
+          if {[$other getNet] eq "NULL" || [[$other getMTerm] getSigType] in {POWER GROUND CLOCK}} continue
+          if {[$bterm getIoType] eq "OUTPUT" ? [$other isInputSignal] : [$other isOutputSignal]} {
+            lappend next [$other getNet]
+          }
+        }
+      }
+    }
+    set nets $next
+  }
+  return $found
+}
+if {[info exists ::port_leaves_extracted] && $::port_leaves_extracted} {
+  set cone_added 0
+  foreach bterm [$port_block getBTerms] {
+    if {![regexp {^(smem|fab|desc)_} [$bterm getName]]} continue
+    foreach inst [port_cone_registers $bterm 16] {
+      if {[dict exists $port_pins [$inst getName]]} continue
+      set clock_pin [$inst findITerm CLK]
+      if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} continue
+      set arrival [rise_arrival [sta::db_to_sta_pin $clock_pin]]
+      if {$arrival eq ""} continue
+      dict set port_pins [$inst getName] $clock_pin
+      dict set port_arrivals [$inst getName] $arrival
+      incr cone_added
+    }
+  }
+  puts "port leaves: $cone_added registers in the ports' cones added to the check"
+}
+
 # The leaves to choose from: after the tree, those of the 32 nearest port
 # registers; on the extracted tree, those of the nearest registers of
 # any kind, since a port register's nearest port registers may all hang
@@ -130,11 +179,26 @@ dict for {name arrival} $port_arrivals {
     lassign $item distance other
     set net [[dict get $candidate_pins $other] getNet]
     if {$net eq [$iterm getNet] || [clock_source $net] ne $source} continue
+    # On the extracted tree the new leaf's buffer stands within
+    # port_leaf_reach um, or the longer leaf wire breaks the clock pin's
+    # transition limit (fab_valid_q moved to a leaf buffer 61 um away,
+    # 63 ps against 60 at TT, run top-r29; its own leaf's stood 35 um away)
+    if {[info exists ::port_leaves_extracted] && $::port_leaves_extracted} {
+      set leaf_driver NULL
+      foreach leaf_iterm [$net getITerms] {
+        if {[$leaf_iterm isOutputSignal]} { set leaf_driver [$leaf_iterm getInst] }
+      }
+      if {$leaf_driver eq "NULL"} continue
+      lassign [$leaf_driver getLocation] dx dy
+      if {double(abs($dx - $x) + abs($dy - $y)) / $port_dbu > $::port_leaf_reach} continue
+    }
     if {![dict exists $candidate_arrivals $other]} {
       set other_arrival [rise_arrival [sta::db_to_sta_pin [dict get $candidate_pins $other]]]
       if {$other_arrival eq ""} continue
       dict set candidate_arrivals $other $other_arrival
     }
+    # A leaf as far from the mean as the register's own is no gain
+    if {abs([dict get $candidate_arrivals $other] - $port_mean) > $port_leaf_tolerance} continue
     set cost [expr {abs([dict get $candidate_arrivals $other] - $port_mean) + 0.5 * $distance}]
     if {$best eq "" || $cost < $best_cost} {
       set best $net
