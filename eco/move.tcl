@@ -226,34 +226,12 @@ global_route -start_incremental
 # are left to the repair on extracted wires: at global routing the
 # estimate keeps every limit with a wide margin and strings repeaters of
 # 30 ps each along the port wires, which then miss setup.
-# The base padded the fabric input for hold, when its pin stood beside the
-# register; the wire from the east edge now gives that delay, and the pads
-# cost fab_credit 88 ps of setup at sign-off (run eco-r2). They go, and the
-# hold repair below puts back what the new wire does not cover.
-set pads {}
-foreach port [$block getBTerms] {
-  if {![string match fab_* [$port getName]] || [$port getIoType] ne "INPUT"} continue
-  set net [$port getNet]
-  while {1} {
-    set loads [lmap iterm [$net getITerms] { if {![$iterm isInputSignal]} continue; $iterm getInst }]
-    if {[llength $loads] != 1} break
-    set inst [lindex $loads 0]
-    if {[[$inst getMaster] isSequential]} break
-    if {[string match hold* [$inst getName]]} { lappend pads [$inst getName] }
-    set outputs [signal_iterms $inst output]
-    if {[llength $outputs] != 1} break
-    set net [[lindex $outputs 0] getNet]
-  }
-}
-puts "eco: [llength $pads] hold pads on the fabric inputs removed: [join $pads]"
-# An empty or unmatched list would strip every buffer, the clock tree too
-if {[llength $pads]} {
-  set pad_cells [get_cells $pads]
-  if {[llength $pad_cells] != [llength $pads]} {
-    error "eco: [llength $pad_cells] of the [llength $pads] hold pads found"
-  }
-  remove_buffers $pad_cells
-}
+# The base's hold pads on the fabric input stay. Taken off, they gained
+# fab_credit 88 ps of setup, but the gate-level backpressure run of the
+# release run then failed on the revision: the bench drives the input
+# 50 ps after the clock edge at the port, and without the pads the new
+# credit reached its register, clocked about 620 ps after that edge at SS,
+# ahead of the edge that should have taken the old one.
 
 estimate_parasitics -global_routing
 unset_case_analysis [get_ports scan_en]
