@@ -133,7 +133,12 @@ Table 1 lists the findings of the architecture review.
          (``make check-eco-disturbed``, with its fault); no router marker;
          sign-off's timing meets the 50% shared-memory input budget and
          misses the 55% fabric output budget by 16.3 ps on 30 outputs and
-         the fab_credit input by 9.5 ps (open, signoff/pending)
+         the fab_credit input by 9.5 ps
+       * run eco-r3, on the base of run top-r29, in the release run: 5.24%
+         of the top's instances disturbed and no slice instance; router
+         check, DRC, LVS, IR (1.73%), frozen and equivalence pass; setup
+         misses by 5.6 ps on one fabric output and 1.4 ps on one
+         shared-memory input (open, signoff/pending)
    * - DR-8
      - The 18 line-buffer banks hold exactly the 1,152 data bits, so the
        line address, tag, error and poison marks have no place.
@@ -218,7 +223,7 @@ now settles them.
          them shifted within their fence, on their own clock nets
        * sign-off's frozen check of the revision (ports, logic, clock tree,
          pins but the ``fab_`` ones, outline): 7 of 7 items passed, runs
-         eco-r1 and eco-r2
+         eco-r1, eco-r2 and eco-r3 (the release run)
    * - R2-3
      - A refused shared-memory read leaves a hole in a rotation that the
        deskew and the two staging write cycles have no slot for.

@@ -173,8 +173,9 @@ which is the revision's stream merge.
                                         stream merge; the top's holds the slices'
                                         layout
    NAME.lef                  all        block abstract; the slice keeps the shapes
-                                        within 1 um of its edge, the top blocks M1 to
-                                        M7 over its whole area
+                                        within 1 um of its edge, its V4 and V5 cuts
+                                        there among them, the top blocks M1 to M7
+                                        over its whole area
    NAME_slow.lib             all        timing view at SS, 0.63 V, 100 C
    NAME_typical.lib          all        timing view at TT, 0.70 V, 25 C
    NAME_fast.lib             all        timing view at FF, 0.77 V, 0 C

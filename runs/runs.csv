@@ -170,3 +170,12 @@ top-r28,top,d118665,global_route,-24.0,,,253,,,
 top-r28,top,d118665,route,0.7,0.0,12.9,,0,57612.8,94543
 top-r28,top,d118665,close,3.1,0.0,16.4,,0,57634.7,94835
 top-r28,top,d118665,final,3.1,0.0,16.4,,0,57634.7,94835
+top-r29,top,0e4d79b,place,16.5,0.0,-8.1,,,55602.9,71100
+top-r29,top,0e4d79b,cts,5.7,0.0,11.4,,,56632.5,80033
+top-r29,top,0e4d79b,global_route,-24.0,,,253,,,
+top-r29,top,0e4d79b,route,1.0,0.0,12.8,,0,57619.3,94612
+top-r29,top,0e4d79b,close,2.8,0.0,16.4,,0,57633.7,94799
+top-r29,top,0e4d79b,final,2.8,0.0,16.4,,0,57633.7,94799
+eco-r3,top,0e4d79b,global_route,-24.8,-207.1,16.7,,,58082.0,97018
+eco-r3,top,0e4d79b,route,-28.0,-2084.6,15.1,,0,58082.0,97018
+eco-r3,top,0e4d79b,final,-28.3,-1577.2,15.1,,0,58082.0,97018

@@ -1,0 +1,113 @@
+===========================================================
+Run eco-r3: hold pads off the fabric input, budgets as read
+===========================================================
+
+1 Cause
+=======
+
+Run eco-r2 missed at sign-off by 9.5 ps on ``fab_credit`` and by 16.3 ps on
+30 fabric outputs. Its reports showed two causes besides the wires:
+
+* The input path held three hold pads (88 ps) that the base had put there
+  when the pin stood beside its register; the wire from the east edge now
+  gives that delay.
+* The layout tool's timer counts an output budget from the reference
+  register's early clock arrival, less the reconvergence credit, and
+  sign-off from its late one. On the revision's outputs it read 28 to
+  49 ps below sign-off (eco-r2, read back on its final database and
+  parasitics), so its repair chased paths that sign-off passed and left
+  the wrong ones.
+
+2 Changes
+=========
+
+* eco/move.tcl removed the hold pads on the fabric inputs (7 cells on
+  ``fab_credit``), and the hold repair put back what the new wire did not
+  cover. This was taken back after the release run (section 5).
+* The ECO's stages set ``ECO_OUTPUT_RELIEF`` to 28 ps, the least of the
+  gaps above; eco/tsu_top_eco.sdc relaxes the fabric output budget by it
+  in the layout tool only. Sign-off and the hand-off views read the budget
+  as written.
+* The router gets 64 iterations and 20 minutes a route (16 and 8 minutes
+  before), now that the base keeps no marker at the slices' edges.
+
+3 Trials
+========
+
+Table 1 gives the trials, all on the layout tool's timing with the relief.
+
+.. table:: Table 1. Trials (setup at SS, ps)
+
+   ===============================================  ============  =============  ==================
+   Trial                                            Global route  Final          Kept
+   ===============================================  ============  =============  ==================
+   pads off, relief, 16 router iterations (top-r28)  -24.6         (stopped)      iterations raised
+   and rows with rails and taps in the east strip   -24.0         not run        no
+   and a repeater halfway along 823 port wires      -49.9         not run        no
+   pads off, relief, 64 iterations (top-r28)        -24.6         -36.6          yes
+   the same on the base of run top-r29              -24.8         -28.3          this run
+   ===============================================  ============  =============  ==================
+
+* With 16 iterations the route ended with 33 markers beside the fabric
+  fence, three of them shorts, which stopped the final extraction
+  (RCX-0577); with 64 it ended clean.
+* Rows in the strip: the move stage rebuilt the grid with 365 rows 8 um
+  wide along the east edge from 121 to 219 um, each with a tap, and took
+  the keep-out off them. The repair put no cell there; it sized and
+  chained buffers beside the registers instead.
+* Repeaters: a ``BUFx12f`` halfway along each port wire longer than
+  150 um. On ``fab_data[902]`` the wire after the repeater still carried
+  30.8 fF and the path arrived 15 ps later (845.6 against 830.7 ps), and
+  the shared-memory inputs, whose reference register changed with the
+  load, fell to -49.9 ps.
+
+The kept trial on the base of run top-r28 was read by sign-off's timing
+checks alone (``--only parasitics,corners,slack,electrical``): the
+fabric input met its budget, 17 of 1,639 outputs missed by up to
+13.54 ps (``fab_data[474]``), and one shared-memory input by 2.8 ps
+(``smem_rdata[1173]``); hold, transition and capacitance passed.
+
+4 Figures
+=========
+
+.. table:: Table 2. Run eco-r3 at SS, layout tool's timing with the relief
+
+   ==============  ========  ==========  =========  ======  ==============
+   Stage           WNS (ps)  TNS (ps)    Hold (ps)  Cells   DRC
+   ==============  ========  ==========  =========  ======  ==============
+   global route    -24.8     -207        +16.7      97,018
+   route           -28.0     -2,085      +15.1      97,018  0 markers
+   final           -28.3     -1,577      +15.1      97,018  0 markers
+   ==============  ========  ==========  =========  ======  ==============
+
+Disturbed instances (``make check-eco-disturbed``): 2,226 added, 2,743
+moved, 7 removed of the base's 94,799, 5.24% against 12%; no slice
+instance.
+
+5 Sign-off
+==========
+
+The revision's whole run in the release run (``make signoff`` in a fresh
+clone of commit 3cdb575, 36 minutes at 10 threads) passed 26 checks:
+frozen (the clock tree, ports, logic and every pin but the ``fab_`` ones
+as the base has them), equivalence, the router check, DRC, LVS, IR
+(1.73% on VDD, 1.50% on VSS: the fabric drivers no longer set it, with
+the base's M5 straps at 2.7 um), transition and capacitance. It missed:
+
+* setup by 5.6 ps on one fabric output (``fab_data[652]``) and by 1.4 ps
+  on 11 shared-memory inputs (``smem_rdata[1181]``), 5.7 ps in all; the
+  fabric input met its budget;
+* the base's clock miss (section 4 of run top-r29's record: the fabric
+  credit register 75.1 ps after the mean, and a clock pin at 64.0 ps);
+* the gate-level ``backpressure`` run: ``STATUS 0x001f0016 with credits
+  withheld, expected 41 to 64 lines in the buffer``. The bench drives
+  ``fab_credit`` 50 ps after the clock edge at the port; without the hold
+  pads the new credit reached its register, clocked about 620 ps after
+  that edge at SS, ahead of the edge that should have taken the old one.
+  The RTL run and the equivalence pass, so this is the pads' removal, not
+  the logic.
+
+The pads' removal was taken back (eco/move.tcl). On the base of run
+top-r30, whose closure stage moves that register to a leaf near the
+mean, the revision keeps the pads; its whole run was not made in this
+session.
