@@ -369,7 +369,7 @@ Its rows are cut, so the later move must add rows and taps there with the
 register it places.
 
 11 Fenced registers
-==================
+===================
 
 The registers on the fabric port (``fab_valid``, ``fab_addr`` and
 ``fab_data`` out, ``fab_credit`` in, 1,195 in all) are found from the ports,
@@ -537,6 +537,18 @@ than about 40 ps shorter would leave the slices late, which padding cannot
 mend: the branch buffer would then have to move closer to the pins.
 
 The APB clock has its own tree of 62 registers (156 to 161 ps).
+
+The closure stage, on the extracted tree, mends two things that the tree's
+stage judges only by the placement's estimates. A port register more than
+20 ps from the port registers' mean moves to a leaf below the same clock
+gate whose buffer stands within 45 um and whose arrival lies within 20 ps
+of the mean; the registers behind a port's logic count too, as sign-off
+counts them (``fab_valid_q`` and the ``fab_credit`` register in run
+top-r30, 27.6 ps from the mean at sign-off against 33.3 ps). And a slice's
+branch more than 10 ps behind the latest slice's clock pin gets one pad
+buffer per 22 ps: each slice's tree starts from its own input slew, so the
+flops' spread is about twice the pins' (S0, S1 and S2 padded in run
+top-r29; the unit's skew 106.2 ps at SS, was 121.2 ps).
 
 15 Top scan
 ===========

@@ -38,15 +38,16 @@ Table 1 gives the trials, all on the layout tool's timing with the relief.
 
 .. table:: Table 1. Trials (setup at SS, ps)
 
-   ===============================================  ============  =============  ==================
-   Trial                                            Global route  Final          Kept
-   ===============================================  ============  =============  ==================
-   pads off, relief, 16 router iterations (top-r28)  -24.6         (stopped)      iterations raised
-   and rows with rails and taps in the east strip   -24.0         not run        no
-   and a repeater halfway along 823 port wires      -49.9         not run        no
-   pads off, relief, 64 iterations (top-r28)        -24.6         -36.6          yes
-   the same on the base of run top-r29              -24.8         -28.3          this run
-   ===============================================  ============  =============  ==================
+   ================================================  ============  =========  =====================
+   Trial                                             Global route  Final      Kept
+   ================================================  ============  =========  =====================
+   pads off, relief, 16 router iterations (top-r28)  -24.6         (stopped)  iterations raised
+   and rows with rails and taps in the east strip    -24.0         not run    no
+   and a repeater halfway along 823 port wires       -49.9         not run    no
+   pads off, relief, 64 iterations (top-r28)         -24.6         -36.6      yes
+   the same on the base of run top-r29               -24.8         -28.3      release run
+   pads kept, base of run top-r30                    -25.1         -26.5      after the release run
+   ================================================  ============  =========  =====================
 
 * With 16 iterations the route ended with 33 markers beside the fabric
   fence, three of them shorts, which stopped the final extraction
@@ -109,5 +110,10 @@ the base's M5 straps at 2.7 um), transition and capacitance. It missed:
 
 The pads' removal was taken back (eco/move.tcl). On the base of run
 top-r30, whose closure stage moves that register to a leaf near the
-mean, the revision keeps the pads; its whole run was not made in this
-session.
+mean, the revision keeps the pads (row eco-r3-on-top-r30 of runs.csv, the
+layout tool's timing with the relief: -26.5 ps at the final stage; 5.34%
+of the top's instances disturbed). Sign-off's timing checks alone
+(``--only parasitics,corners,slack,electrical``) read the fabric input
+within its budget, 5 fabric outputs short by up to 6.4 ps and 4
+shared-memory inputs by up to 0.5 ps; transition and capacitance pass.
+Its gate-level runs pass again, 22 of 22 (``--only gatesim``). Its whole run was not made in this session.

@@ -179,3 +179,8 @@ top-r29,top,0e4d79b,final,2.8,0.0,16.4,,0,57633.7,94799
 eco-r3,top,0e4d79b,global_route,-24.8,-207.1,16.7,,,58082.0,97018
 eco-r3,top,0e4d79b,route,-28.0,-2084.6,15.1,,0,58082.0,97018
 eco-r3,top,0e4d79b,final,-28.3,-1577.2,15.1,,0,58082.0,97018
+top-r30,top,b65d318,close,2.9,0.0,14.2,,0,57630.5,94757
+top-r30,top,b65d318,final,2.9,0.0,14.2,,0,57630.5,94757
+eco-r3-on-top-r30,top,2471b04,global_route,-25.1,-170.0,15.9,,,58081.3,96984
+eco-r3-on-top-r30,top,2471b04,route,-26.1,-2044.6,14.2,,0,58081.3,96984
+eco-r3-on-top-r30,top,2471b04,final,-26.5,-1627.1,14.2,,0,58081.3,96984

@@ -1,6 +1,6 @@
-==============================================================
+================================================================
 Run slice-r19: supply straps and keep-outs at the west-edge pins
-==============================================================
+================================================================
 
 1 Cause
 =======
