@@ -89,12 +89,16 @@ check-eco-disturbed-fault: $(call eco_flow,$(eco_DIR)/final/done)
 eco_flow   = $(if $(NO_FLOW),,$(1))
 ECO_SIGNOFF = $(or $(SIGNOFF_RUN),$(SIGNOFF) run)
 
-.PHONY: test-eco test-routed-eco test-slack-eco
+.PHONY: test-eco test-routed-eco test-early-eco test-slack-eco
 test-routed-eco: $(call eco_flow,eco-top)
-	$(ECO_SIGNOFF) signoff/tsu_top_eco.toml --only $(ROUTED_CHECKS) --out $(SIGNOFF_OUT)/ci_top_eco_routed
+	$(ECO_SIGNOFF) signoff/tsu_top_eco.toml --only $(ROUTED_CHECKS_LARGE) --out $(SIGNOFF_OUT)/ci_top_eco_routed
+
+# The revision's constraints on its final layout, with ideal clocks
+test-early-eco: $(call eco_flow,eco-top)
+	$(ECO_SIGNOFF) signoff/tsu_top_eco.toml --early $(eco_DIR)/final/final.def --out $(SIGNOFF_OUT)/ci_top_eco_early
 
 test-slack-eco: $(call eco_flow,eco-top)
 	$(PYTHON) scripts/check_stage_slack.py $(eco_DIR)/final/summary.txt tsu_top_eco signoff/pending
 
 test-eco: $(call eco_flow,eco-top)
-	$(MAKE) -k test-routed-eco test-slack-eco check-eco-disturbed check-eco-disturbed-fault equiv-eco-top
+	$(MAKE) -k test-routed-eco test-early-eco test-slack-eco check-eco-disturbed check-eco-disturbed-fault equiv-eco-top

@@ -43,14 +43,20 @@ test-early-top: $(call layout,test-flow-top)
 # ----------------------------------------------------------------------------
 # Routed levels: sign-off's layout and timing groups
 # ----------------------------------------------------------------------------
-ROUTED_CHECKS := placement,macros,grid,routing,antenna,slack,constrained,sdc,exceptions
+# At the top and the ECO revision, sign-off's constraint audit (sdc,
+# constrained, exceptions) on the routed layout runs about an hour a mode,
+# one core each, so CI audits their constraints on the placed or final
+# layout with ideal clocks (--early), and the whole runs of make signoff
+# audit them on the routed layouts with their parasitics.
+ROUTED_CHECKS       := placement,macros,grid,routing,antenna,slack,constrained,sdc,exceptions
+ROUTED_CHECKS_LARGE := placement,macros,grid,routing,antenna,slack
 
 .PHONY: test-routed-slice test-routed-top
 test-routed-slice: $(call layout,test-flow-slice)
 	$(SIGNOFF_RUN) signoff/tsu_slice.toml --only $(ROUTED_CHECKS) --out $(SIGNOFF_OUT)/ci_slice_routed
 
 test-routed-top: $(call layout,test-flow-top)
-	$(SIGNOFF_RUN) signoff/tsu_top.toml --only $(ROUTED_CHECKS) --out $(SIGNOFF_OUT)/ci_top_routed
+	$(SIGNOFF_RUN) signoff/tsu_top.toml --only $(ROUTED_CHECKS_LARGE) --out $(SIGNOFF_OUT)/ci_top_routed
 
 # ----------------------------------------------------------------------------
 # Equivalence of each level's last netlist, and its planted fault
