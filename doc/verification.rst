@@ -377,3 +377,20 @@ The testbench takes these readings where the specification leaves room:
 The counters are not run to saturation, and a clear and a counted word are
 not placed in the same cycle on purpose. The runs use ``LANES`` = 32 only and
 keep ``scan_en`` at 0. Scan shift is left to its own simulation.
+
+10 Exceptions inside one clock
+==============================
+
+The only path exceptions inside one clock are the ``func`` mode's false
+paths of the top's constraints (section Mode): to every scan flop's ``SI``
+pin, to the slices' ``scan_in`` pins and through their ``scan_out`` pins,
+all on ``clk``. Their proof is the equivalence of each level's routed
+netlist with its RTL (``make equiv-slice equiv-top``, in CI), which holds
+``scan_en`` at 0, keeps ``scan_in`` a free input of both designs and takes
+``scan_out`` off both: with ``scan_en`` at 0, no value on a scan input or
+along a chain reaches a register or an output that the RTL has, so no
+timing on those pins can change what the unit does. The proof's planted
+fault (``equiv-slice-fault``) shows it failing on a changed netlist. In
+``shift`` the constraints take the exceptions back, and sign-off times
+the shift paths at both levels. The testbench keeps ``scan_en`` at 0
+(section 9) but does not assert it.
