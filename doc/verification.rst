@@ -386,10 +386,11 @@ paths of the top's constraints (section Mode): to every scan flop's ``SI``
 pin, to the slices' ``scan_in`` pins and through their ``scan_out`` pins,
 all on ``clk``. Their proof is the equivalence of each level's routed
 netlist with its RTL (``make equiv-slice equiv-top``, in CI), which holds
-``scan_en`` at 0, keeps ``scan_in`` a free input of both designs and takes
-``scan_out`` off both: with ``scan_en`` at 0, no value on a scan input or
-along a chain reaches a register or an output that the RTL has, so no
-timing on those pins can change what the unit does. The proof's planted
+``scan_en`` at 0 and takes ``scan_out`` off both designs, the slices being
+compared at their pins in the top's proof and in full in their own: with
+``scan_en`` at 0, no value on a scan input or along a chain reaches a
+register or an output that the RTL has, so no timing on those pins can
+change what the unit does. The proof's planted
 fault (``equiv-slice-fault``) shows it failing on a changed netlist. In
 ``shift`` the constraints take the exceptions back, and sign-off times
 the shift paths at both levels. The testbench keeps ``scan_en`` at 0
