@@ -139,6 +139,11 @@ Table 1 lists the findings of the architecture review.
          check, DRC, LVS, IR (1.73%), frozen and equivalence pass; setup
          misses by 5.6 ps on one fabric output and 1.4 ps on one
          shared-memory input (open, signoff/pending)
+       * run eco-r3 on the base of run top-r30, in the release run of
+         commit 5e0e1ba: 5.34% of the top's instances disturbed and none
+         of the slices'; ``SIGNOFF OPEN``, 28 checks passed, open only on
+         setup: -6.4 ps on 5 fabric outputs and -0.5 ps on 4
+         shared-memory inputs (signoff/pending)
    * - DR-8
      - The 18 line-buffer banks hold exactly the 1,152 data bits, so the
        line address, tag, error and poison marks have no place.
@@ -223,7 +228,8 @@ now settles them.
          them shifted within their fence, on their own clock nets
        * sign-off's frozen check of the revision (ports, logic, clock tree,
          pins but the ``fab_`` ones, outline): 7 of 7 items passed, runs
-         eco-r1, eco-r2 and eco-r3 (the release run)
+         eco-r1, eco-r2 and eco-r3, and eco-r3 on the base of run top-r30
+         in the release run of commit 5e0e1ba
    * - R2-3
      - A refused shared-memory read leaves a hole in a rotation that the
        deskew and the two staging write cycles have no slot for.

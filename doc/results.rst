@@ -14,8 +14,11 @@ the idle standard-cell power are the project's own checks, and this document
 gives their results with sign-off's figures for each level. Every figure
 names the run that made it. Both revisions of the top are delivered, the base
 and the write-port move (the ECO revision). The IR figures and maps come
-from the release run (``make signoff`` on commit 3cdb575: runs slice-r19,
-top-r29 and eco-r3); the ECO revision's power from run eco-r2.
+from the release run (``make signoff`` on commit 5e0e1ba: runs slice-r19,
+top-r30 and eco-r3 on the base of run top-r30), the drop maps of the two
+tops from the release run of commit 3cdb575 (runs top-r29 and eco-r3 on
+it), whose drops and worst nodes read the same; the ECO revision's power from run
+eco-r2.
 
 2 Static IR drop
 ================
@@ -49,11 +52,13 @@ Table 1 gives sign-off's items ``drop/VDD`` and ``drop/VSS`` of each level.
    =========  ==========  ====  ========  ======  =========  ===============================================  =======
    tsu_slice  slice-r19   VDD   0.562     3.93    1.0        output563 (64.53, 96.93)                         pass
    tsu_slice  slice-r19   VSS   0.516     3.61    1.0        output633 (61.94, 97.20)                         pass
-   tsu_top    top-r29     VDD   1.725     12.1    2.0        u_slice0 (100.69, 171.09)                        pass
-   tsu_top    top-r29     VSS   1.502     10.5    2.0        u_slice0 (100.92, 170.70)                        pass
-   ECO top    eco-r3      VDD   1.725     12.1    2.0        u_slice0 (100.69, 171.09)                        pass
-   ECO top    eco-r3      VSS   1.502     10.5    2.0        u_slice0 (100.92, 170.70)                        pass
+   tsu_top    top-r30     VDD   1.725     12.1    2.0        u_slice0 (100.69, 171.09)                        pass
+   tsu_top    top-r30     VSS   1.502     10.5    2.0        u_slice0 (100.92, 170.70)                        pass
+   ECO top    eco-r3 (1)  VDD   1.725     12.1    2.0        u_slice0 (100.69, 171.09)                        pass
+   ECO top    eco-r3 (1)  VSS   1.502     10.5    2.0        u_slice0 (100.92, 170.70)                        pass
    =========  ==========  ====  ========  ======  =========  ===============================================  =======
+
+(1) On the base of run top-r30.
 
 Table 2 gives the unit's sum of each rail.
 
@@ -95,7 +100,7 @@ circle marks the worst node of the rail.
 .. figure:: images/ir_tsu_top.png
    :width: 640
 
-   Figure 2. Static drop of the top, run top-r29 (estimate)
+   Figure 2. Static drop of the top, run top-r29 (estimate; run top-r30 reads the same)
 
 .. figure:: images/ir_tsu_top_eco.png
    :width: 640
@@ -130,13 +135,13 @@ as the RTL: 128 B per cycle sustained, a first-line latency of 20 cycles,
 and the windows at 483 to 1,548 ns and 4,899 to 6,999 ns. Table 3 gives the
 power of each window.
 
-.. table:: Table 3. Power of the base (run top-r29 with slice-r19) and the ECO revision (run eco-r2 with slice-r18), TT
+.. table:: Table 3. Power of the base (run top-r30 with slice-r19) and the ECO revision (run eco-r2 with slice-r18), TT
 
    ========  ==========  ==============  ==========  =============  =====  ==============  =================
    Revision  Window      Time (ns)       Sequential  Combinational  Clock  Standard cells  Macros (estimate)
    ========  ==========  ==============  ==========  =============  =====  ==============  =================
-   base      sustained   483 to 1,548    70.34       83.84          35.35  189.51          419.14
-   base      idle        4,899 to 6,999  6.04        9.16           6.96   22.16           160.03
+   base      sustained   483 to 1,548    70.34       83.81          35.35  189.49          419.14
+   base      idle        4,899 to 6,999  6.04        9.14           6.96   22.14           160.03
    ECO       sustained   483 to 1,548    70.31       94.76          34.73  199.78          419.14
    ECO       idle        4,899 to 6,999  6.06        11.39          6.10   23.56           160.03
    ========  ==========  ==============  ==========  =============  =====  ==============  =================
@@ -150,12 +155,12 @@ Table 4 gives the ratio of each revision.
    ========  ==============  ======  =====  ==========================
    Revision  Layout          Ratio   Limit  Check
    ========  ==============  ======  =====  ==========================
-   base      top-r29         11.69%  15%    check-idle-power, pass
+   base      top-r30         11.68%  15%    check-idle-power, pass
    ECO       eco-r2          11.79%  15%    check-idle-power, pass
    ========  ==============  ======  =====  ==========================
 
-Idle standard-cell power is 11.69% of the sustained load on the base (the
-release run) and 11.79% on the ECO revision of run eco-r2, within the limit
+Idle standard-cell power is 11.68% of the sustained load on the base (the
+release run of commit 5e0e1ba; 11.69% on run top-r29) and 11.79% on the ECO revision of run eco-r2, within the limit
 of 15%; the ECO revision's power was not measured again on run eco-r3, as
 its idle-power run takes 38 minutes and 14 GB of activity. These figures replace
 the estimate of 7.7% of run top-r5, which was taken on the placed top
@@ -176,9 +181,11 @@ The following checks were not run or are not met:
   out of both windows. One seed was run.
 * The drop of the unit is a bound from the two levels' worst nodes. No flat
   solve of the unit with the slices' grids was made.
-* Runs top-r30 and eco-r3 on it (the fixes after the release run) were not
-  measured for IR or power; they change two clock leaves and, in the ECO,
-  keep the base's hold pads.
+* The drop maps of the two tops were drawn from the reports of runs
+  top-r29 and eco-r3 on it, not redrawn for run top-r30, whose sign-off
+  drops and worst nodes read the same.
+* The ECO revision's idle power on the base of run top-r30 was started
+  after the release run and had not ended when this was written.
 
 5 Regenerating the results
 ==========================

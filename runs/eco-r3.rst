@@ -116,4 +116,27 @@ of the top's instances disturbed). Sign-off's timing checks alone
 (``--only parasitics,corners,slack,electrical``) read the fabric input
 within its budget, 5 fabric outputs short by up to 6.4 ps and 4
 shared-memory inputs by up to 0.5 ps; transition and capacitance pass.
-Its gate-level runs pass again, 22 of 22 (``--only gatesim``). Its whole run was not made in this session.
+Its gate-level runs pass again, 22 of 22 (``--only gatesim``).
+
+6 Whole run on the base of run top-r30
+======================================
+
+The release run of commit 5e0e1ba (``make signoff`` in a fresh clone, its
+build folder empty) rebuilt the revision on the base of run top-r30 with
+the same stage figures (final -26.5 ps with the relief, 96,984 cells) and
+ran its whole sign-off in 73 minutes at 10 threads
+(runs/signoff/tsu_top_eco.txt): ``SIGNOFF OPEN``, 28 checks passed, open
+only on slack, whose row stands in signoff/pending:
+
+* ``output_setup/func/SS``: -6.394 ps, ``fab_data_q[661]`` to
+  ``fab_data[661]``, 5 of 1,639 fabric outputs, 14.2 ps in all;
+* ``setup/func/SS``: -0.543 ps, ``smem_rdata[1077]`` to
+  ``u_return_router.west_data[1077]``, 4 of 22,244 endpoints, 1.8 ps in
+  all.
+
+Frozen (0 changes to the clock tree, ports, logic, pins, pin order and
+outline), equivalence, all 22 gate-level runs, clocks (port skew 30.1 ps
+at SS), IR (1.725% on VDD, 1.502% on VSS), DRC, LVS and the router check
+passed; hold +1.4 ps; 752.2 mW on the workload at TT. The disturbed
+instances are 5.34% of the top's and none of the slices' (CI's
+``check-eco-disturbed`` on the same build).

@@ -52,5 +52,43 @@ kept) read by sign-off's timing checks alone: the fabric input met its
 budget, 5 fabric outputs missed by up to 6.4 ps and 4 shared-memory inputs
 by up to 0.5 ps.
 
-The whole run of this layout, and the ECO revision on it, were not made
-in this session.
+The release run (``make signoff SIGNOFF_RECORD=1`` in a fresh clone of
+commit 5e0e1ba, whose build folder started empty) rebuilt this layout from
+RTL, with the same figures at every stage (final +2.9 ps, hold +14.2 ps,
+94,757 cells), and gave it ``SIGNOFF PASS``, 28 checks passed, in 104
+minutes at 10 threads (runs/signoff/tsu_top.txt):
+
+* setup +10.2 ps at SS (``desc_data[95]`` to
+  ``u_descriptor_queue.input_data[95]``), hold +6.3 ps at FF in ``shift``
+  and +14.0 ps in ``func``;
+* port skew 27.6 ps at SS, 24.9 ps at TT and 22.0 ps at FF (limit
+  33.3 ps), clock pin transition at most 43.8 ps (limit 60 ps);
+* static drop 1.725% on VDD and 1.502% on VSS against 2.0%; DRC, LVS,
+  router check, equivalence, the bench, gate-level runs, mutants and
+  coverage passed; power 738.5 mW on the workload at TT.
+
+Of the project's checks, flat timing failed by 0.3 ps at SS in ``func`` on
+one endpoint, the same path: ``desc_data[95]`` to
+``u_descriptor_queue.input_data[95]``, -0.27 ps. The two timers differ on
+it as follows (report lines, SS):
+
+.. table:: Table 2. The worst descriptor input path in both timers (ps)
+
+   ================================  =========  ===========
+   Point                             Sign-off   Flat timing
+   ================================  =========  ===========
+   reference clock pin (mean)        581.9      579.4
+   data at the register              1,124.8    1,124.0
+   capture clock pin                 1,173.2    1,161.4
+   slack                             +10.2      -0.3
+   ================================  =========  ===========
+
+The capture clock arrives 11.8 ps earlier in flat timing, 10.2 ps of it
+at the port and the first three buffers of the top's tree: flat timing
+reads the top's parasitics as the layout tool extracted them, sign-off its
+own extraction, in which the same clock wires delay those stages more. The
+input path holds three hold pads, ``HB3xp67``, ``HB2xp67`` and ``HB1xp67``
+(166 ps at SS), and its hold slack at FF is 27.5 ps by sign-off. Trading
+the ``HB1xp67`` (33.9 ps at SS) for a faster cell should close the path in
+both timers and keep hold; it was neither made nor timed, since it changes
+the signed-off layout, and the miss stays open (README, Closed and open).
