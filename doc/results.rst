@@ -13,12 +13,13 @@ at the top. Sign-off judges each level against its share. The unit's sum and
 the idle standard-cell power are the project's own checks, and this document
 gives their results with sign-off's figures for each level. Every figure
 names the run that made it. Both revisions of the top are delivered, the base
-and the write-port move (the ECO revision). The IR figures and maps come
+and the write-port move (the ECO revision). The IR figures come
 from the release run (``make signoff`` on commit 5e0e1ba: runs slice-r19,
 top-r30 and eco-r3 on the base of run top-r30), the drop maps of the two
 tops from the release run of commit 3cdb575 (runs top-r29 and eco-r3 on
-it), whose drops and worst nodes read the same; the ECO revision's power from run
-eco-r2.
+it), whose drops and worst nodes read the same; the ECO revision's power from
+``make check-idle-power POWER_REVISION=eco`` on the release clone's
+build of eco-r3 on the base of run top-r30, run after the release run.
 
 2 Static IR drop
 ================
@@ -135,15 +136,15 @@ as the RTL: 128 B per cycle sustained, a first-line latency of 20 cycles,
 and the windows at 483 to 1,548 ns and 4,899 to 6,999 ns. Table 3 gives the
 power of each window.
 
-.. table:: Table 3. Power of the base (run top-r30 with slice-r19) and the ECO revision (run eco-r2 with slice-r18), TT
+.. table:: Table 3. Power of the base (run top-r30 with slice-r19) and the ECO revision (run eco-r3 on top-r30 with slice-r19), TT
 
    ========  ==========  ==============  ==========  =============  =====  ==============  =================
    Revision  Window      Time (ns)       Sequential  Combinational  Clock  Standard cells  Macros (estimate)
    ========  ==========  ==============  ==========  =============  =====  ==============  =================
    base      sustained   483 to 1,548    70.34       83.81          35.35  189.49          419.14
    base      idle        4,899 to 6,999  6.04        9.14           6.96   22.14           160.03
-   ECO       sustained   483 to 1,548    70.31       94.76          34.73  199.78          419.14
-   ECO       idle        4,899 to 6,999  6.06        11.39          6.10   23.56           160.03
+   ECO       sustained   483 to 1,548    71.28       96.65          35.51  203.42          419.14
+   ECO       idle        4,899 to 6,999  6.04        10.77          6.97   23.78           160.03
    ========  ==========  ==============  ==========  =============  =====  ==============  =================
 
 Power is given in mW.
@@ -156,17 +157,20 @@ Table 4 gives the ratio of each revision.
    Revision  Layout          Ratio   Limit  Check
    ========  ==============  ======  =====  ==========================
    base      top-r30         11.68%  15%    check-idle-power, pass
-   ECO       eco-r2          11.79%  15%    check-idle-power, pass
+   ECO       eco-r3 (2)      11.69%  15%    check-idle-power, pass
    ========  ==============  ======  =====  ==========================
 
+(2) On the base of run top-r30.
+
 Idle standard-cell power is 11.68% of the sustained load on the base (the
-release run of commit 5e0e1ba; 11.69% on run top-r29) and 11.79% on the ECO revision of run eco-r2, within the limit
-of 15%; the ECO revision's power was not measured again on run eco-r3, as
-its idle-power run takes 38 minutes and 14 GB of activity. These figures replace
-the estimate of 7.7% of run top-r5, which was taken on the placed top
-without parasitics, and the 10.04% measured the same way on run top-r16.
-The ECO revision's data buffers to the east-edge pins add 11.6 mW to the
-sustained and 2.2 mW to the idle window. Filler, decap and tap cells have
+release run of commit 5e0e1ba; 11.69% on run top-r29) and 11.69% on the
+ECO revision on the same base (11.79% on run eco-r2), within the limit of
+15%. These figures replace the estimate of 7.7% of run top-r5, which was
+taken on the placed top without parasitics, and the 10.04% measured the
+same way on run top-r16. The ECO revision's changes (the data buffers to the
+east-edge pins and the resized port cells) add 13.9 mW to the sustained
+and 1.6 mW to the idle window.
+Filler, decap and tap cells have
 no view in the timer's libraries, so their leakage is left out of both
 windows.
 
@@ -175,8 +179,6 @@ windows.
 
 The following checks were not run or are not met:
 
-* The ECO revision's idle power was measured on run eco-r2, not on run
-  eco-r3.
 * The activity comes from a run without cell delays, so glitch power is left
   out of both windows. One seed was run.
 * The drop of the unit is a bound from the two levels' worst nodes. No flat
@@ -184,8 +186,9 @@ The following checks were not run or are not met:
 * The drop maps of the two tops were drawn from the reports of runs
   top-r29 and eco-r3 on it, not redrawn for run top-r30, whose sign-off
   drops and worst nodes read the same.
-* The ECO revision's idle power on the base of run top-r30 was started
-  after the release run and had not ended when this was written.
+* The ECO revision's idle power was measured after the release run, on
+  its build, by ``make check-idle-power POWER_REVISION=eco``, which
+  ``make signoff`` does not run.
 
 5 Regenerating the results
 ==========================
