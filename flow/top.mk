@@ -77,7 +77,7 @@ $(eval $(call top_stage,repair,$(top_DIR)/route/done,$(top_DIR)/route/route.odb,
   flow/top/paths.tcl))
 $(eval $(call top_stage,close,$(top_DIR)/repair/done,$(top_DIR)/repair/repair.odb,\
   INPUT_DB=$(abspath $(top_DIR)/repair/repair.odb) CLOSE_HOOKS=$(CURDIR)/tools/close_hooks.tcl,\
-  tools/close_hooks.tcl flow/top/port_leaves.tcl flow/top/clock_pads.tcl flow/top/paths.tcl))
+  tools/close_hooks.tcl flow/top/pad_trim.tcl flow/top/port_leaves.tcl flow/top/clock_pads.tcl flow/top/paths.tcl))
 $(eval $(call top_stage,final,$(top_DIR)/close/done,$(top_DIR)/close/close.odb,\
   INPUT_DB=$(abspath $(top_DIR)/close/close.odb),\
   $(FLOW_COMMON)/final.tcl flow/top/paths.tcl))

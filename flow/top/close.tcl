@@ -148,6 +148,41 @@ if {[llength $slow_nets] || [llength $port_nets]} {
 # (run top-r16), so the repair aims a little above zero.
 set close_setup_margin 5.0
 run_hook close_timing
+
+# ----------------------------------------------------------------------------
+# Hold pads on setup-critical paths
+# ----------------------------------------------------------------------------
+# Flat timing read desc_data[95] 0.3 ps short at SS, with three hold pads on
+# it and 36 ps of hold left at FF in this stage (27.5 ps at sign-off), since
+# its capture clock came 11.8 ps earlier there than at sign-off (run
+# top-r30). Pads on paths under the window step down to faster cells while
+# the hold through them stays 10 ps above the repair's own margin, about
+# what this stage and sign-off differed by on that path; the cells that
+# changed are legalised alone and their nets routed again.
+set pad_trim_window 15.0
+set pad_trim_hold_floor [expr {$hold_margin + 10.0}]
+global_route -start_incremental
+source $::env(LEVEL_DIR)/pad_trim.tcl
+if {[llength $pad_trim_insts]} {
+  set held {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    if {[$inst getName] in $pad_trim_insts} continue
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+  detailed_placement
+  foreach inst $held { $inst setPlacementStatus PLACED }
+  foreach name $pad_trim_insts {
+    foreach iterm [[$block findInst $name] getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+      set wire [$net getWire]
+      if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+  }
+}
+global_route -end_incremental
 detailed_route -output_drc $out/drc.rpt -droute_end_iter $droute_iterations
 check_antennas -report_file $out/antenna.rpt
 
