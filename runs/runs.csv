@@ -184,3 +184,8 @@ top-r30,top,b65d318,final,2.9,0.0,14.2,,0,57630.5,94757
 eco-r3-on-top-r30,top,2471b04,global_route,-25.1,-170.0,15.9,,,58081.3,96984
 eco-r3-on-top-r30,top,2471b04,route,-26.1,-2044.6,14.2,,0,58081.3,96984
 eco-r3-on-top-r30,top,2471b04,final,-26.5,-1627.1,14.2,,0,58081.3,96984
+top-r31,top,2ddfc56,close,6.6,0.0,14.3,,0,57629.4,94757
+top-r31,top,2ddfc56,final,6.4,0.0,14.3,,0,57629.4,94757
+eco-r3-on-top-r31,top,2ddfc56,global_route,-24.8,-180.0,13.6,,,58080.5,96961
+eco-r3-on-top-r31,top,2ddfc56,route,-26.2,-2285.8,11.4,,0,58080.5,96961
+eco-r3-on-top-r31,top,2ddfc56,final,-26.3,-1688.6,11.4,,0,58080.5,96961
