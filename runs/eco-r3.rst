@@ -140,3 +140,40 @@ at SS), IR (1.725% on VDD, 1.502% on VSS), DRC, LVS and the router check
 passed; hold +1.4 ps; 752.2 mW on the workload at TT. The disturbed
 instances are 5.34% of the top's and none of the slices' (CI's
 ``check-eco-disturbed`` on the same build).
+
+7 On the base of run top-r31, and a trial of wide port wires
+============================================================
+
+Rebuilt on the base of run top-r31 (``make eco-top``), whose closure stage
+trades hold pads on setup-critical paths, the revision reads -26.3 ps
+with the relief at the final stage (96,961 cells, 0 markers). Sign-off's
+slack check alone (``--only slack``): 5 fabric outputs miss their 55%
+budget by up to 6.8 ps (``fab_data[914]``), and one shared-memory input
+its 50% budget by 0.3 ps (``smem_rdata[1189]``, was 4 by up to 0.5 ps);
+hold +4.8 ps.
+
+The worst fabric output at sign-off, ``fab_data_q[914]`` to
+``fab_data[914]`` at SS: the register's clock arrives 14.6 ps after the
+reference, clock to output 91 ps (``SDFHx4``), an ``INVx4``, a ``BUFx3``
+and the ``BUFx16f`` under the north edge, 83 ps together, and 98 ps on
+its 45.6 fF wire, about 215 um, mostly on M7, to the pin at y 140 um.
+The shared-memory input ``smem_rdata[1189]`` carries two hold pads, one of
+them new from the revision's own hold repair, with 31.7 ps of hold at FF
+by the layout tool.
+
+A trial, not kept (its script was a copy of eco/move.tcl and
+eco/route.tcl in a scratch folder, not committed), on the same base:
+
+* the 839 fabric output nets whose driver stands over 150 um from its pin
+  got a rule of double width and double spacing on M4 to M7
+  (``create_ndr``, ``assign_ndr``), to halve their resistance;
+* after the routed repair, the closure stage's pad trade of run top-r31.
+
+Global routing read the same -24.8 ps. The first detailed route stopped at
+its 20-minute limit with 2 markers, and the routed wires read -91.2 ps
+before the repair, against -26.2 ps without the rule: the wide nets, each
+taking three tracks, went round one another. The repair's two rounds were
+undone (-70.7 ps after the second). The pad trade then stopped on a held
+cell (``ODB-0368``, ``hold86553``): in the revision every cell off the
+open paths is held, and the trade's script does not skip them. The trial
+ended there; neither part is in the flow.
