@@ -144,6 +144,11 @@ Table 1 lists the findings of the architecture review.
          of the slices'; ``SIGNOFF OPEN``, 28 checks passed, open only on
          setup: -6.4 ps on 5 fabric outputs and -0.5 ps on 4
          shared-memory inputs (signoff/pending)
+       * run eco-r3 on the base of run top-r31, in the release run of
+         commit 2ddfc56: 5.32% of the top's instances disturbed and none
+         of the slices'; ``SIGNOFF OPEN``, 28 checks passed, open only on
+         setup: -6.8 ps on 5 fabric outputs and -0.3 ps on 1
+         shared-memory input (signoff/pending)
    * - DR-8
      - The 18 line-buffer banks hold exactly the 1,152 data bits, so the
        line address, tag, error and poison marks have no place.
@@ -228,8 +233,9 @@ now settles them.
          them shifted within their fence, on their own clock nets
        * sign-off's frozen check of the revision (ports, logic, clock tree,
          pins but the ``fab_`` ones, outline): 7 of 7 items passed, runs
-         eco-r1, eco-r2 and eco-r3, and eco-r3 on the base of run top-r30
-         in the release run of commit 5e0e1ba
+         eco-r1, eco-r2 and eco-r3, and eco-r3 on the bases of runs
+         top-r30 and top-r31 in the release runs of commits 5e0e1ba and
+         2ddfc56
    * - R2-3
      - A refused shared-memory read leaves a hole in a rotation that the
        deskew and the two staging write cycles have no slot for.

@@ -550,6 +550,17 @@ buffer per 22 ps: each slice's tree starts from its own input slew, so the
 flops' spread is about twice the pins' (S0, S1 and S2 padded in run
 top-r29; the unit's skew 106.2 ps at SS, was 121.2 ps).
 
+After its repair on exact parasitics, the closure stage trades hold pads on
+setup-critical paths. The inputs' hold pads are put in against the clock
+estimates of earlier stages and stay when the routed tree leaves the path
+more hold margin: in run top-r30 the descriptor inputs kept up to three
+pads (166 ps at SS) with 36 ps of hold at FF, while their setup slack was
+3 to 10 ps, and flat timing missed one by 0.3 ps. Each pad on a path under
+15 ps of setup slack at SS steps down to a faster cell (``HB4xp67`` to
+``HB1xp67``, then ``BUFx2``) while the hold through it at FF stays at
+least 20 ps, 10 ps above the repair's margin (126 pads on 130 endpoints in
+run top-r31; flat timing +6.6 ps, sign-off +12.0 ps).
+
 15 Top scan
 ===========
 

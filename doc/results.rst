@@ -14,12 +14,13 @@ the idle standard-cell power are the project's own checks, and this document
 gives their results with sign-off's figures for each level. Every figure
 names the run that made it. Both revisions of the top are delivered, the base
 and the write-port move (the ECO revision). The IR figures come
-from the release run (``make signoff`` on commit 5e0e1ba: runs slice-r19,
-top-r30 and eco-r3 on the base of run top-r30), the drop maps of the two
+from the release run (``make signoff`` on commit 2ddfc56: runs slice-r19,
+top-r31 and eco-r3 on the base of run top-r31), the drop maps of the two
 tops from the release run of commit 3cdb575 (runs top-r29 and eco-r3 on
 it), whose drops and worst nodes read the same; the ECO revision's power from
 ``make check-idle-power POWER_REVISION=eco`` on the release clone's
-build of eco-r3 on the base of run top-r30, run after the release run.
+build of eco-r3 on the base of run top-r30, run after that release run
+(commit 5e0e1ba).
 
 2 Static IR drop
 ================
@@ -53,13 +54,13 @@ Table 1 gives sign-off's items ``drop/VDD`` and ``drop/VSS`` of each level.
    =========  ==========  ====  ========  ======  =========  ===============================================  =======
    tsu_slice  slice-r19   VDD   0.562     3.93    1.0        output563 (64.53, 96.93)                         pass
    tsu_slice  slice-r19   VSS   0.516     3.61    1.0        output633 (61.94, 97.20)                         pass
-   tsu_top    top-r30     VDD   1.725     12.1    2.0        u_slice0 (100.69, 171.09)                        pass
-   tsu_top    top-r30     VSS   1.502     10.5    2.0        u_slice0 (100.92, 170.70)                        pass
+   tsu_top    top-r31     VDD   1.725     12.1    2.0        u_slice0 (100.69, 171.09)                        pass
+   tsu_top    top-r31     VSS   1.502     10.5    2.0        u_slice0 (100.92, 170.70)                        pass
    ECO top    eco-r3 (1)  VDD   1.725     12.1    2.0        u_slice0 (100.69, 171.09)                        pass
    ECO top    eco-r3 (1)  VSS   1.502     10.5    2.0        u_slice0 (100.92, 170.70)                        pass
    =========  ==========  ====  ========  ======  =========  ===============================================  =======
 
-(1) On the base of run top-r30.
+(1) On the base of run top-r31.
 
 Table 2 gives the unit's sum of each rail.
 
@@ -101,7 +102,7 @@ circle marks the worst node of the rail.
 .. figure:: images/ir_tsu_top.png
    :width: 640
 
-   Figure 2. Static drop of the top, run top-r29 (estimate; run top-r30 reads the same)
+   Figure 2. Static drop of the top, run top-r29 (estimate; runs top-r30 and top-r31 read the same)
 
 .. figure:: images/ir_tsu_top_eco.png
    :width: 640
@@ -136,12 +137,12 @@ as the RTL: 128 B per cycle sustained, a first-line latency of 20 cycles,
 and the windows at 483 to 1,548 ns and 4,899 to 6,999 ns. Table 3 gives the
 power of each window.
 
-.. table:: Table 3. Power of the base (run top-r30 with slice-r19) and the ECO revision (run eco-r3 on top-r30 with slice-r19), TT
+.. table:: Table 3. Power of the base (run top-r31 with slice-r19) and the ECO revision (run eco-r3 on top-r30 with slice-r19), TT
 
    ========  ==========  ==============  ==========  =============  =====  ==============  =================
    Revision  Window      Time (ns)       Sequential  Combinational  Clock  Standard cells  Macros (estimate)
    ========  ==========  ==============  ==========  =============  =====  ==============  =================
-   base      sustained   483 to 1,548    70.34       83.81          35.35  189.49          419.14
+   base      sustained   483 to 1,548    70.34       83.82          35.35  189.51          419.14
    base      idle        4,899 to 6,999  6.04        9.14           6.96   22.14           160.03
    ECO       sustained   483 to 1,548    71.28       96.65          35.51  203.42          419.14
    ECO       idle        4,899 to 6,999  6.04        10.77          6.97   23.78           160.03
@@ -156,15 +157,16 @@ Table 4 gives the ratio of each revision.
    ========  ==============  ======  =====  ==========================
    Revision  Layout          Ratio   Limit  Check
    ========  ==============  ======  =====  ==========================
-   base      top-r30         11.68%  15%    check-idle-power, pass
+   base      top-r31         11.68%  15%    check-idle-power, pass
    ECO       eco-r3 (2)      11.69%  15%    check-idle-power, pass
    ========  ==============  ======  =====  ==========================
 
 (2) On the base of run top-r30.
 
 Idle standard-cell power is 11.68% of the sustained load on the base (the
-release run of commit 5e0e1ba; 11.69% on run top-r29) and 11.69% on the
-ECO revision on the same base (11.79% on run eco-r2), within the limit of
+release run of commit 2ddfc56, run top-r31; 11.68% on run top-r30, 11.69%
+on run top-r29) and 11.69% on the ECO revision on the base of run top-r30 (11.79% on
+run eco-r2), within the limit of
 15%. These figures replace the estimate of 7.7% of run top-r5, which was
 taken on the placed top without parasitics, and the 10.04% measured the
 same way on run top-r16. The ECO revision's changes (the data buffers to the
@@ -184,8 +186,8 @@ The following checks were not run or are not met:
 * The drop of the unit is a bound from the two levels' worst nodes. No flat
   solve of the unit with the slices' grids was made.
 * The drop maps of the two tops were drawn from the reports of runs
-  top-r29 and eco-r3 on it, not redrawn for run top-r30, whose sign-off
-  drops and worst nodes read the same.
+  top-r29 and eco-r3 on it, not redrawn for runs top-r30 and top-r31,
+  whose sign-off drops and worst nodes read the same.
 * The ECO revision's idle power was measured after the release run, on
   its build, by ``make check-idle-power POWER_REVISION=eco``, which
   ``make signoff`` does not run.

@@ -177,3 +177,22 @@ undone (-70.7 ps after the second). The pad trade then stopped on a held
 cell (``ODB-0368``, ``hold86553``): in the revision every cell off the
 open paths is held, and the trade's script does not skip them. The trial
 ended there; neither part is in the flow.
+
+The release run of commit 2ddfc56 (``make signoff`` in a fresh clone, its
+build folder empty) rebuilt the revision on the base of run top-r31 with
+the same stage figures (final -26.3 ps with the relief, 96,961 cells) and
+ran its whole sign-off in 63 minutes at 10 threads
+(runs/signoff/tsu_top_eco.txt): ``SIGNOFF OPEN``, 28 checks passed, open
+only on slack, whose row stands in signoff/pending:
+
+* ``output_setup/func/SS``: -6.763 ps, ``fab_data_q[914]`` to
+  ``fab_data[914]``, 5 of 1,639 fabric outputs, 15.3 ps in all;
+* ``setup/func/SS``: -0.345 ps, ``smem_rdata[1189]`` to
+  ``u_return_router.west_data[1189]``, 1 of 22,244 endpoints.
+
+Frozen (0 changes to the clock tree, ports, logic, pins, pin order and
+outline), equivalence, all 22 gate-level runs, clocks (port skew 29.8 ps
+at SS, clock pin transition 53.5 ps), IR (1.725% on VDD, 1.502% on VSS),
+DRC, LVS and the router check passed; hold +4.8 ps; 752.3 mW on the
+workload at TT. CI's ``check-eco-disturbed`` on the same commit: 5.32% of
+the top's instances disturbed, none of the slices'.

@@ -87,6 +87,32 @@ repair puts new hold pads on the shared-memory inputs, which its stage
 does not trade.
 
 Sign-off's gate-level runs on this base (``--only gatesim``) pass, 22 of
-22: the bench drives the inputs at the ports as before, and the traded
-pads leave every descriptor and shared-memory input at least the FF hold
-figures above.
+22, with the traded pads in place (the ECO revision of run eco-r3 had
+failed one when its fabric input lost its pads; its record, section 5).
+
+4 Release run
+=============
+
+The release run of commit 2ddfc56 (``make signoff SIGNOFF_RECORD=1`` in a
+fresh clone, its build folder empty; 188 minutes, 23 of 24 steps passed)
+rebuilt this layout from RTL with the same stage figures (final +6.4 ps,
+hold +14.3 ps, 94,757 cells, the same 126 pad steps) and gave it
+``SIGNOFF PASS``, 28 checks passed, in 78 minutes at 10 threads
+(runs/signoff/tsu_top.txt):
+
+* setup +12.0 ps at SS (``next_address_q[40]`` of the combiner's second
+  assembly), hold +6.3 ps at FF in ``shift`` and +10.2 ps in ``func``
+  (``desc_data[91]``);
+* port skew 27.6 ps at SS, 24.9 ps at TT and 22.0 ps at FF (limit
+  33.3 ps), clock pin transition at most 43.8 ps (limit 60 ps);
+* static drop 1.725% on VDD and 1.502% on VSS against 2.0%; DRC, LVS,
+  router check, equivalence, the bench, 22 gate-level runs, mutants and
+  coverage passed; power 738.5 mW on the workload at TT.
+
+The project's checks in the same run all passed: flat timing (setup
++6.6 ps at SS in ``func``, hold +8.6 ps at FF in ``shift``), clock skew
+92.5 ps at SS and 59.9 ps at FF with 596.4 ps of insertion, the unit's
+static drop 2.287% and 2.018%, idle standard-cell power 11.68% of
+sustained, scan, four-state, utilization, SLVT share and every planted
+fault. The ECO revision on this base is open only on its listed slack row
+(run eco-r3's record, section 7).
