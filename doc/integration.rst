@@ -228,23 +228,27 @@ corner's SPEF and the mode's SDC, and every driver with a load must be
 annotated by the SPEF. ``make check-handoff-fault`` shows the check
 failing on a timing view with one pin renamed and on a SPEF cut short.
 
-Table 7 gives the worst ``clk`` slack of these checks for the slice and
-the base, from the databases of runs slice-r12 and top-r16. They come from
-the flow's own extraction and are a check of the views, not sign-off
-figures. Sign-off extracts the same databases afresh, with its own via
-resistances, and read +6.9 ps (slice) and -23.9 ps (base) of setup at SS.
-The ECO folder has not yet been built from the ECO's routed database, so
-it has no row.
+Table 7 gives the worst ``clk`` slack of these checks for each folder,
+from ``make handoff`` on the build of the release run of commit 2ddfc56
+(runs slice-r19, top-r31 and eco-r3 on the base of run top-r31), run
+after the release run in its clone. They come from the flow's own
+extraction and are a check of the views, not sign-off figures. Sign-off
+extracts the same databases afresh, with its own via resistances, and
+read +29.3 ps (slice), +12.0 ps (base) and -6.8 ps (ECO revision, its
+listed miss) of setup at SS. The ECO folder is timed under the
+revision's own budgets.
 
 .. table:: Table 7. Worst clk slack of the read-back check, in ps
 
    ======  =====  ==========  =========  ==========  ==========  =========  ==========
    Folder  Mode   Setup SS    Setup TT   Setup FF    Hold SS     Hold TT    Hold FF
    ======  =====  ==========  =========  ==========  ==========  =========  ==========
-   slice   func   +0.6        +101.4     +149.2      +32.9       +19.3      +8.4
-   slice   shift  +3,412.3    +3,928.1   +4,186.5    +32.9       +19.3      +8.4
-   base    func   -20.6       +105.1     +158.8      +44.2       +26.8      +14.9
-   base    shift  +682.5      +2,075.4   +2,828.9    +35.0       +21.1      +8.3
+   slice   func   +21.4       +109.9     +141.0      +17.1       +20.4      +13.6
+   slice   shift  +3,945.2    +4,292.0   +4,482.7    +17.1       +20.4      +13.6
+   base    func   +6.6        +120.2     +171.2      +51.3       +31.2      +13.8
+   base    shift  +1,387.6    +2,559.2   +3,200.6    +31.3       +17.9      +8.6
+   eco     func   -8.0        +46.0      +75.4       +51.3       +31.0      +13.9
+   eco     shift  +1,384.3    +2,556.9   +3,199.1    +31.3       +17.2      +5.8
    ======  =====  ==========  =========  ==========  ==========  =========  ==========
 
 8 Clock-domain crossings
