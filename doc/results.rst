@@ -19,8 +19,7 @@ top-r31 and eco-r3 on the base of run top-r31), the drop maps of the two
 tops from the release run of commit 3cdb575 (runs top-r29 and eco-r3 on
 it), whose drops and worst nodes read the same; the ECO revision's power from
 ``make check-idle-power POWER_REVISION=eco`` on the release clone's
-build of eco-r3 on the base of run top-r30, run after that release run
-(commit 5e0e1ba).
+build of eco-r3 on the base of run top-r31, run after the release run.
 
 2 Static IR drop
 ================
@@ -137,15 +136,15 @@ as the RTL: 128 B per cycle sustained, a first-line latency of 20 cycles,
 and the windows at 483 to 1,548 ns and 4,899 to 6,999 ns. Table 3 gives the
 power of each window.
 
-.. table:: Table 3. Power of the base (run top-r31 with slice-r19) and the ECO revision (run eco-r3 on top-r30 with slice-r19), TT
+.. table:: Table 3. Power of the base (run top-r31 with slice-r19) and the ECO revision (run eco-r3 on top-r31 with slice-r19), TT
 
    ========  ==========  ==============  ==========  =============  =====  ==============  =================
    Revision  Window      Time (ns)       Sequential  Combinational  Clock  Standard cells  Macros (estimate)
    ========  ==========  ==============  ==========  =============  =====  ==============  =================
    base      sustained   483 to 1,548    70.34       83.82          35.35  189.51          419.14
    base      idle        4,899 to 6,999  6.04        9.14           6.96   22.14           160.03
-   ECO       sustained   483 to 1,548    71.28       96.65          35.51  203.42          419.14
-   ECO       idle        4,899 to 6,999  6.04        10.77          6.97   23.78           160.03
+   ECO       sustained   483 to 1,548    71.30       96.68          35.51  203.49          419.14
+   ECO       idle        4,899 to 6,999  6.04        10.76          6.97   23.76           160.03
    ========  ==========  ==============  ==========  =============  =====  ==============  =================
 
 Power is given in mW.
@@ -158,19 +157,19 @@ Table 4 gives the ratio of each revision.
    Revision  Layout          Ratio   Limit  Check
    ========  ==============  ======  =====  ==========================
    base      top-r31         11.68%  15%    check-idle-power, pass
-   ECO       eco-r3 (2)      11.69%  15%    check-idle-power, pass
+   ECO       eco-r3 (2)      11.68%  15%    check-idle-power, pass
    ========  ==============  ======  =====  ==========================
 
-(2) On the base of run top-r30.
+(2) On the base of run top-r31.
 
 Idle standard-cell power is 11.68% of the sustained load on the base (the
 release run of commit 2ddfc56, run top-r31; 11.68% on run top-r30, 11.69%
-on run top-r29) and 11.69% on the ECO revision on the base of run top-r30 (11.79% on
-run eco-r2), within the limit of
+on run top-r29) and 11.68% on the ECO revision on the same base (11.69% on the base of
+run top-r30, 11.79% on run eco-r2), within the limit of
 15%. These figures replace the estimate of 7.7% of run top-r5, which was
 taken on the placed top without parasitics, and the 10.04% measured the
 same way on run top-r16. The ECO revision's changes (the data buffers to the
-east-edge pins and the resized port cells) add 13.9 mW to the sustained
+east-edge pins and the resized port cells) add 14.0 mW to the sustained
 and 1.6 mW to the idle window.
 Filler, decap and tap cells have
 no view in the timer's libraries, so their leakage is left out of both
