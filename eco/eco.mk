@@ -7,22 +7,25 @@ ECO_BASE_DIR  ?= $(BUILD)/top/final
 ECO_SLICE_LEF ?= $(top_SLICE_LEF)
 eco_DIR       := $(BUILD)/eco
 eco_SDC       := eco/tsu_top_eco.sdc
-# The layout tool's timer reads the fabric outputs 28 ps or more below
-# sign-off (eco/tsu_top_eco.sdc); its stages aim at sign-off's reading.
-ECO_OUTPUT_RELIEF := 28.0
+# The move stage measures the reference register's late clock arrival,
+# with which the later stages read the fabric outputs' budget as sign-off
+# does (eco/tsu_top_eco.sdc).
+ECO_LATENCY_FILE := $(eco_DIR)/move/output_latency.txt
+# The move and route stages' repairs aim this far above the fabric outputs'
+# budget; the final stage reads the budget as sign-off does.
+ECO_OUTPUT_MARGIN := 20.0
 eco_ENV        = LEVEL_DIR=$(CURDIR)/flow/top SDC=$(abspath $(eco_SDC)) THREADS=$(THREADS) \
-                 SLICE_LEF=$(abspath $(ECO_SLICE_LEF)) ECO_OUTPUT_RELIEF=$(ECO_OUTPUT_RELIEF)
+                 SLICE_LEF=$(abspath $(ECO_SLICE_LEF))
 
 # ----------------------------------------------------------------------------
-# eco_stage STAGE, SCRIPT, UPSTREAM DONE, FILES IT READS, ENV
+# eco_stage STAGE, SCRIPT, UPSTREAM DONE, FILES IT READS, ENV, SETTINGS
 # ----------------------------------------------------------------------------
 # Each stage reruns when the content of what it reads changes.
 define eco_stage
 $$(eco_DIR)/$(1)/inputs.sha: $(3) stamps-always
 	@mkdir -p $$(@D)
 	@$$(STAMP) $$@ $(4) $(2) $$(STAGE_TCL) flow/top/settings.tcl flow/top/paths.tcl \
-	  flow/constraints/tsu_top.sdc $$(eco_SDC) $$(ECO_SLICE_LEF) "word:$$(PNR_VERSION)" \
-	  "word:relief=$$(ECO_OUTPUT_RELIEF)"
+	  flow/constraints/tsu_top.sdc $$(eco_SDC) $$(ECO_SLICE_LEF) "word:$$(PNR_VERSION)" $(6)
 
 $$(eco_DIR)/$(1)/done: $$(eco_DIR)/$(1)/inputs.sha
 	@rm -f $$@
@@ -35,14 +38,16 @@ endef
 
 $(eval $(call eco_stage,move,eco/move.tcl,$(ECO_BASE_DIR)/final.odb,\
   $(ECO_BASE_DIR)/final.odb $(ECO_BASE_DIR)/final.spef,\
-  INPUT_DB=$(abspath $(ECO_BASE_DIR)/final.odb) ECO_BASE_DIR=$(abspath $(ECO_BASE_DIR))))
+  INPUT_DB=$(abspath $(ECO_BASE_DIR)/final.odb) ECO_BASE_DIR=$(abspath $(ECO_BASE_DIR)) \
+  ECO_OUTPUT_MARGIN=$(ECO_OUTPUT_MARGIN),word:margin=$(ECO_OUTPUT_MARGIN)))
 $(eval $(call eco_stage,route,eco/route.tcl,$(eco_DIR)/move/done,\
-  $(eco_DIR)/move/move.odb $(eco_DIR)/move/held.txt tools/eco_hooks.tcl,\
+  $(eco_DIR)/move/move.odb $(eco_DIR)/move/held.txt $(ECO_LATENCY_FILE) tools/eco_hooks.tcl flow/top/pad_trim.tcl,\
   INPUT_DB=$(abspath $(eco_DIR)/move/move.odb) ECO_HELD=$(abspath $(eco_DIR)/move/held.txt) \
-  ECO_HOOKS=$(CURDIR)/tools/eco_hooks.tcl))
+  ECO_OUTPUT_LATENCY_FILE=$(abspath $(ECO_LATENCY_FILE)) ECO_OUTPUT_MARGIN=$(ECO_OUTPUT_MARGIN) \
+  ECO_HOOKS=$(CURDIR)/tools/eco_hooks.tcl,word:margin=$(ECO_OUTPUT_MARGIN)))
 $(eval $(call eco_stage,final,flow/top/final.tcl,$(eco_DIR)/route/done,\
-  $(eco_DIR)/route/route.odb $(FLOW_COMMON)/final.tcl,\
-  INPUT_DB=$(abspath $(eco_DIR)/route/route.odb)))
+  $(eco_DIR)/route/route.odb $(ECO_LATENCY_FILE) $(FLOW_COMMON)/final.tcl,\
+  INPUT_DB=$(abspath $(eco_DIR)/route/route.odb) ECO_OUTPUT_LATENCY_FILE=$(abspath $(ECO_LATENCY_FILE))))
 
 # Stream merge with the slice's own GDS, as for the base top
 $(eco_DIR)/final/final.gds: $(eco_DIR)/final/done

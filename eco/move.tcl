@@ -21,6 +21,24 @@ foreach {layer adjustment} $routing_adjustments {
 # Base figures under the revision's budgets
 # ----------------------------------------------------------------------------
 read_spef $base/final.spef
+
+# The fabric outputs' budget as sign-off reads it (eco/tsu_top_eco.sdc):
+# the late arrival at SS of the reference register that the constraints
+# pick on the base's extracted clock tree, for this and the later stages.
+set reference [lindex [at_mean_arrival clk] end]
+with_output_to_variable arrival [list report_arrival -scene slow -digits 6 $reference]
+if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $arrival -> early_latency late_latency]} {
+  error "eco: no rising clock arrival at the reference [get_full_name $reference]: $arrival"
+}
+set late_latency [expr {$late_latency - [sta::time_sta_ui [lindex [[lindex [get_clocks clk] 0] waveform] 0]]}]
+set channel [open $out/output_latency.txt w]
+puts $channel [format %.3f $late_latency]
+close $channel
+puts [format "eco: reference %s, clock at SS %.1f ps early, %.1f ps late" \
+  [get_full_name $reference] $early_latency $late_latency]
+set ::env(ECO_OUTPUT_LATENCY_FILE) $out/output_latency.txt
+set ::SIGNOFF_MODE func
+read_sdc $::env(SDC)
 report_stage $out base
 file rename -force $out/summary.txt $out/summary_base.txt
 file rename -force $out/setup_paths.txt $out/setup_paths_base.txt
@@ -84,7 +102,10 @@ foreach port [$block getBTerms] {
     lappend fabric_regions [$group getRegion]
   }
   set location [$register getLocation]
-  lappend fabric_ports [list $port [ord::dbu_to_microns [lindex $location 0]] [ord::dbu_to_microns [lindex $location 1]]]
+  set pin_box [$port getBBox]
+  lappend fabric_ports [list $port [ord::dbu_to_microns [lindex $location 0]] [ord::dbu_to_microns [lindex $location 1]] \
+    [get_property [get_ports [$port getName]] slack_max] \
+    [ord::dbu_to_microns [$pin_box xMin]] [ord::dbu_to_microns [$pin_box yMin]]]
 }
 if {[llength $fabric_regions] != 1} {
   error "eco: the fabric registers lie in [llength $fabric_regions] fences, not one"
@@ -183,29 +204,73 @@ global_route -start_incremental
 # ----------------------------------------------------------------------------
 # Pins on the east edge
 # ----------------------------------------------------------------------------
-# The pins spread evenly over the northern 60% of the east edge. Packed at
-# their base pitch under the fabric fence they routed worse (run eco-r1).
-# The register furthest west takes the highest pin, so that the east and
-# south legs of every route add up to about the same length. The pins
-# alternate between the horizontal pin layers.
+# The pins fill the edge from its north end down, one each eco_pin_pitch,
+# alternating between the horizontal pin layers, so that the lowest pin,
+# the end of the longest wire, stands as high as the pin layers allow.
+# Spread evenly over the whole northern 60% of the edge (runs eco-r1 to
+# eco-r3) the lowest pins lay about 215 um of wire from the north-east
+# registers. At 0.080 um the bus detoured at the pins, and at 0.120 um the
+# lowest wires were too slow (trials of run eco-r4).
+#
+# Each pin goes to the port that loses least by it. A port's slack after
+# the move is estimated from its slack in the base, with the base's pin,
+# less the delay of the longer wire: wire_delay(L) = a L + b L^2, with L
+# the Manhattan length from the port's register to its pin, fitted to the
+# worst port of run eco-r3 (98 ps on about 215 um). Going up from the
+# lowest pin, each pin takes the port whose estimated slack there is the
+# largest, so that the longest wires fall on the ports with the most slack.
+set eco_pin_pitch 0.100
 set edge_margin 2.0
-set pin_from [expr {$east_from + $edge_margin}]
 set pin_to   [expr {$east_to - $edge_margin}]
-set ordered  [lsort -real -index 1 $fabric_ports]
-set count    [llength $ordered]
-set step     [expr {($pin_to - $pin_from) / $count}]
-set index    0
-foreach entry $ordered {
-  set port [lindex $entry 0]
+set count    [llength $fabric_ports]
+set pin_from [expr {$pin_to - $count * $eco_pin_pitch}]
+if {$pin_from < $east_from + $edge_margin} {
+  error "eco: $count pins at $eco_pin_pitch um reach below the northern 60% of the east edge"
+}
+proc wire_delay_ps {length} { expr {0.15 * $length + 0.0014 * $length * $length} }
+set free {}
+foreach entry $fabric_ports {
+  lassign $entry port x y slack base_x base_y
+  set base_length [expr {abs($base_x - $x) + abs($base_y - $y)}]
+  lappend free [list $port [expr {$die_width - $x}] $y [expr {$slack + [wire_delay_ps $base_length]}]]
+}
+set assigned {}
+for {set index [expr {$count - 1}]} {$index >= 0} {incr index -1} {
+  set pin_y [expr {$pin_to - ($index + 0.5) * $eco_pin_pitch}]
+  set best -1
+  set best_slack 0.0
+  set position 0
+  foreach entry $free {
+    lassign $entry port dx y credit
+    set estimate [expr {$credit - [wire_delay_ps [expr {$dx + abs($y - $pin_y)}]]}]
+    if {$best < 0 || $estimate > $best_slack} {
+      set best $position
+      set best_slack $estimate
+    }
+    incr position
+  }
+  lappend assigned [list [lindex $free $best 0] $index $pin_y $best_slack]
+  set free [lreplace $free $best $best]
+}
+set worst_estimate [tcl::mathfunc::min {*}[lmap entry $assigned { lindex $entry 3 }]]
+set longest 0.0
+foreach entry $assigned {
+  lassign $entry port index y
   set layer [lindex $pin_layer_horizontal [expr {$index % [llength $pin_layer_horizontal]}]]
-  set y [expr {$pin_to - ($index + 0.5) * $step}]
   place_pin -pin_name [$port getName] -layer $layer -location [list $die_width $y] -force_to_die_boundary
   set wire [[$port getNet] getWire]
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-  incr index
+}
+foreach entry $fabric_ports {
+  lassign $entry port x y
+  set box [$port getBBox]
+  set length [expr {$die_width - $x + abs($y - [ord::dbu_to_microns [$box yMin]])}]
+  if {$length > $longest} { set longest $length }
 }
 puts [format "eco: %d pins placed from y %.2f to %.2f um, one each %.3f um on %s" $count \
-  [expr {$pin_to - $count * $step}] $pin_to $step [join $pin_layer_horizontal /]]
+  $pin_from $pin_to $eco_pin_pitch [join $pin_layer_horizontal /]]
+puts [format "eco: longest register-to-pin distance %.1f um, worst estimated slack %.1f ps" $longest $worst_estimate]
+set ordered [lsort -real -index 1 $fabric_ports]
 
 # The port nets get their new global routes here, so that the repair
 # below times them on their real length.

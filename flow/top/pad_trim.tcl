@@ -13,8 +13,10 @@
 # corner, each pad on its worst path, the last first, steps down the ladder
 # to a faster cell while the worst hold slack through the pad at the fast
 # corner stays at or above pad_trim_hold_floor, and until the endpoint
-# reaches the window. Expects out, the stage folder, and the session in
-# func mode with the slow and fast corners; leaves the changed instances in
+# reaches the window. Held cells keep their masters, and where
+# pad_trim_starts lists patterns, only paths from the ports that match are
+# traded. Expects out, the stage folder, and the session in func mode with
+# the slow and fast corners; leaves the changed instances in
 # pad_trim_insts for placement and routing.
 set pad_trim_ladder {HB4xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R
                      HB1xp67_ASAP7_75t_R BUFx2_ASAP7_75t_R}
@@ -56,6 +58,11 @@ foreach path_end $pad_trim_ends {
   set end_pin [$path_end pin]
   set end_name [get_full_name $end_pin]
   set before [sta::time_sta_ui [$path_end slack]]
+  # Where pad_trim_starts is set, only paths from the ports it matches
+  if {[info exists pad_trim_starts]} {
+    set start [get_full_name [$path_end startpoint]]
+    if {![llength [lmap pattern $pad_trim_starts { if {![string match $pattern $start]} continue; set pattern }]]} continue
+  }
   # Pads on the path, the one nearest the endpoint first
   set pads {}
   foreach pin [[$path_end path] pins] {
@@ -63,6 +70,9 @@ foreach path_end $pad_trim_ends {
     set inst [$pin instance]
     if {$inst eq "NULL" || $inst eq ""} continue
     if {[get_property $inst ref_name] ni [lrange $pad_trim_ladder 0 end-1]} continue
+    # A held cell (the write-port revision holds every cell off its open
+    # paths) keeps its master
+    if {[[[ord::get_db_block] findInst [get_full_name $inst]] isDoNotTouch]} continue
     set pads [linsert $pads 0 [list $inst $pin]]
   }
   set slack $before
