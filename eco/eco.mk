@@ -59,7 +59,15 @@ $(eco_DIR)/final/final.gds: $(eco_DIR)/final/done
 	  -rd tech_file=klayout.lyt -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py >> gds.log 2>&1 \
 	  || { tail -20 gds.log; exit 1; }
 
-.PHONY: move-eco route-eco final-eco eco-top
+# Picture of the revision's M7 wires, the fabric port's among them, drawn
+# by OpenROAD's own viewer
+$(eco_DIR)/final/layout.png: $(eco_DIR)/final/done flow/top/picture.tcl
+	cd $(@D) && QT_QPA_PLATFORM=offscreen SLICE_LEF=$(abspath $(ECO_SLICE_LEF)) \
+	  PICTURE_DEF=$(abspath $(@D))/final.def PICTURE_PNG=$(abspath $@) PICTURE_LAYERS="M7" \
+	  PICTURE_RESOLUTION=0.45 $(OPENROAD) -no_init -exit $(CURDIR)/flow/top/picture.tcl > picture.log 2>&1
+
+.PHONY: move-eco route-eco final-eco eco-top image-eco
+image-eco: $(eco_DIR)/final/layout.png
 move-eco: $(eco_DIR)/move/done
 route-eco: $(eco_DIR)/route/done
 final-eco: $(eco_DIR)/final/done

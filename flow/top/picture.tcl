@@ -2,7 +2,8 @@
 # picture.tcl : layout picture of the top from its DEF
 # ============================================================================
 # Run by openroad with QT_QPA_PLATFORM=offscreen; PICTURE_LAYERS names the
-# metal layers to show, PICTURE_DEF and PICTURE_PNG the files.
+# metal layers to show, PICTURE_DEF and PICTURE_PNG the files, and
+# PICTURE_RESOLUTION the microns a pixel (0.25 unless set).
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
 foreach vt {R L SL} {
@@ -23,6 +24,7 @@ proc draw_picture {} {
   gui::set_display_controls "Misc/Instances/*" visible false
   gui::set_display_controls "Misc/Instances/Blockages" visible true
   gui::set_display_controls "Misc/Scale bar" visible true
-  save_image -resolution 0.25 $::env(PICTURE_PNG)
+  set resolution [expr {[info exists ::env(PICTURE_RESOLUTION)] ? $::env(PICTURE_RESOLUTION) : 0.25}]
+  save_image -resolution $resolution $::env(PICTURE_PNG)
 }
 gui::show draw_picture false
