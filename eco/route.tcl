@@ -16,6 +16,30 @@ foreach {layer adjustment} $routing_adjustments {
 }
 
 # ----------------------------------------------------------------------------
+# Clock tree locked
+# ----------------------------------------------------------------------------
+# The routed repair legalizes its new cells with every placed cell free to
+# move, held ones too. In the release run of commit 1d87518 it moved one
+# clock buffer by a site, which sign-off's frozen check failed. Every cell
+# that drives a clock net is locked through this stage and placed again
+# before the database is written.
+set clock_cells {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "OUTPUT"} continue
+    set inst [$iterm getInst]
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    $inst setPlacementStatus LOCKED
+    lappend clock_cells $inst
+  }
+}
+puts "eco: [llength $clock_cells] clock tree cells locked"
+if {![llength $clock_cells]} {
+  error "eco: no cell drives a clock net"
+}
+
+# ----------------------------------------------------------------------------
 # Detailed routing and repair on extracted wires
 # ----------------------------------------------------------------------------
 # Only the nets that the move stage opened have lost their wires; the rest
@@ -104,6 +128,7 @@ while {[gets $held line] >= 0} {
 }
 close $held
 puts "eco: $released cells and nets released"
+foreach inst $clock_cells { $inst setPlacementStatus PLACED }
 
 # ----------------------------------------------------------------------------
 # Results
