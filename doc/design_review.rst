@@ -149,6 +149,17 @@ Table 1 lists the findings of the architecture review.
          of the slices'; ``SIGNOFF OPEN``, 28 checks passed, open only on
          setup: -6.8 ps on 5 fabric outputs and -0.3 ps on 1
          shared-memory input (signoff/pending)
+       * run eco-r4 on the base of run top-r31, in the release run of
+         commit 1d87518: the pins packed from the north end of the east
+         edge at 0.100 um and given to ports by estimated slack, the
+         output budget read as sign-off reads it, and the pad trade on
+         the shared-memory inputs; 5.53% of the top's instances disturbed
+         and none of the slices'; ``SIGNOFF FAIL``, 28 checks passed,
+         every slack item among them (setup +11.8 ps, the fabric outputs
+         +21.1 ps, hold +3.7 ps); frozen failed on one clock buffer that
+         the routed repair's legalization moved one site, which commit
+         95537e3 fixes by locking the clock tree in the route stage
+         (open: a release run of the fix)
    * - DR-8
      - The 18 line-buffer banks hold exactly the 1,152 data bits, so the
        line address, tag, error and poison marks have no place.

@@ -438,6 +438,18 @@ M6, vertical pins on M5 and M7, two tracks apart at least.
    ``rst_n``, ``apb_presetn``, ``scan_``
    ==========================================  ======  =======================================
 
+In the ECO revision the 1,195 ``fab_`` pins stand on the east edge from
+y 186.05 to 305.47 um, filled from the north end down one each 0.100 um
+and alternating between M4 and M6 (598 and 597 pins, 0.200 um apart on
+each layer, about four M4 and three M6 tracks). The revision's stage
+gives each pin to the port that an estimate of its slack after the move
+favours, so that the longest wires fall on the outputs with the most
+slack. Routed, the fabric nets from their drivers to the pins average
+140.8 um and the longest is 216.8 um (run eco-r4; spread evenly over the
+whole northern 60% of the edge at 0.151 um, they averaged 171.3 um and
+reached 254.0 um, run eco-r3). At 0.080 um the bus detoured at the pins,
+and at 0.120 um the lowest wires were too slow (run eco-r4's trials).
+
 The read scheduler and the return router select among the four groups bank
 by bank, so with banks k of all groups in one band each of their
 multiplexers stays within 36 um of its pins. The scan ports stand under the

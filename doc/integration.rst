@@ -142,14 +142,14 @@ the revisions.
    ======  =========  ===============================  ==================================
    Folder  Design     Routed database                  Status
    ======  =========  ===============================  ==================================
-   slice   tsu_slice  the slice's final stage          signed off (run slice-r12), the
+   slice   tsu_slice  the slice's final stage          signed off (run slice-r19), the
                                                        same in both top revisions
-   base    tsu_top    the top's final stage            base floorplan, not signed off
-                                                       (run top-r16)
+   base    tsu_top    the top's final stage            signed off (run top-r31)
    eco     tsu_top    the ECO's final stage, built on  write port on the east edge,
                       the base's routed database       tighter port budgets (Table 3);
-                                                       awaits the top-level owner's
-                                                       approval
+                                                       run eco-r4 on the base of run
+                                                       top-r31; awaits the top-level
+                                                       owner's approval
    ======  =========  ===============================  ==================================
 
 The ECO revision is delivered beside the base because the write-port move
@@ -236,7 +236,11 @@ extraction and are a check of the views, not sign-off figures. Sign-off
 extracts the same databases afresh, with its own via resistances, and
 read +29.3 ps (slice), +12.0 ps (base) and -6.8 ps (ECO revision, its
 listed miss) of setup at SS. The ECO folder is timed under the
-revision's own budgets.
+revision's own budgets. These folders are those of release 1.0: the ECO
+revision of run eco-r4, which moves the fabric pins up the east edge and
+closes its slack, has no hand-off folder yet, since its release run
+failed sign-off's frozen check (README, Status); the slice and base
+folders would not change, as both layouts rebuild byte-identical.
 
 .. table:: Table 7. Worst clk slack of the read-back check, in ps
 

@@ -180,3 +180,41 @@ with slack to spare. Disturbed instances (``make check-eco-disturbed``):
 2,267 added, 2,971 moved, none removed of the base's 94,757, 5.53%
 against 12%; none of the slices'; 5,044 resized, which the count leaves
 out as before.
+
+6 Release run of commit 1d87518
+===============================
+
+``make signoff SIGNOFF_RECORD=1`` in a fresh clone of commit 1d87518,
+its build folder empty, took 149 minutes (02:54 to 05:23) beside a
+clean-clone CI run of the same commit, which passed all 17 steps in 64
+minutes. It rebuilt the slice and the top byte-identical to release 1.0
+(the same checksums of the top's closure and final DEF) and the
+revision with the stage figures of Table 2 (the same final DEF, netlist
+and SPEF checksums as the work build on which section 4's slack checks
+ran). 23 of 24 steps passed (runs/signoff/make_signoff_verdicts.txt):
+
+* ``tsu_slice``, run slice-r19: ``SIGNOFF PASS``, 27 checks passed.
+* ``tsu_top``, run top-r31: ``SIGNOFF PASS``, 28 checks passed.
+* ``tsu_top_eco``, run eco-r4: ``SIGNOFF FAIL``, 28 checks passed,
+  frozen failed (runs/signoff/tsu_top_eco.txt). Slack passed every item:
+  setup +11.8 ps at SS (a bank's read data to ``read_data_high[33]``),
+  the fabric outputs +21.1 ps (``fab_data[514]``), hold +3.7 ps (FF,
+  ``shift``) and +8.0 ps (FF, ``func``, ``smem_rdata[940]``). Port skew
+  29.0 ps against 33.3 ps, clock pin transition 54.5 ps against 60 ps,
+  static drop 1.725% and 1.502%, DRC, LVS, the router check,
+  equivalence and all 22 gate-level runs passed; 750.8 mW on the
+  workload at TT. The frozen check's clock tree item failed on one
+  change: the clock buffer ``clkbuf_leaf_3__021813_`` of the return
+  router's gated tree stood at x 2.646 um, one site (0.054 um) east of
+  the base's 2.592 um.
+* Every project check passed, among them flat timing, the unit's clock
+  figures, IR and idle power of the base (11.68%).
+
+Cause: the routed repair legalizes its new and resized cells with every
+placed cell free to move, held cells among them; it moved that buffer,
+beside the west edge where the revision's hold repair and pad trade
+change the shared-memory inputs' cells. The move stage locks the base's
+cells around its own legalization, but the routed repair is one command.
+Fix (commit 95537e3): the route stage locks every cell that drives a
+clock net (1,357 cells) before the first detailed route and places them
+again before the database is written.

@@ -42,16 +42,16 @@ tsu_top_eco,bench_first_line_latency_cycles,20
 tsu_top_eco,bench_idle_end_ns,6999
 tsu_top_eco,bench_idle_start_ns,4899
 tsu_top_eco,bench_sustained_bytes_per_cycle,128
-tsu_top_eco,cell_area_um2,14296.3
+tsu_top_eco,cell_area_um2,14253.8
 tsu_top_eco,core_area_um2,104040
 tsu_top_eco,die_area_um2,104040
 tsu_top_eco,excepted_endpoints,19724
 tsu_top_eco,exceptions,12
-tsu_top_eco,hold_slack_ns,0.004843
+tsu_top_eco,hold_slack_ns,0.003668
 tsu_top_eco,max_delays_ns,10.6667
 tsu_top_eco,period_ns,0.6667
-tsu_top_eco,power_mw,752.298
-tsu_top_eco,setup_slack_ns,-0.006763
+tsu_top_eco,power_mw,750.798
+tsu_top_eco,setup_slack_ns,0.011777
 tsu_top_eco,synth_cells,41432
 tsu_top_eco,timed_endpoints,86146
-tsu_top_eco,wire_length_um,1.59213e+06
+tsu_top_eco,wire_length_um,1.55629e+06
