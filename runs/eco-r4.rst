@@ -218,3 +218,23 @@ cells around its own legalization, but the routed repair is one command.
 Fix (commit 95537e3): the route stage locks every cell that drives a
 clock net (1,357 cells) before the first detailed route and places them
 again before the database is written.
+
+7 After the fix
+===============
+
+The work build of commit 95537e3 rebuilt the revision with the same
+stage figures as Table 2 (final +4.1 ps, TNS 0, hold +10.1 ps, 97,024
+cells, 0 markers); its route stage locked 1,357 clock tree cells, and
+``clkbuf_leaf_3__021813_`` stands at the base's place. 2,267 cells added
+and 2,967 moved, 5.52% of the top's instances (``make
+check-eco-disturbed``). Sign-off's frozen check on it (``--only
+frozen,slack`` with its own ``--out``) passed 7 of 7 items, the clock
+tree among them; that run was stopped by the end of its shell before its
+slack check reported, and a whole sign-off run of the revision was
+stopped the same way. CI's ECO lane, ``make test-eco`` with ``NO_FLOW=1`` on the same build,
+ran sign-off's placement, grid, slack, routing and macro groups: every
+slack item passed, setup +11.8 ps at SS, the fabric outputs +21.1 ps
+(``fab_data[514]``), hold +3.7 ps (FF, ``shift``) and +8.5 ps (FF,
+``func``, ``smem_rdata[940]``). The early run, the stage slack (+4.1 ps), the disturbed count (5.52%)
+with its fault and the equivalence of the revision's netlist passed too. A release run of the fixed
+commit from a clean checkout has not been made.
