@@ -123,8 +123,9 @@ Table 1 lists the findings of the architecture review.
      - serious
      - A strip on the east edge beside S1 (36 um in run top-r16) is kept
        free of cells in the base, with its routing tracks. The revision
-       spreads the 1,195 pins over the northern 60% of the east edge and
-       routes their wires through the strip. Its buffers stand in the north
+       places the 1,195 pins within the northern 60% of the east edge,
+       packed from its north end (y 186.0 to 305.5 um, since run eco-r4),
+       and routes their wires through the strip. Its buffers stand in the north
        band's rows east of the fence, because the strip has no rows or
        rails.
      - * floorplan check script (strip empty in the base)
@@ -159,7 +160,14 @@ Table 1 lists the findings of the architecture review.
          +21.1 ps, hold +3.7 ps); frozen failed on one clock buffer that
          the routed repair's legalization moved one site, which commit
          95537e3 fixes by locking the clock tree in the route stage
-         (open: a release run of the fix)
+       * run eco-r5 on the base of run top-r31, in the release run of
+         commit b5b3995 (release 1.1): run eco-r4's flow with the clock
+         tree locked through the route stage; 5.52% of the top's
+         instances disturbed and none of the slices'; ``SIGNOFF PASS``,
+         29 checks passed: setup +11.8 ps, the fabric outputs +21.1 ps,
+         hold +3.7 ps, frozen with no change to the clock tree, router
+         check, DRC, LVS, IR (1.73%), equivalence and the gate-level
+         runs (closed)
    * - DR-8
      - The 18 line-buffer banks hold exactly the 1,152 data bits, so the
        line address, tag, error and poison marks have no place.

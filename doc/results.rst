@@ -14,12 +14,13 @@ the idle standard-cell power are the project's own checks, and this document
 gives their results with sign-off's figures for each level. Every figure
 names the run that made it. Both revisions of the top are delivered, the base
 and the write-port move (the ECO revision). The IR figures come
-from the release run of commit 1d87518 (``make signoff`` in a fresh
-clone: runs slice-r19, top-r31 and eco-r4 on the base of run top-r31),
+from the release run of commit b5b3995, release 1.1 (``make signoff``
+in a fresh clone: runs slice-r19, top-r31 and eco-r5 on the base of run
+top-r31),
 the drop maps of the two tops from the release run of commit 3cdb575
 (runs top-r29 and eco-r3 on it), whose drops and worst nodes read the
 same; the ECO revision's power from ``make check-idle-power
-POWER_REVISION=eco`` on the work build of run eco-r4, whose netlist and
+POWER_REVISION=eco`` on the work build of run eco-r5, whose netlist and
 SPEF have the same checksums as that release run's.
 
 2 Static IR drop
@@ -56,8 +57,8 @@ Table 1 gives sign-off's items ``drop/VDD`` and ``drop/VSS`` of each level.
    tsu_slice  slice-r19   VSS   0.516     3.61    1.0        output633 (61.94, 97.20)                         pass
    tsu_top    top-r31     VDD   1.725     12.1    2.0        u_slice0 (100.69, 171.09)                        pass
    tsu_top    top-r31     VSS   1.502     10.5    2.0        u_slice0 (100.92, 170.70)                        pass
-   ECO top    eco-r4 (1)  VDD   1.725     12.1    2.0        u_slice0 (100.69, 171.09)                        pass
-   ECO top    eco-r4 (1)  VSS   1.502     10.5    2.0        u_slice0 (100.92, 170.70)                        pass
+   ECO top    eco-r5 (1)  VDD   1.725     12.1    2.0        u_slice0 (100.69, 171.09)                        pass
+   ECO top    eco-r5 (1)  VSS   1.502     10.5    2.0        u_slice0 (100.92, 170.70)                        pass
    =========  ==========  ====  ========  ======  =========  ===============================================  =======
 
 (1) On the base of run top-r31.
@@ -137,7 +138,7 @@ as the RTL: 128 B per cycle sustained, a first-line latency of 20 cycles,
 and the windows at 483 to 1,548 ns and 4,899 to 6,999 ns. Table 3 gives the
 power of each window.
 
-.. table:: Table 3. Power of the base (run top-r31 with slice-r19) and the ECO revision (run eco-r4 on top-r31 with slice-r19), TT
+.. table:: Table 3. Power of the base (run top-r31 with slice-r19) and the ECO revision (run eco-r5 on top-r31 with slice-r19), TT
 
    ========  ==========  ==============  ==========  =============  =====  ==============  =================
    Revision  Window      Time (ns)       Sequential  Combinational  Clock  Standard cells  Macros (estimate)
@@ -158,21 +159,22 @@ Table 4 gives the ratio of each revision.
    Revision  Layout          Ratio   Limit  Check
    ========  ==============  ======  =====  ==========================
    base      top-r31         11.68%  15%    check-idle-power, pass
-   ECO       eco-r4 (2)      11.88%  15%    check-idle-power, pass
+   ECO       eco-r5 (2)      11.88%  15%    check-idle-power, pass
    ========  ==============  ======  =====  ==========================
 
 (2) On the base of run top-r31.
 
 Idle standard-cell power is 11.68% of the sustained load on the base (the
-release runs of commits 2ddfc56 and 1d87518, run top-r31; 11.68% on run
+release runs of commits 2ddfc56, 1d87518 and b5b3995, run top-r31; 11.68% on run
 top-r30, 11.69% on run top-r29) and 11.88% on the ECO revision of run
-eco-r4 on the same base (11.68% on run eco-r3 on that base, 11.69% on
+eco-r5 on the same base (the same on run eco-r4, to 0.01 mW; 11.68% on
+run eco-r3 on that base, 11.69% on
 the base of run top-r30, 11.79% on run eco-r2), within the limit of
 15%. These figures replace the estimate of 7.7% of run top-r5, which was
 taken on the placed top without parasitics, and the 10.04% measured the
 same way on run top-r16. The ECO revision's changes (the data buffers to the
 east-edge pins, the resized port cells and the traded pads) add 12.5 mW to
-the sustained and 1.9 mW to the idle window (run eco-r4).
+the sustained and 1.9 mW to the idle window (run eco-r5).
 Filler, decap and tap cells have
 no view in the timer's libraries, so their leakage is left out of both
 windows.
@@ -187,13 +189,13 @@ The following checks were not run or are not met:
 * The drop of the unit is a bound from the two levels' worst nodes. No flat
   solve of the unit with the slices' grids was made.
 * The drop maps of the two tops were drawn from the reports of runs
-  top-r29 and eco-r3 on it, not redrawn for runs top-r30, top-r31 and
-  eco-r4, whose sign-off drops and worst nodes read the same.
-* The ECO revision's idle power was measured beside the release run of
-  commit 1d87518, on the work build of run eco-r4, by ``make
+  top-r29 and eco-r3 on it, not redrawn for runs top-r30, top-r31,
+  eco-r4 and eco-r5, whose sign-off drops and worst nodes read the same.
+* The ECO revision's idle power was measured after the release run of
+  commit b5b3995, on the work build of run eco-r5, by ``make
   check-idle-power POWER_REVISION=eco``, which ``make signoff`` does not
-  run. Commit 95537e3 locks the clock tree in the ECO's route stage; its
-  layout has not been measured for idle power.
+  run. That build's final netlist, DEF and SPEF have the same checksums
+  as the release run's.
 
 5 Regenerating the results
 ==========================

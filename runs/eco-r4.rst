@@ -238,3 +238,6 @@ slack item passed, setup +11.8 ps at SS, the fabric outputs +21.1 ps
 ``func``, ``smem_rdata[940]``). The early run, the stage slack (+4.1 ps), the disturbed count (5.52%)
 with its fault and the equivalence of the revision's netlist passed too. A release run of the fixed
 commit from a clean checkout has not been made.
+
+The fixed flow's layout is run eco-r5, whose record gives the release
+run of commit b5b3995 (release 1.1): ``SIGNOFF PASS``.

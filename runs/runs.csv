@@ -192,3 +192,6 @@ eco-r3-on-top-r31,top,2ddfc56,final,-26.3,-1688.6,11.4,,0,58080.5,96961
 eco-r4,top,1d87518,global_route,-25.3,-34.6,13.6,,,58034.3,97007
 eco-r4,top,1d87518,route,-6.7,-27.2,10.0,,0,58037.9,97024
 eco-r4,top,1d87518,final,4.1,0.0,10.1,,0,58037.9,97024
+eco-r5,top,b5b3995,global_route,-25.3,-34.6,13.6,,,58034.3,97007
+eco-r5,top,b5b3995,route,-6.7,-27.2,10.0,,0,58037.9,97024
+eco-r5,top,b5b3995,final,4.1,0.0,10.1,,0,58037.9,97024

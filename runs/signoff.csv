@@ -47,7 +47,7 @@ tsu_top_eco,core_area_um2,104040
 tsu_top_eco,die_area_um2,104040
 tsu_top_eco,excepted_endpoints,19724
 tsu_top_eco,exceptions,12
-tsu_top_eco,hold_slack_ns,0.003668
+tsu_top_eco,hold_slack_ns,0.003671
 tsu_top_eco,max_delays_ns,10.6667
 tsu_top_eco,period_ns,0.6667
 tsu_top_eco,power_mw,750.798
