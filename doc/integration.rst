@@ -147,8 +147,9 @@ the revisions.
    base    tsu_top    the top's final stage            signed off (run top-r31)
    eco     tsu_top    the ECO's final stage, built on  write port on the east edge,
                       the base's routed database       tighter port budgets (Table 3);
-                                                       run eco-r4 on the base of run
-                                                       top-r31; awaits the top-level
+                                                       signed off (run eco-r5 on the
+                                                       base of run top-r31, release
+                                                       1.1); awaits the top-level
                                                        owner's approval
    ======  =========  ===============================  ==================================
 
@@ -229,18 +230,20 @@ annotated by the SPEF. ``make check-handoff-fault`` shows the check
 failing on a timing view with one pin renamed and on a SPEF cut short.
 
 Table 7 gives the worst ``clk`` slack of these checks for each folder,
-from ``make handoff`` on the build of the release run of commit 2ddfc56
-(runs slice-r19, top-r31 and eco-r3 on the base of run top-r31), run
-after the release run in its clone. They come from the flow's own
-extraction and are a check of the views, not sign-off figures. Sign-off
-extracts the same databases afresh, with its own via resistances, and
-read +29.3 ps (slice), +12.0 ps (base) and -6.8 ps (ECO revision, its
-listed miss) of setup at SS. The ECO folder is timed under the
-revision's own budgets. These folders are those of release 1.0: the ECO
-revision of run eco-r4, which moves the fabric pins up the east edge and
-closes its slack, has no hand-off folder yet, since its release run
-failed sign-off's frozen check (README, Status); the slice and base
-folders would not change, as both layouts rebuild byte-identical.
+from ``make handoff`` on the build of the release run of commit b5b3995,
+release 1.1 (runs slice-r19, top-r31 and eco-r5 on the base of run
+top-r31), run after the release run in its clone. They come from the
+flow's own extraction and are a check of the views, not sign-off
+figures. Sign-off extracts the same databases afresh, with its own via
+resistances, and read +29.3 ps (slice), +12.0 ps (base) and +11.8 ps
+(ECO revision) of setup at SS. The ECO folder is timed under the
+revision's own budgets.
+
+Release 1.1 changes the ECO folder alone: it now holds run eco-r5, with
+the fabric pins packed at the north end of the east edge (the floorplan
+document, section 12), where release 1.0 held run eco-r3. The slice and
+base folders are rebuilt from layouts byte-identical to release 1.0's,
+and their read-back figures equal release 1.0's.
 
 .. table:: Table 7. Worst clk slack of the read-back check, in ps
 
@@ -251,8 +254,8 @@ folders would not change, as both layouts rebuild byte-identical.
    slice   shift  +3,945.2    +4,292.0   +4,482.7    +17.1       +20.4      +13.6
    base    func   +6.6        +120.2     +171.2      +51.3       +31.2      +13.8
    base    shift  +1,387.6    +2,559.2   +3,200.6    +31.3       +17.9      +8.6
-   eco     func   -8.0        +46.0      +75.4       +51.3       +31.0      +13.9
-   eco     shift  +1,384.3    +2,556.9   +3,199.1    +31.3       +17.2      +5.8
+   eco     func   +4.2        +65.2      +92.9       +51.3       +29.4      +12.5
+   eco     shift  +1,382.6    +2,556.1   +3,198.6    +30.7       +15.2      +4.2
    ======  =====  ==========  =========  ==========  ==========  =========  ==========
 
 8 Clock-domain crossings

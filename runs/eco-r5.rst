@@ -87,3 +87,8 @@ beside it, at each level.
   checksums as the release run's: idle standard-cell power 11.88% of
   sustained (201.99 mW sustained, 23.99 mW idle), the same as run
   eco-r4's to 0.01 mW. ``make signoff`` measures the base only.
+* ``make handoff`` in the release clone (17 minutes): the three folders
+  read back. The ECO folder's worst ``clk`` slack by the flow's own
+  extraction is +4.2 ps of setup at SS and +4.2 ps of hold at FF in
+  ``shift`` (doc/integration.rst, Table 7); the slice and base folders
+  read as in release 1.0.
