@@ -17,9 +17,8 @@ and the write-port move (the ECO revision). The IR figures come
 from the release run of commit b5b3995, release 1.1 (``make signoff``
 in a fresh clone: runs slice-r19, top-r31 and eco-r5 on the base of run
 top-r31),
-the drop maps of the two tops from the release run of commit 3cdb575
-(runs top-r29 and eco-r3 on it), whose drops and worst nodes read the
-same; the ECO revision's power from ``make check-idle-power
+and the drop maps from that run's sign-off reports, drawn in its clone
+by the drop-map rule of ``make results``; the ECO revision's power from ``make check-idle-power
 POWER_REVISION=eco`` on the work build of run eco-r5, whose netlist and
 SPEF have the same checksums as that release run's.
 
@@ -103,12 +102,12 @@ circle marks the worst node of the rail.
 .. figure:: images/ir_tsu_top.png
    :width: 640
 
-   Figure 2. Static drop of the top, run top-r29 (estimate; runs top-r30 and top-r31 read the same)
+   Figure 2. Static drop of the top, run top-r31 (estimate)
 
 .. figure:: images/ir_tsu_top_eco.png
    :width: 640
 
-   Figure 3. Static drop of the ECO revision's top, run eco-r3 (estimate)
+   Figure 3. Static drop of the ECO revision's top, run eco-r5 on the base of run top-r31 (estimate)
 
 3 Idle standard-cell power
 ==========================
@@ -188,9 +187,6 @@ The following checks were not run or are not met:
   out of both windows. One seed was run.
 * The drop of the unit is a bound from the two levels' worst nodes. No flat
   solve of the unit with the slices' grids was made.
-* The drop maps of the two tops were drawn from the reports of runs
-  top-r29 and eco-r3 on it, not redrawn for runs top-r30, top-r31,
-  eco-r4 and eco-r5, whose sign-off drops and worst nodes read the same.
 * The ECO revision's idle power was measured after the release run of
   commit b5b3995, on the work build of run eco-r5, by ``make
   check-idle-power POWER_REVISION=eco``, which ``make signoff`` does not
