@@ -23,6 +23,14 @@ module tsu_smem_model
   int  refused_bank   = -1;
   real drive_delay_ns = 0.05;
 
+  // Periodic refusal: banks of refuse_banks are refused in every cycle c
+  // with c mod refuse_period = refuse_phase, c counted from the first
+  // request after the pattern is armed.
+  logic [31:0] refuse_banks  = '0;
+  int          refuse_period = 0;
+  int          refuse_phase  = 0;
+  longint      refuse_origin = -1;
+
   // ==========================================================================
   // Counters
   // ==========================================================================
@@ -68,6 +76,18 @@ module tsu_smem_model
   always @(posedge clk) begin
     rst_sampled <= rst_n;
   end
+
+  function automatic void arm_pattern(logic [31:0] banks, int period, int phase);
+    refuse_banks  = banks;
+    refuse_period = period;
+    refuse_phase  = phase;
+    refuse_origin = -1;
+  endfunction
+
+  function automatic bit pattern_refuses(int bank);
+    if (refuse_period == 0 || refuse_origin < 0 || !refuse_banks[bank]) return 1'b0;
+    return (cycle - refuse_origin) % refuse_period == refuse_phase;
+  endfunction
 
   function automatic void clear_counts();
     expected_corrected     = 0;
@@ -161,13 +181,15 @@ module tsu_smem_model
     if (reset_low_cycles >= 3) begin
       check_requests(smem_req, smem_addr);
     end
+    if (refuse_period > 0 && refuse_origin < 0 && smem_req != '0) refuse_origin = cycle;
     slot_grant = int'((cycle + 1) % 8);
     grant_next = '0;
     spurious_ring[slot_grant] = '0;
     for (int b = 0; b < 32; b++) begin
       address_ring[slot_grant][b] = smem_addr[11 * b +: 11];
       if (smem_req[b]) begin
-        if ((withhold_pct > 0 && $urandom_range(99, 0) < withhold_pct) || (burst_refuse && b == refused_bank)) begin
+        if ((withhold_pct > 0 && $urandom_range(99, 0) < withhold_pct) || (burst_refuse && b == refused_bank) ||
+            pattern_refuses(b)) begin
           refused_words++;
         end else begin
           grant_next[b] = 1'b1;
