@@ -73,7 +73,8 @@
       "+test=ecc",
       "+test=apb",
       "+test=queue",
-      "+test=mixed"
+      "+test=mixed",
+      "+test=refusal"
     ],
     "timescale": "1ns/1ps"
   },

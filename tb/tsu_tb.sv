@@ -103,6 +103,8 @@ module tsu_tb;
   localparam int          SNAPSHOT_LIMIT    = 12;
   localparam int          CORE_RESET_CYCLES = 16;
   localparam int          APB_RESET_CYCLES  = 4;
+  localparam int          REFUSAL_BATCH     = 24;
+  localparam int          REFUSAL_LIMIT     = 15000;
 
   // ==========================================================================
   // Clocks
@@ -187,6 +189,7 @@ module tsu_tb;
   longint malformed_accepted;
   longint malformed_done;
   longint lines_total;
+  longint last_done_cycle;
   longint done_history [4096];
   int     inflight_history [4096];
   longint last_progress;
@@ -249,6 +252,7 @@ module tsu_tb;
     malformed_accepted  = 0;
     malformed_done      = 0;
     lines_total         = 0;
+    last_done_cycle     = -1;
     last_progress       = 0;
     stall_watch         = 1'b1;
     latency_check       = 1'b0;
@@ -569,6 +573,7 @@ module tsu_tb;
       end
     end
     done_total++;
+    last_done_cycle = cycle;
     if (desc_done_error) done_error_total++;
     retire_descriptor(tag);
   endfunction
@@ -2035,6 +2040,83 @@ module tsu_tb;
     check_idle_registers("at the end");
   endtask
 
+  // ==========================================================================
+  // Run: refusal
+  // ==========================================================================
+  // A batch starts from rst_n, so that the pattern meets the read
+  // scheduler's rotation at the same point whenever the phase is the same.
+  task automatic refusal_batch(string name, logic [31:0] banks, int period, int phase, inout int worst, inout int missed);
+    longint origin;
+    longint finish;
+    string  label;
+
+    u_smem.arm_pattern('0, 0, 0);
+    core_reset(CORE_RESET_CYCLES);
+    wait_release();
+    wait_credits_settled();
+
+    u_smem.arm_pattern(banks, period, phase);
+    send(REFUSAL_BATCH);
+    while (u_smem.refuse_origin < 0) @(negedge clk);
+    origin = u_smem.refuse_origin;
+    while (done_total < REFUSAL_BATCH && cycle - origin <= REFUSAL_LIMIT) @(negedge clk);
+    wait_cycles(1);
+
+    label = $sformatf("%s_mod%0d_phase%0d", name, period, phase);
+    if (done_total < REFUSAL_BATCH) begin
+      fail($sformatf("refusal pattern %s: %0d of %0d descriptors completed within %0d cycles of the first request",
+                     label, done_total, REFUSAL_BATCH, REFUSAL_LIMIT));
+      for (int t = 0; t < 256; t++) begin
+        if (flight[t].valid) $display("  in flight: %s, %0d lines seen", describe(t), flight[t].next_line);
+      end
+      missed++;
+    end else begin
+      finish = last_done_cycle - origin;
+      $display("FIGURE refusal_%s_cycles %0d", label, finish);
+      if (finish > worst) worst = int'(finish);
+    end
+    u_smem.arm_pattern('0, 0, 0);
+  endtask
+
+  task automatic run_refusal();
+    int worst;
+    int missed;
+
+    // A hanging batch reports once, and every batch is run
+    error_limit = 100;
+    power_on(96);
+    worst  = 0;
+    missed = 0;
+
+    // Every bank refused
+    for (int phase = 0; phase < 3; phase++) refusal_batch("all", '1, 3, phase, worst, missed);
+
+    // One bank refused at periods of 3, 6 and 12
+    for (int phase = 0; phase < 3; phase++)  refusal_batch("bank30", 32'd1 << 30, 3, phase, worst, missed);
+    for (int phase = 0; phase < 6; phase++)  refusal_batch("bank7", 32'd1 << 7, 6, phase, worst, missed);
+    for (int phase = 0; phase < 12; phase++) refusal_batch("bank10", 32'd1 << 10, 12, phase, worst, missed);
+
+    // One bank refused at periods of 4 and 2
+    for (int phase = 0; phase < 4; phase++) refusal_batch("bank23", 32'd1 << 23, 4, phase, worst, missed);
+    for (int phase = 0; phase < 2; phase++) refusal_batch("bank8", 32'd1 << 8, 2, phase, worst, missed);
+
+    if (missed == 0) begin
+      $display("FIGURE refusal_worst_cycles %0d", worst);
+    end else begin
+      $display("tsu_tb: %0d of 30 refusal patterns left descriptors incomplete", missed);
+    end
+
+    // All grants given again
+    core_reset(CORE_RESET_CYCLES);
+    wait_release();
+    wait_credits_settled();
+    send(8);
+    wait_drain();
+    wait_credits_settled();
+    check_idle_registers("after the refusal patterns");
+    $display("tsu_tb: %0d words granted, %0d refused", u_smem.granted_words, u_smem.refused_words);
+  endtask
+
   initial begin
     rst_n       = 1'b0;
     apb_presetn = 1'b0;
@@ -2049,6 +2131,9 @@ module tsu_tb;
     fill_image();
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     watchdog_us = 200.0;
+
+    // A refusal run that hangs spends its whole bound in each of 30 batches
+    if (test_name == "refusal") watchdog_us = 400.0;
     void'($value$plusargs("watchdog_us=%f", watchdog_us));
     $display("tsu_tb: test %s, seed %0d, clk period %0.4f ns", test_name, seed, period_ns);
 
@@ -2064,6 +2149,7 @@ module tsu_tb;
       "apb":          run_apb();
       "queue":        run_queue();
       "mixed":        run_mixed();
+      "refusal":      run_refusal();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
 
