@@ -16,6 +16,7 @@ module tsu_fabric_model
   // Knobs
   // ==========================================================================
   int  initial_credits = 64;
+  int  initial_delay   = 0;
   bit  auto_return     = 1'b1;
   bit  stop            = 1'b0;
   int  withhold_pct    = 0;
@@ -151,12 +152,13 @@ module tsu_fabric_model
     credit_next = 1'b0;
     if (!rst_n || release_cycle < 7) begin
       if (junk_in_reset) credit_next = ($urandom_range(3, 0) == 0);
-    end else if (release_cycle == 7 && initial_credits > 0) begin
-      // The first initial credit comes in exactly release cycle 8
+    end else if (release_cycle == 7 + initial_delay && initial_credits > 0) begin
+      // The first initial credit comes in exactly release cycle 8, or
+      // initial_delay cycles later
       credit_next         = 1'b1;
       initial_given       = 1;
       first_initial_cycle = cycle + 1;
-    end else if (release_cycle >= 7) begin
+    end else if (release_cycle >= 7 + initial_delay) begin
       if (!stop && !(withhold_pct > 0 && $urandom_range(99, 0) < withhold_pct)) begin
         if (initial_given < initial_credits) begin
           credit_next = 1'b1;
