@@ -75,7 +75,7 @@
       "+test=apb",
       "+test=queue",
       "+test=mixed",
-      "+test=refusal"
+      "+test=refusal,reset_snapshot"
     ],
     "timescale": "1ns/1ps",
     "instance": "dut.u_slice0"

@@ -132,11 +132,29 @@ module tsu_tb;
   endtask
 
   real apb_half_ns;
+  bit  apb_locked;
 
+  // Locked, apb_pclk runs at exactly 15 clk periods and rises a quarter
+  // period after a clk edge, so that both domains meet at the same phase in
+  // every trial of a run.
   initial begin
     apb_half_ns = 5.0;
-    apb_pclk = 1'b0;
-    forever #(apb_half_ns) apb_pclk = ~apb_pclk;
+    apb_locked  = 1'b0;
+    apb_pclk    = 1'b0;
+    forever begin
+      if (apb_locked) begin
+        @(posedge clk);
+        #(period_ns / 4.0);
+        apb_pclk = 1'b1;
+        repeat (7) @(posedge clk);
+        @(negedge clk);
+        #(period_ns / 4.0);
+        apb_pclk = 1'b0;
+        repeat (7) @(posedge clk);
+      end else begin
+        #(apb_half_ns) apb_pclk = ~apb_pclk;
+      end
+    end
   end
 
   initial begin
@@ -1068,8 +1086,22 @@ module tsu_tb;
   // Runs
   // ==========================================================================
   string test_name;
+  string run_names [$];
   int    seed;
   real   watchdog_us;
+
+  // A comma-separated list of runs follows each other in one simulation,
+  // because sign-off takes at most twelve runs of the bench.
+  function automatic void split_runs(string list);
+    int start;
+    start = 0;
+    for (int i = 0; i <= list.len(); i++) begin
+      if (i == list.len() || list.getc(i) == 8'h2C) begin
+        run_names.push_back(list.substr(start, i - 1));
+        start = i + 1;
+      end
+    end
+  endfunction
 
   // ==========================================================================
   // Run: workload
@@ -2117,6 +2149,127 @@ module tsu_tb;
     $display("tsu_tb: %0d words granted, %0d refused", u_smem.granted_words, u_smem.refused_words);
   endtask
 
+  // ==========================================================================
+  // Run: reset_snapshot
+  // ==========================================================================
+  // The read's setup phase starts at apb_pclk edge E, the third after the
+  // release of rst_n, and its access phase at E+1.
+  localparam int SNAPSHOT_READ_EDGE = 3;
+  localparam int SNAPSHOT_RESET_LOW = 20;
+
+  // Both domains start from reset, released at a fixed phase of apb_pclk.
+  // With offset >= 0, rst_n falls offset clk cycles after E.
+  task automatic snapshot_trial(int offset, output apb_result_t result, output longint setup_cycle,
+                                output longint release_at);
+    @(posedge clk);
+    #(drive_delay_ns);
+    rst_n = 1'b0;
+    @(posedge apb_pclk);
+    #1.0;
+    apb_presetn = 1'b0;
+    repeat (APB_RESET_CYCLES + 1) @(posedge apb_pclk);
+    #1.0;
+    apb_presetn = 1'b1;
+    @(posedge apb_pclk);
+    @(posedge clk);
+    #(drive_delay_ns);
+    rst_n = 1'b1;
+    release_at = cycle;
+
+    repeat (SNAPSHOT_READ_EDGE) @(negedge apb_pclk);
+    fork
+      begin
+        apb_read(REG_CREDITS, result);
+      end
+      begin
+        @(posedge apb_pclk);
+        setup_cycle = cycle;
+        if (offset >= 0) begin
+          repeat (offset) @(posedge clk);
+          #(drive_delay_ns);
+          rst_n = 1'b0;
+          repeat (SNAPSHOT_RESET_LOW) @(posedge clk);
+          #(drive_delay_ns);
+          rst_n = 1'b1;
+        end
+      end
+    join
+  endtask
+
+  task automatic run_reset_snapshot();
+    apb_result_t result;
+    longint      setup_cycle;
+    longint      release_at;
+    longint      reference_setup;
+    logic [31:0] snapshot;
+    longint      counted;
+    longint      ready_offset;
+    int          first_judged;
+    int          judged;
+
+    // Credits every cycle from release cycle 10, and no descriptor
+    apb_locked               = 1'b1;
+    u_fabric.initial_credits = 200;
+    u_fabric.initial_delay   = 2;
+
+    // Reference read without a reset
+    snapshot_trial(-1, result, setup_cycle, release_at);
+    reference_setup = setup_cycle - release_at;
+    snapshot        = result.rdata;
+    ready_offset    = result.end_cycle - setup_cycle;
+    if (result.aborted || result.slverr || snapshot == 32'd0 ||
+        snapshot < 32'(u_fabric.held_history[(setup_cycle - 4) % 1024]) ||
+        snapshot > 32'(u_fabric.held_history[result.end_cycle % 1024])) begin
+      fail($sformatf("reference read of CREDITS: 0x%08h pslverr %0b, the unit held %0d at E and %0d at apb_pready",
+                     result.rdata, result.slverr, u_fabric.held_history[setup_cycle % 1024],
+                     u_fabric.held_history[result.end_cycle % 1024]));
+    end else begin
+      // The count includes a pulse of cycle t by t+4 at the latest, the first
+      // cycle in which a transfer may use it. A snapshot equal to the count
+      // after the pulse of cycle counted is therefore taken by counted+4.
+      counted = setup_cycle - 4;
+      while (u_fabric.held_history[counted % 1024] < snapshot) counted++;
+      first_judged = int'(counted + 5 - setup_cycle);
+      $display("tsu_tb: CREDITS read with E in release cycle %0d returned %0d, the unit's count reached it by cycle E+%0d, apb_pready seen at E+%0d",
+               reference_setup, snapshot, counted + 4 - setup_cycle, ready_offset);
+
+      // rst_n from E to apb_pready. A read whose snapshot was taken before the
+      // reset began returns that snapshot.
+      judged = 0;
+      for (int offset = 0; offset <= int'(ready_offset); offset++) begin
+        snapshot_trial(offset, result, setup_cycle, release_at);
+        if (setup_cycle - release_at != reference_setup) begin
+          fail($sformatf("setup edge in release cycle %0d, expected %0d as in the reference read",
+                         setup_cycle - release_at, reference_setup));
+        end
+        if (result.aborted) begin
+          fail($sformatf("CREDITS read with rst_n asserted %0d cycles after E aborted", offset));
+        end else if (offset >= first_judged) begin
+          judged++;
+          if (result.slverr !== 1'b0 || result.rdata !== snapshot) begin
+            fail($sformatf("CREDITS read with rst_n asserted %0d cycles after E: 0x%08h pslverr %0b, expected the snapshot %0d with pslverr 0",
+                           offset, result.rdata, result.slverr, snapshot));
+          end
+        end else if (!result.slverr && result.rdata > 32'(u_fabric.held_max(setup_cycle - 16, result.end_cycle))) begin
+          fail($sformatf("CREDITS read with rst_n asserted %0d cycles after E returned %0d, more than the unit held over the transfer",
+                         offset, result.rdata));
+        end
+        wait_release();
+      end
+      $display("tsu_tb: rst_n swept from E to E+%0d, the snapshot judged from E+%0d (%0d reads)", ready_offset, first_judged, judged);
+      if (judged == 0) fail("no read of the sweep had its snapshot before the reset");
+    end
+
+    // Traffic after the sweep
+    wait_credits_settled();
+    send(4);
+    wait_drain();
+    wait_credits_settled();
+    check_idle_registers("after the snapshot sweep");
+    apb_locked             = 1'b0;
+    u_fabric.initial_delay = 0;
+  endtask
+
   initial begin
     rst_n       = 1'b0;
     apb_presetn = 1'b0;
@@ -2130,28 +2283,34 @@ module tsu_tb;
     void'($urandom(seed));
     fill_image();
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    split_runs(test_name);
     watchdog_us = 200.0;
 
     // A refusal run that hangs spends its whole bound in each of 30 batches
-    if (test_name == "refusal") watchdog_us = 400.0;
+    foreach (run_names[i]) begin
+      if (run_names[i] == "refusal") watchdog_us = 400.0;
+    end
     void'($value$plusargs("watchdog_us=%f", watchdog_us));
     $display("tsu_tb: test %s, seed %0d, clk period %0.4f ns", test_name, seed, period_ns);
 
-    case (test_name)
-      "workload":     run_workload();
-      "idle":         run_idle();
-      "reset_core":   run_reset_core();
-      "reset_apb":    run_reset_apb();
-      "reset_both":   run_reset_both();
-      "backpressure": run_backpressure();
-      "grants":       run_grants();
-      "ecc":          run_ecc();
-      "apb":          run_apb();
-      "queue":        run_queue();
-      "mixed":        run_mixed();
-      "refusal":      run_refusal();
-      default:        fail($sformatf("unknown test %s", test_name));
-    endcase
+    foreach (run_names[i]) begin
+      case (run_names[i])
+        "workload":       run_workload();
+        "idle":           run_idle();
+        "reset_core":     run_reset_core();
+        "reset_apb":      run_reset_apb();
+        "reset_both":     run_reset_both();
+        "backpressure":   run_backpressure();
+        "grants":         run_grants();
+        "ecc":            run_ecc();
+        "apb":            run_apb();
+        "queue":          run_queue();
+        "mixed":          run_mixed();
+        "refusal":        run_refusal();
+        "reset_snapshot": run_reset_snapshot();
+        default:          fail($sformatf("unknown test %s", run_names[i]));
+      endcase
+    end
 
     $display("tsu_tb: %0d tile starts came ahead of a descriptor accepted earlier (at most %0d overtaken)",
              starts_out_of_order, start_overtake_worst);
