@@ -15,6 +15,7 @@ def main():
     parser.add_argument("netlist")
     parser.add_argument("--output", required=True)
     parser.add_argument("--hops", type=int, default=6, help="flops between the two swapped links")
+    parser.add_argument("--first", help="regular expression that the first swapped flop's name must match")
     args = parser.parse_args()
 
     text = open(args.netlist).read()
@@ -47,6 +48,8 @@ def main():
         return None
 
     for start in sorted(flops):
+        if args.first and not re.search(args.first, start):
+            continue
         path = [start]
         while len(path) <= args.hops:
             following = next_flop(path[-1])
@@ -56,7 +59,7 @@ def main():
         if len(path) > args.hops:
             break
     else:
-        print("scan_fault: ERROR no chain long enough to break")
+        print(f"scan_fault: ERROR no chain long enough to break{' from ' + args.first if args.first else ''}")
         return 2
 
     first, second = path[0], path[-1]
