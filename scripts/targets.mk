@@ -15,7 +15,12 @@ EXPECT_FAIL := $(PYTHON) $(TARGETS)/expect_failure.py
 latest = $(firstword $(wildcard $(if $(2),$(BUILD)/$(1)/final/$(2)) $(if $(3),$(BUILD)/$(1)/route/$(3)) \
                                 $(if $(4),$(BUILD)/$(1)/cts/$(4)) $(if $(5),$(BUILD)/$(1)/place/$(5))) $(6))
 
-.PHONY: check-targets check-targets-faults
+# Final layout of the ECO revision, as its stage writes it
+ECO_FINAL_DIR     ?= $(BUILD)/eco/final
+ECO_FINAL_NETLIST ?= $(ECO_FINAL_DIR)/final.v
+ECO_FINAL_SPEF    ?= $(ECO_FINAL_DIR)/final.spef
+
+.PHONY: check-targets check-targets-faults check-targets-eco check-targets-eco-faults
 
 # ----------------------------------------------------------------------------
 # SLVT share
@@ -35,6 +40,21 @@ check-slvt-fault:
 	$(EXPECT_FAIL) --pattern '^CHECK FAIL slvt_share: slice, unit' -- \
 	  $(PYTHON) $(TARGETS)/slvt_share.py --slice $(TARGETS_DIR)/fault/slvt_slice$(suffix $(SLVT_SLICE)) \
 	  --top $(SLVT_TOP) --limit $(SLVT_LIMIT)
+
+# ECO revision: its top with the same slice
+SLVT_ECO_TOP   ?= $(ECO_FINAL_NETLIST)
+SLVT_FAULT_ECO := $(TARGETS_DIR)/fault/eco/slvt_top.v
+
+.PHONY: check-slvt-eco check-slvt-eco-fault
+check-slvt-eco: $(SLVT_ECO_TOP)
+	$(PYTHON) $(TARGETS)/slvt_share.py --slice $(SLVT_SLICE) --top $(SLVT_ECO_TOP) --limit $(SLVT_LIMIT)
+
+# Every RVT and LVT cell of the revision's top made SLVT
+check-slvt-eco-fault: $(SLVT_ECO_TOP)
+	@mkdir -p $(dir $(SLVT_FAULT_ECO))
+	sed -E 's/_ASAP7_75t_(R|L) /_ASAP7_75t_SL /' $(SLVT_ECO_TOP) > $(SLVT_FAULT_ECO)
+	$(EXPECT_FAIL) --pattern '^CHECK FAIL slvt_share: top, unit' -- \
+	  $(PYTHON) $(TARGETS)/slvt_share.py --slice $(SLVT_SLICE) --top $(SLVT_FAULT_ECO) --limit $(SLVT_LIMIT)
 
 # ----------------------------------------------------------------------------
 # Utilization
@@ -131,6 +151,36 @@ check-xcheck-fault: $(XCHECK_DIR)/fault/status
 	$(EXPECT_FAIL) --pattern '^CHECK FAIL xcheck fault: .* unknown' -- \
 	  $(PYTHON) $(TARGETS)/xcheck_report.py $(XCHECK_DIR)/fault/sim.log $< --label fault
 
+# ECO revision: its routed top with the same slice
+XCHECK_ECO_TOP      ?= $(ECO_FINAL_NETLIST)
+XCHECK_ECO_REGISTER ?= fab_valid_q
+
+# xcheck_netlist_run NAME, TOP NETLIST
+define xcheck_netlist_run
+$$(XCHECK_DIR)/$(1)/files.f: design.json $$(XCHECK_BENCH) $$(TARGETS)/sim_files.py $$(KIT_MODELS_L_SL) \
+                             $(2) $$(XCHECK_NET_SLICE) FORCE_XCHECK
+	$$(PYTHON) $$(TARGETS)/sim_files.py --design design.json --netlist $(2) $$(XCHECK_NET_SLICE) \
+	  --cells $$(KIT_MODELS) $$(KIT_MODELS_L_SL) --extra $$(XCHECK_BENCH) --option=-nospecify --output $$@
+endef
+
+$(eval $(call xcheck_netlist_run,eco,$(XCHECK_ECO_TOP)))
+$(eval $(call xcheck_netlist_run,eco/fault,$(XCHECK_DIR)/eco/fault/top.v))
+
+# The fabric valid register of the revision fed from its own output, so
+# that it keeps its power-up value through reset
+$(XCHECK_DIR)/eco/fault/top.v: $(XCHECK_ECO_TOP) $(TARGETS)/register_fault.py
+	@mkdir -p $(@D)
+	$(PYTHON) $(TARGETS)/register_fault.py $< --register '$(XCHECK_ECO_REGISTER)' --output $@
+
+.PHONY: check-xcheck-eco check-xcheck-eco-fault
+check-xcheck-eco: $(XCHECK_DIR)/eco/status
+	@echo "netlists: $(XCHECK_ECO_TOP) $(XCHECK_NET_SLICE)"
+	$(PYTHON) $(TARGETS)/xcheck_report.py $(XCHECK_DIR)/eco/sim.log $< --label eco
+
+check-xcheck-eco-fault: $(XCHECK_DIR)/eco/fault/status
+	$(EXPECT_FAIL) --pattern '^CHECK FAIL xcheck eco-fault: .* unknown' -- \
+	  $(PYTHON) $(TARGETS)/xcheck_report.py $(XCHECK_DIR)/eco/fault/sim.log $< --label eco-fault
+
 # ----------------------------------------------------------------------------
 # Clock skew and insertion delay, slice alone and the whole unit
 # ----------------------------------------------------------------------------
@@ -218,6 +268,47 @@ check-clock-fault: $(foreach corner,$(CLOCK_CORNERS),$(CLOCK_FAULT_DIR)/slice_$(
 	$(EXPECT_FAIL) --pattern '^CHECK FAIL clock: slice at SS: (skew|insertion)' -- \
 	  $(PYTHON) $(TARGETS)/clock_report.py $^
 
+# ECO revision: the unit with its routed top. The slice is the base's, so
+# only the unit is measured again.
+CLOCK_ECO_DIR     := $(CLOCK_DIR)/eco
+CLOCK_ECO_NETLIST ?= $(ECO_FINAL_NETLIST)
+CLOCK_ECO_SPEF    ?= $(ECO_FINAL_SPEF)
+CLOCK_TIMEOUT     ?= 1800
+
+$(CLOCK_ECO_DIR)/unit.spef: $(CLOCK_SLICE_SPEF) $(CLOCK_ECO_SPEF) $(JOIN_SPEF)
+	@mkdir -p $(@D)
+	$(PYTHON) $(JOIN_SPEF) --top $(CLOCK_ECO_SPEF) --slice $(CLOCK_SLICE_SPEF) --instances $(CLOCK_SLICES) \
+	  --output $@ > $(@D)/unit_spef.log || { cat $(@D)/unit_spef.log; rm -f $@; exit 1; }
+
+# clock_eco_unit FOLDER, TOP NETLIST
+define clock_eco_unit
+$(1)/unit_%.tsv: $$(CLOCK_SLICE_NETLIST) $(2) $$(CLOCK_ECO_DIR)/unit.spef \
+                 $$(TARGETS)/clock_tree.tcl $$(TARGETS)/clock_sinks.tcl $$(TARGETS)/kit_views.tcl
+	@mkdir -p $$(@D)
+	LEVEL=unit CORNER=$$* OUTPUT=$$@ SLICE_NETLIST=$$(CLOCK_SLICE_NETLIST) TOP_NETLIST=$(2) \
+	  UNIT_SPEF=$$(CLOCK_ECO_DIR)/unit.spef SLICE_TREE=$$(CLOCK_SLICE_TREE) TOP_TREE=1 \
+	  timeout $$(CLOCK_TIMEOUT) $$(CLOCK_RUN) $$(TARGETS)/clock_tree.tcl > $(1)/unit_$$*.log 2>&1 \
+	  || { rm -f $$@; tail -20 $(1)/unit_$$*.log; exit 1; }
+endef
+
+$(eval $(call clock_eco_unit,$(CLOCK_ECO_DIR),$(CLOCK_ECO_NETLIST)))
+$(eval $(call clock_eco_unit,$(CLOCK_ECO_DIR)/fault,$(CLOCK_ECO_DIR)/fault/top.v))
+
+# Every leaf buffer of the revision's top tree with an odd index turned
+# into a hold delay cell, which delays the top's sinks behind them
+$(CLOCK_ECO_DIR)/fault/top.v: $(CLOCK_ECO_NETLIST)
+	@mkdir -p $(@D)
+	sed -E 's/^( *)BUFx[0-9]+[a-z]*_ASAP7_75t_(R|L|SL) (clkbuf_leaf_[0-9]*[13579]_)/\1HB4xp67_ASAP7_75t_R \3/' $< > $@
+	@test $$(grep -c '^ *HB4xp67_ASAP7_75t_R clkbuf_leaf_' $@) -gt 0 || { echo "check-clock-eco-fault: no buffer changed"; rm -f $@; exit 1; }
+
+.PHONY: check-clock-eco check-clock-eco-fault
+check-clock-eco: $(foreach corner,$(CLOCK_CORNERS),$(CLOCK_ECO_DIR)/unit_$(corner).tsv)
+	$(PYTHON) $(TARGETS)/clock_report.py $^ --breakdown $(CLOCK_ECO_DIR)/breakdown.txt
+
+check-clock-eco-fault: $(foreach corner,$(CLOCK_CORNERS),$(CLOCK_ECO_DIR)/fault/unit_$(corner).tsv)
+	$(EXPECT_FAIL) --pattern '^CHECK FAIL clock: unit at SS: (skew|insertion)' -- \
+	  $(PYTHON) $(TARGETS)/clock_report.py $^
+
 # ----------------------------------------------------------------------------
 # Static IR drop, slice and top added
 # ----------------------------------------------------------------------------
@@ -288,7 +379,19 @@ $(SCAN_DIR)/fault/slice.v: $(SCAN_SLICE_NETLIST) $(TARGETS)/scan_fault.py
 	@mkdir -p $(@D)
 	$(PYTHON) $(TARGETS)/scan_fault.py $< --output $@
 
-.PHONY: check-scan check-scan-top check-scan-fault
+# ECO revision: its routed top with the same slice, and a copy of its top
+# with two links of a chain of the fabric port's registers swapped
+SCAN_ECO_NETLIST ?= $(ECO_FINAL_NETLIST)
+SCAN_ECO_FAULT   ?= fab_data_q
+
+$(eval $(call scan_run,eco,$(SCAN_ECO_NETLIST) $(SCAN_SLICE_NETLIST),--option=+define+SCAN_TOP))
+$(eval $(call scan_run,eco/fault,$(SCAN_DIR)/eco/fault/top.v $(SCAN_SLICE_NETLIST),--option=+define+SCAN_TOP))
+
+$(SCAN_DIR)/eco/fault/top.v: $(SCAN_ECO_NETLIST) $(TARGETS)/scan_fault.py
+	@mkdir -p $(@D)
+	$(PYTHON) $(TARGETS)/scan_fault.py $< --first '$(SCAN_ECO_FAULT)' --output $@
+
+.PHONY: check-scan check-scan-top check-scan-fault check-scan-eco check-scan-eco-fault
 check-scan: $(SCAN_DIR)/slice/status
 	$(PYTHON) $(TARGETS)/scan_report.py $(SCAN_DIR)/slice/sim.log $< --netlist $(SCAN_SLICE_NETLIST) --chains 16 --label slice
 
@@ -300,6 +403,15 @@ check-scan-fault: $(SCAN_DIR)/fault/status
 	$(EXPECT_FAIL) --pattern '^CHECK FAIL scan fault: the chains hold' -- \
 	  $(PYTHON) $(TARGETS)/scan_report.py $(SCAN_DIR)/fault/sim.log $< --netlist $(SCAN_DIR)/fault/slice.v \
 	  --chains 16 --label fault
+
+check-scan-eco: $(SCAN_DIR)/eco/status
+	$(PYTHON) $(TARGETS)/scan_report.py $(SCAN_DIR)/eco/sim.log $< \
+	  --netlist $(SCAN_ECO_NETLIST) $(SCAN_SLICE_NETLIST) --chains 80 --label eco
+
+check-scan-eco-fault: $(SCAN_DIR)/eco/fault/status
+	$(EXPECT_FAIL) --pattern '^CHECK FAIL scan eco-fault: the chains hold' -- \
+	  $(PYTHON) $(TARGETS)/scan_report.py $(SCAN_DIR)/eco/fault/sim.log $< \
+	  --netlist $(SCAN_DIR)/eco/fault/top.v $(SCAN_SLICE_NETLIST) --chains 80 --label eco-fault
 
 # ----------------------------------------------------------------------------
 # Idle power ratio
@@ -408,3 +520,5 @@ check-targets: check-slvt check-util check-xcheck check-clock check-ir check-sca
                check-idle-power
 check-targets-faults: check-slvt-fault check-util-fault check-xcheck-fault check-clock-fault check-ir-fault \
                       check-scan-fault check-idle-power-fault
+check-targets-eco: check-slvt-eco check-xcheck-eco check-clock-eco check-scan-eco
+check-targets-eco-faults: check-slvt-eco-fault check-xcheck-eco-fault check-clock-eco-fault check-scan-eco-fault
