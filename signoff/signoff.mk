@@ -208,16 +208,20 @@ ci-steps: $(patsubst %,$(CI_DIR)/%.status,$(CI_STEPS))
 # slice, the top and the ECO revision to GDS, then runs the whole sign-off of
 # the top and of the ECO revision, never two at once. The scripts lane runs
 # the slice's whole sign-off beside the top's flow, then the project's own
-# checks and their faults, and the IR sum once both level reports exist.
+# checks and their faults, on the base and again on the ECO revision's final
+# layout, and the IR sum once both level reports exist.
 SIGNOFF_STEPS_DIR := $(SIGNOFF_OUT)/steps
 SIGNOFF_STEP_JOBS := 2
 SIGNOFF_LANE_LEVELS := build-slice build-top $(if $(ECO_STAGE),build-eco) \
                        signoff-tsu_top $(if $(ECO_SIGNOFF),signoff-tsu_top_eco)
+SIGNOFF_ECO_CHECKS  := $(if $(ECO_STAGE),check-slvt-eco check-slvt-eco-fault check-scan-eco check-scan-eco-fault \
+                         check-xcheck-eco check-xcheck-eco-fault check-clock-eco check-clock-eco-fault \
+                         flat-timing-eco flat-timing-eco-fault)
 SIGNOFF_LANE_CHECKS := check-xcheck check-xcheck-fault check-ir-fault signoff-tsu_slice \
                        check-slvt check-slvt-fault check-util check-util-fault \
                        check-scan check-scan-top check-scan-fault check-xcheck-netlist \
                        check-clock check-clock-fault flat-timing flat-timing-fault \
-                       check-idle-power check-idle-power-fault check-ir
+                       $(SIGNOFF_ECO_CHECKS) check-idle-power check-idle-power-fault check-ir
 SIGNOFF_STEPS := build-slice build-top $(if $(ECO_STAGE),build-eco) signoff-tsu_slice signoff-tsu_top \
                  $(if $(ECO_SIGNOFF),signoff-tsu_top_eco) \
                  $(filter-out $(SIGNOFF_LANE_LEVELS) signoff-tsu_slice,$(SIGNOFF_LANE_CHECKS))
@@ -252,6 +256,7 @@ so.run.check-xcheck       = $(STEP_CHECK) XCHECK_THREADS=2 check-xcheck
 so.run.check-xcheck-fault = $(STEP_CHECK) XCHECK_THREADS=2 check-xcheck-fault
 so.run.check-ir-fault     = $(STEP_CHECK) check-ir-fault
 so.run.check-ir           = $(STEP_CHECK) check-ir
+$(foreach check,$(SIGNOFF_ECO_CHECKS),$(eval so.after.$(check) := build-slice build-top build-eco))
 so.wait.check-ir          := signoff-tsu_slice signoff-tsu_top $(if $(ECO_SIGNOFF),signoff-tsu_top_eco)
 
 $(call lane,so,$(SIGNOFF_LANE_LEVELS))
