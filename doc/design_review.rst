@@ -284,3 +284,82 @@ now settles them.
        (specification, section 3).
      - * none beyond the specification's statement
        * queue checks each descriptor's lines on their own
+4 Review of the group offset
+============================
+
+The bank-group order and the repair of refused reads were changed after the
+unit was built, because a refusal pattern whose period divides 12 refused
+every retry of a word, and one of period 2 or 4 refused every cycle in which
+a slice met the word's bank group. All slices now shift their group order
+together after each 31-cycle window with a refusal, and a slice holds a due
+repair in every 37th slot (specification, section 5.2, interface document,
+sections 3 and 7.1). The change was reviewed as the architecture was, from
+the requirements, the plan and the changed rules alone, on a cycle model of
+the rules. Table 3 lists the cases found and how they are settled.
+
+.. list-table:: Table 3. Review cases of the group offset
+   :header-rows: 1
+   :widths: 6 26 8 36 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R3-1
+     - Bank 8 refused in eight residues of a 31-cycle period and granted in
+       the other 23. A word of slice 0 is retried only in the eight refused
+       residues, because the retry schedule repeats every 4,588 cycles, and
+       its tile never completes. Periods of 37, 62 and other multiples fail
+       the same way.
+     - serious
+     - None in hardware. A finite retry schedule repeats, so some period
+       always defeats it. The specification bounds the rule to periods of 2
+       to 30 cycles and names the periods that are not covered (section
+       5.2). Listed as a weakness.
+     - * model tests test_retry_periods (2 to 30 cycles) and
+         test_retry_period_of_the_window (31 cycles fails)
+       * refusal (periods 2, 3, 4, 6 and 12 at every phase)
+   * - R3-2
+     - A refused word in the last rotation of tile n delays the gather of
+       tile n, while tile n+2 starts its reads into the same half on time and
+       overwrites words of line 15 before they are read.
+     - none
+     - Not a fault of the design. A tile's gather starts only when all its
+       rotations are finished, and a half is refilled only once its gather
+       has at most three lines not yet started (specification, section 5.3),
+       so the refill follows the delayed gather.
+     - grants and refusal, with data checked
+   * - R3-3
+     - In test case (a) repairs of three rotations are due in a held slot and
+       the two after it. Read literally, the rule moved two of them, and the
+       third met the second in one slot.
+     - minor
+     - Wording. Every repair due in the held slot and in the next two comes
+       one slot later, in order (specification, section 5.2). The slice
+       queues at most two repairs, because the empty slot adds no repair two
+       slots later.
+     - refusal (all banks refused every third cycle, every phase)
+   * - R3-4
+     - In the four cycles around an offset step a slice owns one group twice
+       and another not at all, which the sentence "owns each group once in
+       every four cycles" denied.
+     - minor
+     - The interface document says so (section 3). The slice asks for a
+       group met twice once and repairs the group it missed.
+     - refusal, grants (read-once check of the memory model)
+   * - R3-5
+     - Every refusal steps the offset, and a step costs three slices a repair
+       slot for the group they skip, about 10% of throughput with one bank
+       refused in one cycle of five.
+     - minor
+     - None. It costs throughput under refusal only. Stepping only after a
+       refused repair would need the slices to report their repairs.
+     - refusal (figures of its batches)
+   * - R3-6
+     - The slice's copy of ``rdq_shift`` behind the root clock gate would be
+       stale for a request made soon after the slice wakes.
+     - none
+     - The copy runs on the ungated clock, beside the ``tile_`` input
+       register.
+     - reset_core, workload (first tiles after idle)

@@ -356,6 +356,54 @@ def test_schedule_write_latency_window():
 
 
 # ----------------------------------------------------------------------------
+# Retries under periodic refusals
+# ----------------------------------------------------------------------------
+def test_retry_walk():
+    # 12 cycles apart, 16 across a held slot
+    ways = model.retry_walk(5, 1, False, False, window=0, own=True)
+    assert [way[0][:3] for way in ways] == [(1, 13, 25)]
+    ways = model.retry_walk(37, 1, False, False, window=0)
+    assert [(way[0][0], way[1]) for way in ways] == [(5, 1)]
+
+    # Free delay in the slot after a held one
+    ways = model.retry_walk(38, 1, False, False, window=0)
+    assert sorted((way[0][0], way[1]) for way in ways) == [(1, 0), (5, 1)]
+
+    # A step in the word's beat skips it, and is free without a refusal
+    ways = model.retry_walk(7, 3, False, False, own=True)
+    assert sorted(way[0][0] for way in ways) == [3, 14]
+    ways = model.retry_walk(7, 3, True, False, own=True)
+    assert [way[0][0] for way in ways] == [14]
+
+
+def test_retry_periods():
+    for period in range(2, 31):
+        failures, longest = model.retry_failures(period)
+        assert failures == [], (period, failures[:1])
+        assert longest <= 4700, (period, longest)
+
+
+def test_retry_period_of_the_window():
+    failures, _ = model.retry_failures(model.OFFSET_WINDOW)
+    assert failures
+
+
+def test_retry_period_of_the_hold():
+    failures, _ = model.retry_failures(model.REPAIR_HOLD)
+    assert failures
+
+
+def test_retry_without_hold():
+    failures, _ = model.retry_failures(6, hold=0)
+    assert failures
+
+
+def test_retry_without_offset_step():
+    failures, _ = model.retry_failures(4, window=0)
+    assert failures
+
+
+# ----------------------------------------------------------------------------
 # Repair rotations
 # ----------------------------------------------------------------------------
 REFUSAL_CASES = (

@@ -3,6 +3,8 @@
 # tsu_model.py : reference model, staging maps and slice schedule
 # ============================================================================
 import argparse
+import functools
+import math
 import random
 import sys
 
@@ -407,7 +409,9 @@ def check_maps(staging=REAL_MAP):
 # Slice schedule
 # ----------------------------------------------------------------------------
 # Cycle numbers are slice cycles, and slice s owns bank group (s + t + 2) mod 4
-# for a request that leaves its register in cycle t. A rotation slot is four
+# for a request that leaves its register in cycle t, with the group offset
+# held at 0. An offset step only moves a rotation's words into its repair
+# rotation, which the refusals below stand for. A rotation slot is four
 # request cycles. Latencies follow the slice boundary timing and the latency
 # table: for a request in cycle t the grant is in the slice's grant register
 # at t+6 and the data in its input register at t+9, then syndrome t+10, deskew
@@ -931,6 +935,196 @@ def command_check(arguments):
                 total += 1
     print("schedule checks: %d failures" % (total - len(failures)))
     return 1 if total else 0
+
+
+# ----------------------------------------------------------------------------
+# Retries under periodic refusals
+# ----------------------------------------------------------------------------
+# One word whose bank is granted only in cycles of one residue modulo a
+# period, followed from its own rotation through its repairs. Cycles count
+# from the first cycle of slot 0, the offset steps in cycles that are
+# multiples of the window, and the slots with hold count 36 are the multiples
+# of the hold. Starting the word in every slot covers every phase of both.
+# meet is the beat in which the slice meets the word's group, and each step
+# moves it one beat earlier.
+#
+# Other words and slices are refused as an adversary chooses. A hold then
+# delays a repair due one or two slots after a held slot or not, and a window
+# without a refusal of this word steps the offset or not. The word fails if
+# some choices keep its requests off the residue for ever.
+OFFSET_WINDOW = 31
+REPAIR_HOLD = 37
+STEP_DELAY = 8
+REPAIR_DISTANCE = 3
+HOLD_REACH = 3
+
+
+def _retry_cycles(branches, begin, end, window, rotation):
+    """Branches (meet, seen, later, request) after cycles begin to end - 1.
+    seen and later mark a refusal of the word in the window that decides the
+    next step, and in the one after."""
+    for cycle in range(begin, end):
+        if window and cycle % window == 0:
+            stepped = set()
+            for meet, seen, later, request in branches:
+                stepped.add(((meet - 1) % 4, later, False, request))
+                if not seen:
+                    stepped.add((meet, later, False, request))
+            branches = stepped
+        if rotation:
+            asked = set()
+            for meet, seen, later, request in branches:
+                if request is None and meet == cycle - begin:
+                    request = cycle
+                    # Requests in the last cycles before a step count for
+                    # the next window
+                    if window and cycle + STEP_DELAY > (cycle // window + 1) * window:
+                        later = True
+                    else:
+                        seen = True
+                asked.add((meet, seen, later, request))
+            branches = asked
+    return branches
+
+
+@functools.lru_cache(maxsize=None)
+def retry_walk(slot, meet, seen, later, window=OFFSET_WINDOW, hold=REPAIR_HOLD,
+               own=False):
+    """Every way from a repair due in slot, or from the word's own rotation
+    there, to the next repair due in a held slot or the two after it: the
+    request cycles counted from the slot's first cycle, the delay chosen in
+    the slot, the slots passed and the state at the end."""
+    ways = set()
+    pending = [(slot, 4 * slot, (meet, seen, later), (), None)]
+    while pending:
+        due, cycle, state, requests, chosen = pending.pop()
+        if own and due == slot:
+            delays = (0,)
+        elif hold and due % hold == 0:
+            delays = (1,)
+        elif hold and due % hold < HOLD_REACH:
+            delays = (0, 1)
+        else:
+            delays = (0,)
+        for delay in delays:
+            begin = 4 * (due + delay)
+            branches = _retry_cycles({state + (None,)}, cycle, begin, window, False)
+            branches = _retry_cycles(branches, begin, begin + 4, window, True)
+            following = due + delay + REPAIR_DISTANCE
+            for meet, seen, later, request in branches:
+                asked = requests
+                if request is not None:
+                    asked = requests + (request - 4 * slot,)
+                first = delay if chosen is None else chosen
+                if hold and following % hold >= HOLD_REACH:
+                    pending.append((following, begin + 4, (meet, seen, later), asked, first))
+                    continue
+                ends = _retry_cycles({(meet, seen, later, None)}, begin + 4,
+                                     4 * following, window, False)
+                for end_meet, end_seen, end_later, _ in ends:
+                    ways.add((asked, first, following - slot,
+                              (end_meet, end_seen, end_later)))
+    return tuple(sorted(ways))
+
+
+# A node is a due repair in a held slot or one of the two after it, the only
+# slots where a delay is chosen. Chains move 3 slots at a time, or 4 across
+# a hold, so they land there once every hold. The walks between nodes do not
+# depend on the period and are shared. A node's slot is taken modulo the
+# hold, the window in slots (31, as 4 is prime to 31) and the period in
+# slots (period / gcd(period, 4)), after which every phase repeats. Moving
+# every start by phases slots keeps the hold and window phases and moves the
+# granted residue by 4 * phases cycles, so only residues below
+# gcd(4 * phases, period) are checked.
+def _retry_game(period, residue, phases, slots, window, hold):
+    """Failing start with its path, or the longest wait from the first cycle
+    of the word's own rotation to its granted request."""
+    tables = {}
+
+    def options(slot, meet, seen, later, own=False):
+        key = (slot % phases, meet, seen, later, own)
+        if key not in tables:
+            found = []
+            for asked, delay, passed, tail in retry_walk(*key[:4], window=window,
+                                                         hold=hold, own=own):
+                table = {}
+                for offset in asked:
+                    table.setdefault(offset % period, offset)
+                first = asked[0] if asked and asked[0] < 4 else None
+                found.append((table, delay, passed, tail, first))
+            tables[key] = found
+        return tables[key]
+
+    waits = {}
+
+    def solve(root):
+        stack = [[root, options(*root), 0, 0]]
+        depth = {root: 0}
+        while stack:
+            frame = stack[-1]
+            node, choices, index, _ = frame
+            if index == len(choices):
+                waits[node] = frame[3]
+                del depth[node]
+                stack.pop()
+                if stack:
+                    parent = stack[-1]
+                    passed = parent[1][parent[2]][2]
+                    parent[3] = max(parent[3], 4 * passed + frame[3])
+                    parent[2] += 1
+                continue
+            table, _, passed, tail, _ = choices[index]
+            hit = table.get((residue - 4 * node[0]) % period)
+            if hit is not None:
+                frame[3] = max(frame[3], hit)
+                frame[2] += 1
+                continue
+            child = ((node[0] + passed) % slots,) + tail
+            if child in waits:
+                frame[3] = max(frame[3], 4 * passed + waits[child])
+                frame[2] += 1
+            elif child in depth:
+                path = [(entry[0][0], entry[0][1], entry[1][entry[2]][1])
+                        for entry in stack]
+                return None, (path[:depth[child]], path[depth[child]:])
+            else:
+                depth[child] = len(stack)
+                stack.append([child, options(*child), 0, 0])
+        return waits[root], None
+
+    longest = 0
+    for slot in range(slots):
+        for meet in range(4):
+            for table, _, passed, tail, first in options(slot, meet, False, False,
+                                                         own=True):
+                hit = table.get((residue - 4 * slot) % period)
+                if hit is not None:
+                    if hit != first:
+                        longest = max(longest, hit)
+                    continue
+                node = ((slot + passed) % slots,) + tail
+                wait = waits.get(node)
+                if wait is None:
+                    wait, loop = solve(node)
+                    if loop:
+                        return (slot, meet, loop), longest
+                longest = max(longest, 4 * passed + wait)
+    return None, longest
+
+
+def retry_failures(period, window=OFFSET_WINDOW, hold=REPAIR_HOLD):
+    """Failing cases (residue, own slot, meet, path to a loop and the loop,
+    each node as due slot, meet and delay), and the longest wait."""
+    phases = math.lcm(hold or 1, window // math.gcd(window, 4) if window else 1)
+    slots = math.lcm(phases, period // math.gcd(period, 4))
+    failures = []
+    longest = 0
+    for residue in range(math.gcd(4 * phases, period)):
+        failure, wait = _retry_game(period, residue, phases, slots, window, hold)
+        if failure:
+            failures.append((residue,) + failure)
+        longest = max(longest, wait)
+    return failures, longest
 
 
 def main(argv=None):

@@ -29,6 +29,7 @@ module tsu_slice
   output logic [7:0]                  rdq_req,
   output logic [8*SMEM_ADDR_BITS-1:0] rdq_addr,
   input  logic [7:0]                  rdq_gnt,
+  input  logic [1:0]                  rdq_shift,
   input  logic [7:0]                  rdd_valid,
   input  logic [8*SMEM_WORD_BITS-1:0] rdd_data,
 
@@ -52,6 +53,7 @@ module tsu_slice
   logic [1:0] slot;
   logic [1:0] phase;
   logic       pause;
+  logic [1:0] group_offset;
   logic       clock_on;
   logic       take;
   logic       holds;
@@ -102,6 +104,15 @@ module tsu_slice
       pause <= 1'b0;
     end else begin
       pause <= sec_pause;
+    end
+  end
+
+  // Bank-group offset of the request that leaves in the next cycle
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      group_offset <= '0;
+    end else begin
+      group_offset <= rdq_shift;
     end
   end
 
@@ -158,6 +169,7 @@ module tsu_slice
   logic [3:0]    write_row_quad;
   logic          write_repair;
   logic [1:0]    write_mode;
+  logic [1:0]    check_row;
   logic [1023:0] position_data;
   logic [31:0]   position_valid;
   logic [31:0]   position_bad;
@@ -182,6 +194,8 @@ module tsu_slice
     .clk            (gated_clk),
     .reset          (reset),
     .slot_phase     (slot_phase),
+    .slot_odd       (slot[0]),
+    .group_offset   (group_offset),
     .clock_on       (clock_on),
     .pause          (pause),
     .tile_held      (held),
@@ -191,6 +205,7 @@ module tsu_slice
     .rdq_req        (rdq_req),
     .rdq_addr       (rdq_addr),
     .rdq_gnt        (rdq_gnt),
+    .check_row      (check_row),
     .gather_active  (gather_active),
     .gather_half    (gather_half),
     .gather_line    (gather_line),
@@ -210,7 +225,7 @@ module tsu_slice
     .clk               (gated_clk),
     .reset             (reset),
     .slot_phase        (slot_phase),
-    .slot_odd          (slot[0]),
+    .row               (check_row),
     .rdd_valid         (rdd_valid),
     .rdd_data          (rdd_data),
     .position_data     (position_data),

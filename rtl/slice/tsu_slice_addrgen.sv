@@ -7,6 +7,8 @@ module tsu_slice_addrgen
   input  logic        clk,
   input  logic        reset,
   input  logic [1:0]  slot_phase,
+  input  logic        slot_odd,
+  input  logic [1:0]  group_offset,
   input  logic        clock_on,
   input  logic        pause,
 
@@ -20,6 +22,7 @@ module tsu_slice_addrgen
   output logic [7:0]  rdq_req,
   output logic [87:0] rdq_addr,
   input  logic [7:0]  rdq_gnt,
+  output logic [1:0]  check_row,
 
   // Gather progress
   input  logic        gather_active,
@@ -70,31 +73,43 @@ module tsu_slice_addrgen
   logic [3:0]  current_row_quad;
   logic        fill_half;
 
-  // Rotation in the request register and the three before it
+  // Rotation in the request register and the three before it. Masks are
+  // indexed by bank group, 8g + k for bank k of group g.
   logic        rotation_valid;
   logic        rotation_half;
   logic [3:0]  rotation_row_quad;
   logic        rotation_repair;
   logic [31:0] rotation_mask;
+  logic [3:0]  rotation_issued;
   logic [2:0]  previous_valid;
   logic [2:0]  previous_half;
   logic [3:0]  previous_row_quad [3];
   logic [2:0]  previous_repair;
+  logic [31:0] previous_mask [2];
 
   // Grant check
   logic [7:0]  grant;
   logic [7:0]  request_delay [6];
+  logic [1:0]  request_group;
+  logic [1:0]  group_delay [10];
+  logic [31:0] granted_words;
   logic [31:0] missing;
   logic        repair_valid;
   logic        repair_half;
   logic [3:0]  repair_row_quad;
   logic [31:0] repair_mask;
+  logic        queued_valid;
+  logic        queued_half;
+  logic [3:0]  queued_row_quad;
+  logic [31:0] queued_mask;
+  logic [5:0]  hold_count;
 
   // ==========================================================================
   // Next rotation
   // ==========================================================================
 
   logic [1:0]  half_free;
+  logic        hold;
   logic        slot_repair;
   logic        slot_new;
   logic        slot_take;
@@ -117,7 +132,11 @@ module tsu_slice_addrgen
     end
   end
 
-  assign slot_repair = repair_valid;
+  // In every 37th slot a due repair waits one slot and the slot stays empty.
+  // This moves the retries of a refused word to another rotation modulo 3,
+  // which the group offset alone cannot do.
+  assign hold        = repair_valid && (hold_count == 6'd36);
+  assign slot_repair = repair_valid && !hold;
   assign slot_new    = !repair_valid && current_active;
   assign slot_take   = !repair_valid && !current_active && tile_held && !pause && half_free[fill_half] && clock_on;
   assign take        = decide && slot_take;
@@ -153,17 +172,43 @@ module tsu_slice_addrgen
   // Request register
   // ==========================================================================
 
+  // The request leaving in the next cycle goes to bank group
+  // (beat + 2 + 2 * slot_odd + offset) mod 4. The offset can advance inside
+  // a rotation, so a group met twice is asked for once, and a group skipped
+  // stays missing for the grant check to repair.
   logic [1:0] next_beat;
+  logic [1:0] next_group;
+  logic [3:0] next_group_bit;
 
-  assign next_beat = slot_phase + 2'd1;
+  assign next_beat      = slot_phase + 2'd1;
+  assign next_group     = next_beat + 2'd2 + {slot_odd, 1'b0} + group_offset;
+  assign next_group_bit = 4'd1 << next_group;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       rdq_req <= '0;
     end else if (decide) begin
-      rdq_req <= next_valid ? next_mask[7:0] : 8'd0;
+      rdq_req <= next_valid ? next_mask[8*next_group +: 8] : 8'd0;
+    end else if (rotation_valid && !rotation_issued[next_group]) begin
+      rdq_req <= rotation_mask[8*next_group +: 8];
     end else begin
-      rdq_req <= rotation_valid ? rotation_mask[8*next_beat +: 8] : 8'd0;
+      rdq_req <= 8'd0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (decide) begin
+      rotation_issued <= next_group_bit;
+    end else begin
+      rotation_issued <= rotation_issued | next_group_bit;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      request_group <= '0;
+    end else begin
+      request_group <= next_group;
     end
   end
 
@@ -207,6 +252,8 @@ module tsu_slice_addrgen
       previous_row_quad[0] <= rotation_row_quad;
       previous_row_quad[1] <= previous_row_quad[0];
       previous_row_quad[2] <= previous_row_quad[1];
+      previous_mask[0]     <= rotation_mask;
+      previous_mask[1]     <= previous_mask[0];
     end
   end
 
@@ -236,32 +283,89 @@ module tsu_slice_addrgen
     end
   end
 
-  // Missing words of the four beats, beat 0 lowest after beat 3 is in
+  // Group of each request, for the grant check and the deskew
   always_ff @(posedge clk) begin
     if (reset) begin
-      missing <= '0;
+      for (int stage = 0; stage < 10; stage++) begin
+        group_delay[stage] <= '0;
+      end
     end else begin
-      missing <= {request_delay[5] & ~grant, missing[31:8]};
+      group_delay[0] <= request_group;
+      for (int stage = 1; stage < 10; stage++) begin
+        group_delay[stage] <= group_delay[stage-1];
+      end
     end
   end
+
+  assign check_row = group_delay[9];
+
+  // Granted words of the four beats, restarted with beat 0 in slot phase 2.
+  // A word is missing if its rotation needed it and it was not granted.
+  logic [31:0] arrived;
+
+  assign arrived = {24'd0, request_delay[5] & grant} << (8 * group_delay[5]);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      granted_words <= '0;
+    end else if (evaluate) begin
+      granted_words <= arrived;
+    end else begin
+      granted_words <= granted_words | arrived;
+    end
+  end
+
+  assign missing = previous_mask[1] & ~granted_words;
 
   // The rotation issued two slots before is checked here. A refusal makes
-  // the next slot a repair that asks for the missing words alone.
+  // the next slot a repair that asks for the missing words alone. A repair
+  // held back waits in the queue register while the next check is made, and
+  // the empty slot adds no check two slots later, so two entries suffice.
+  logic repair_needed;
+
+  assign repair_needed = previous_valid[1] && (missing != '0);
+
   always_ff @(posedge clk) begin
     if (reset) begin
       repair_valid <= 1'b0;
+      queued_valid <= 1'b0;
     end else if (evaluate) begin
-      repair_valid <= previous_valid[1] && (missing != '0);
-    end else if (decide) begin
-      repair_valid <= 1'b0;
+      if (repair_valid) begin
+        queued_valid <= repair_needed;
+      end else begin
+        repair_valid <= repair_needed;
+      end
+    end else if (decide && !hold) begin
+      repair_valid <= queued_valid;
+      queued_valid <= 1'b0;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (evaluate) begin
+    if (evaluate && !repair_valid) begin
       repair_half     <= previous_half[1];
       repair_row_quad <= previous_row_quad[1];
       repair_mask     <= missing;
+    end else if (decide && !hold) begin
+      repair_half     <= queued_half;
+      repair_row_quad <= queued_row_quad;
+      repair_mask     <= queued_mask;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (evaluate && repair_valid) begin
+      queued_half     <= previous_half[1];
+      queued_row_quad <= previous_row_quad[1];
+      queued_mask     <= missing;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      hold_count <= '0;
+    end else if (decide) begin
+      hold_count <= (hold_count == 6'd36) ? 6'd0 : hold_count + 6'd1;
     end
   end
 

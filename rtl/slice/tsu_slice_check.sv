@@ -7,7 +7,7 @@ module tsu_slice_check
   input  logic          clk,
   input  logic          reset,
   input  logic [1:0]    slot_phase,
-  input  logic          slot_odd,
+  input  logic [1:0]    row,
 
   // Return data
   input  logic [7:0]    rdd_valid,
@@ -97,11 +97,13 @@ module tsu_slice_check
   // Deskew
   // ==========================================================================
 
-  // The word in the syndrome register was requested ten cycles earlier, for
-  // bank group (phase + 2 * slot) mod 4, which is its row within the quad.
-  logic [1:0] row;
+  // The bank group of the word in the syndrome register is its row within
+  // the quad. A rotation's words arrive in slot phases 2 to 1, and a group
+  // can be met twice or not at all when the group offset advances, so the
+  // rows are cleared as the rotation starts and then only gain words.
+  logic window_start;
 
-  assign row = slot_phase + {slot_odd, 1'b0};
+  assign window_start = (slot_phase == 2'd2);
 
   always_ff @(posedge clk) begin
     for (int position = 0; position < 4; position++) begin
@@ -109,8 +111,16 @@ module tsu_slice_check
         position_valid[8*position +: 8] <= '0;
         position_bad[8*position +: 8]   <= '0;
       end else if (row == 2'(position)) begin
-        position_valid[8*position +: 8] <= syndrome_valid;
-        position_bad[8*position +: 8]   <= word_bad;
+        if (window_start) begin
+          position_valid[8*position +: 8] <= syndrome_valid;
+          position_bad[8*position +: 8]   <= word_bad;
+        end else begin
+          position_valid[8*position +: 8] <= position_valid[8*position +: 8] | syndrome_valid;
+          position_bad[8*position +: 8]   <= position_bad[8*position +: 8] | word_bad;
+        end
+      end else if (window_start) begin
+        position_valid[8*position +: 8] <= '0;
+        position_bad[8*position +: 8]   <= '0;
       end
     end
   end

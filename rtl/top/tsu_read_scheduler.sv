@@ -9,6 +9,7 @@ module tsu_read_scheduler (
   input  logic [3:0][7:0]     slice_req,
   input  logic [3:0][87:0]    slice_addr,
   output logic [3:0][7:0]     slice_gnt,
+  output logic [3:0][1:0]     slice_shift,
 
   // Shared memory
   output logic [31:0]         smem_req,
@@ -78,8 +79,9 @@ module tsu_read_scheduler (
   // pins one cycle after its use, one copy per bank to keep the fan-out low.
   logic [3:0][7:0][3:0] request_select;
   logic [1:0]           owner_offset;
+  logic [1:0]           shift_now;
 
-  assign owner_offset = phase_q + 2'd2;
+  assign owner_offset = phase_q + 2'd2 + shift_now;
 
   always_ff @(posedge clk) begin
     for (int g = 0; g < 4; g++) begin
@@ -173,6 +175,58 @@ module tsu_read_scheduler (
   logic [31:0] granted;
 
   assign granted = grant_in & request_delay2;
+
+  // ==========================================================================
+  // Group offset
+  // ==========================================================================
+  // A refused word is asked for again in a later rotation of the same slice.
+  // With a fixed offset, a slice meets each group in one residue of the cycle
+  // modulo 4, and a refusal pattern of that period would refuse every retry.
+  // The offset therefore advances by one after every 31-cycle window in which
+  // a request was refused. The window is prime to the slices' 37-slot repair
+  // hold and to small refusal periods. Each slice registers its copy and uses
+  // it one cycle ahead of the request, so the scheduler's copy trails by
+  // three. The window count is 0 in release cycle 0 of the pins.
+  logic [4:0]      window_q;
+  logic            refused;
+  logic            refusal_seen;
+  logic [1:0]      shift_lead;
+  logic [1:0]      shift_delay1;
+  logic [1:0]      shift_delay2;
+  logic [3:0][1:0] slice_shift_q;
+
+  assign refused = (request_delay2 & ~grant_in) != '0;
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      window_q     <= 5'd2;
+      refusal_seen <= 1'b0;
+      shift_lead   <= '0;
+    end else if (window_q == 5'd30) begin
+      window_q     <= '0;
+      refusal_seen <= 1'b0;
+      shift_lead   <= shift_lead + {1'b0, refusal_seen | refused};
+    end else begin
+      window_q     <= window_q + 5'd1;
+      refusal_seen <= refusal_seen | refused;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      shift_delay1  <= '0;
+      shift_delay2  <= '0;
+      shift_now     <= '0;
+      slice_shift_q <= '0;
+    end else begin
+      shift_delay1  <= shift_lead;
+      shift_delay2  <= shift_delay1;
+      shift_now     <= shift_delay2;
+      slice_shift_q <= {4{shift_lead}};
+    end
+  end
+
+  assign slice_shift = slice_shift_q;
 
   // ==========================================================================
   // Grants to the slices

@@ -86,6 +86,7 @@ module tsu_top (
   logic [3:0][7:0]     rdq_req;
   logic [3:0][87:0]    rdq_addr;
   logic [3:0][7:0]     rdq_gnt;
+  logic [3:0][1:0]     rdq_shift;
   logic [3:0][7:0]     rdd_valid;
   logic [3:0][311:0]   rdd_data;
   logic [3:0]          sec_valid;
@@ -107,6 +108,7 @@ module tsu_top (
     .slice_req    (rdq_req),
     .slice_addr   (rdq_addr),
     .slice_gnt    (rdq_gnt),
+    .slice_shift  (rdq_shift),
     .smem_req     (smem_req),
     .smem_addr    (smem_addr),
     .smem_gnt     (smem_gnt),
@@ -282,6 +284,7 @@ module tsu_top (
     .rdq_req          (rdq_req[0]),
     .rdq_addr         (rdq_addr[0]),
     .rdq_gnt          (rdq_gnt[0]),
+    .rdq_shift        (rdq_shift[0]),
     .rdd_valid        (rdd_valid[0]),
     .rdd_data         (rdd_data[0]),
     .sec_valid        (sec_valid[0]),
@@ -309,6 +312,7 @@ module tsu_top (
     .rdq_req          (rdq_req[1]),
     .rdq_addr         (rdq_addr[1]),
     .rdq_gnt          (rdq_gnt[1]),
+    .rdq_shift        (rdq_shift[1]),
     .rdd_valid        (rdd_valid[1]),
     .rdd_data         (rdd_data[1]),
     .sec_valid        (sec_valid[1]),
@@ -336,6 +340,7 @@ module tsu_top (
     .rdq_req          (rdq_req[2]),
     .rdq_addr         (rdq_addr[2]),
     .rdq_gnt          (rdq_gnt[2]),
+    .rdq_shift        (rdq_shift[2]),
     .rdd_valid        (rdd_valid[2]),
     .rdd_data         (rdd_data[2]),
     .sec_valid        (sec_valid[2]),
@@ -363,6 +368,7 @@ module tsu_top (
     .rdq_req          (rdq_req[3]),
     .rdq_addr         (rdq_addr[3]),
     .rdq_gnt          (rdq_gnt[3]),
+    .rdq_shift        (rdq_shift[3]),
     .rdd_valid        (rdd_valid[3]),
     .rdd_data         (rdd_data[3]),
     .sec_valid        (sec_valid[3]),
