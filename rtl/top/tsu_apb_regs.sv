@@ -139,20 +139,23 @@ module tsu_apb_regs (
         responded <= 1'b0;
       end
 
+      // The acknowledge is tested ahead of the core reset. The core side
+      // holds it through a reset that follows the snapshot, and it can reach
+      // this side on the same edge as the reset.
       if (waiting) begin
-        if (core_reset_apb) begin
-          waiting   <= 1'b0;
-          request_q <= 1'b0;
-          responded <= 1'b1;
-          pready_q  <= 1'b1;
-          pslverr_q <= 1'b1;
-        end else if (acknowledge_sync) begin
+        if (acknowledge_sync) begin
           waiting   <= 1'b0;
           request_q <= 1'b0;
           responded <= 1'b1;
           pready_q  <= 1'b1;
           pslverr_q <= snapshot_error;
           prdata_q  <= snapshot_error ? 32'd0 : snapshot_data;
+        end else if (core_reset_apb) begin
+          waiting   <= 1'b0;
+          request_q <= 1'b0;
+          responded <= 1'b1;
+          pready_q  <= 1'b1;
+          pslverr_q <= 1'b1;
         end
       end else if (access) begin
         if (pword_q == WORD_ID) begin
