@@ -86,20 +86,27 @@ around each bank. In front of each column's pins a band of 4 um is held to
 3 Pins
 ======
 
-Table 3 lists the sides of the pins. Horizontal pins are on M4 and vertical
-pins on M5, at least two tracks apart.
+The pins of the read path stand low on the west edge, because the top
+reaches S1 and S3 through channels below their south-west corners. The tile
+pins stand lowest, then the requests and the return data. The sector pins
+are held to the middle of the north edge, where the top's bank pairs meet
+them, and the scan pins stand at the west end of the south edge, nearest
+the top's channel drivers. Table 3 gives the places, measured from the
+slice's south-west corner as shares of the 98.55 um edge or in um.
+Horizontal pins are on M4 and vertical pins on M5, at least two tracks
+apart and 2 um from the corners.
 
-.. table:: Table 3. Pin sides
+.. table:: Table 3. Pin places
 
    ==================================  ======  ==================================
    Ports                               Edge    Place
    ==================================  ======  ==================================
-   ``rdq_``, ``rdd_``                  west    above the southern fifth
-   ``tile_``, ``rst_n``                west    southern fifth, under the top's
-                                               descriptor queue
-   ``sec_``                            north   anywhere along the edge
+   ``tile_``, ``rst_n``                west    2 um to 7% (6.9 um)
+   ``rdq_`` (with ``rdq_shift``)       west    7% to 20% (6.9 to 19.7 um)
+   ``rdd_``                            west    20% to 60% (19.7 to 59.1 um)
+   ``sec_``                            north   30 to 80 um
    ``clk``                             south   within 1 um of the middle
-   ``scan_en``, ``scan_in``,           south   anywhere along the edge
+   ``scan_en``, ``scan_in``,           south   2 to 14 um
    ``scan_out``
    ==================================  ======  ==================================
 
@@ -166,62 +173,77 @@ synthesis inferred are moved from their tie cells to ``scan_en``, and
 ==============
 
 Every slice port is registered on both sides of the boundary, so a path
-across it has one register and a route on each side. The budgets are derived
-from the longest routes in the top's floorplan at SS. The longest route
-reaches S1 or S3 from the west column, about 280 um. Buffered wire on M4 to M6
-takes about 0.6 ps/um at SS, which gives 170 ps, and a register's clock to
-output takes about 55 ps. The top's launching register may sit 30 ps from the
-mean clock arrival. An input thus needs about 255 ps on the top's side, and an
-output, with 25 ps of setup, about 280 ps. On the slice's side, an input needs
-its hold padding (the input delay's minimum is 0, which takes 100 to 160 ps of
-delay cells at SS), 25 ps of setup and 30 ps of skew, about 200 ps. An output
-needs about 125 ps for clock to output, the wire to its pin and skew.
+across it has one register and a route on each side. The top places no
+buffer between a slice pin and its nearest top cell, which for S1 and S3 is
+a channel driver or receiver at the channel's mouth, and those routes run 60
+to 200 um on M4 to M7. The budgets are derived from the longest of them at
+SS. On the top's side, an input takes a register's clock to output (about
+55 ps), up to 30 ps of the launching register's offset from the mean clock
+arrival, and the channel driver and wire, about 250 ps in all (a slice's
+scan output took 145 ps of channel wire in the trials of run top-r28). An
+output takes the same wire, 25 ps of setup and 30 ps of offset, about
+200 ps, and more for the request outputs of S1 and S3, whose receivers at
+the channel mouths feed the shared-memory address registers along the west
+edge. On the slice's side, an input needs its input buffer and wire under a
+250 ps edge, 25 ps of setup and 30 ps of skew, and an output about 125 ps
+for clock to output into 60 fF, the wire to its pin and skew.
 
-Of the 647 ps that uncertainty leaves of the period, the spare time is shared
-about evenly, which gives the budgets of Table 5.
+Every slice input must change no earlier than 40 ps after the slice's mean
+clock arrival at FF. This is the top's obligation, and the slice's minimum
+input delay. The top's hold check against the slice's fast timing view holds
+it there, and flat timing at FF found every path into the slices at least
+55 ps after that arrival (run top-r16). Against 40 ps, the capture
+registers' lateness at FF (35 ps on the input traced in run slice-r13)
+and the 8 ps of hold uncertainty leave little to pad, where a minimum of 0
+had taken about 170 ps of hold delay cells at SS on each input.
+
+Of the 647 ps that uncertainty leaves of the period, an input thus has
+367 ps outside the slice and 280 ps inside, and an output 400 ps outside and
+247 ps inside. Table 5 gives the budgets.
 
 .. table:: Table 5. Slice port budgets, outside the slice
 
-   ==================  ========================  ==========================
-   Ports               func                      shift
-   ==================  ========================  ==========================
-   inputs              55% (367 ps), minimum 0   50% of 10 ns, minimum 0
-   outputs             60% (400 ps), minimum 0   50% of 10 ns, minimum 0
-   ==================  ========================  ==========================
+   ==================  ===========================  ===========================
+   Ports               func                         shift
+   ==================  ===========================  ===========================
+   inputs              55% (367 ps), minimum 40 ps  50% of 10 ns, minimum 40 ps
+   outputs             60% (400 ps), minimum 0      50% of 10 ns, minimum 0
+   ==================  ===========================  ===========================
 
-Every input has a ``BUFx4_ASAP7_75t_R`` driving cell and every output at
-least a 4 fF load. The delays count from the mean clock arrival at the
-registers.
+Every input has a ``BUFx4_ASAP7_75t_R`` driving cell. The delays count from
+the mean clock arrival at the registers.
 
-The top's plain channels hold no buffer between a slice pin and the nearest
-top cell. The sectors of the southern slices cross the middle channel and
+The sectors of the southern slices cross the middle channel and
 the northern slices on M7 for about 140 um to their one register each in
 the band; the top holds those wires whole from placement on, because a
 repeater can stand nowhere on their way, and the repair's buffers for S2's
 sectors, legalized into the west column, once led 240 of them west along
-the middle channel, which overflowed (the trials of run top-r28). The read
-and tile wires of S1 and S3 run 140 to 270 um through the channels, which is about 60 fF at a pin. The slice is therefore
-built for those loads, as Table 6 gives. Each ``rdq_``, ``tile_`` and
-``sec_`` output is timed into 60 fF and driven by its own
-``BUFx12f_ASAP7_75t_R``, which repair may not size down, so that the output
-arcs of the timing views stay short at the top's loads. The ``rdd_``,
-``rdq_gnt``, ``tile_`` and ``sec_pause`` inputs carry a transition of
-150 ps. The flow and sign-off time the inputs from the driving cell, which
+the middle channel, which overflowed (the trials of run top-r28). The read,
+tile, sector and scan wires of 60 to 200 um load a pin with about 60 fF,
+and the slice is built for those loads, as Table 6 gives. Every output,
+``scan_out`` included, is timed into 60 fF. Each ``rdq_``, ``tile_`` and
+``sec_`` output is driven by its own ``BUFx12f_ASAP7_75t_R``, which repair
+may not size down, so that the output arcs of the timing views stay short at
+the top's loads, and each chain end drives its ``scan_out`` pin through the
+same cell. Every input but ``clk`` and ``rst_n`` carries a transition of
+250 ps, the scan inputs too, because the top drives them like the channel
+inputs. The flow and sign-off time the inputs from the driving cell, which
 the timer puts ahead of a transition, so that figure holds in the timing
 views alone, whose constraints leave the driving cell out.
 
 .. table:: Table 6. Port loads for the top's channels
 
-   ===================================  ==========================================
-   Ports                                Constraint
-   ===================================  ==========================================
-   ``rdq_``, ``tile_``, ``sec_``        60 fF load, ``BUFx12f_ASAP7_75t_R``
-   outputs                              at each pin
-   ``rdd_``, ``rdq_gnt``, ``tile_``,    150 ps input transition in the timing
-   ``sec_pause`` inputs                 views
-   ``scan_out``                         4 fF load, ``BUFx2_ASAP7_75t_R`` at the
-                                        chain's end
-   ===================================  ==========================================
+   ======================================  ==========================================
+   Ports                                   Constraint
+   ======================================  ==========================================
+   ``rdq_``, ``tile_``, ``sec_`` outputs   60 fF load, ``BUFx12f_ASAP7_75t_R``
+                                           at each pin
+   ``scan_out``                            60 fF load, ``BUFx12f_ASAP7_75t_R`` at
+                                           the chain's end
+   ``rdd_``, ``rdq_gnt``, ``rdq_shift``,   250 ps input transition in the timing
+   ``tile_``, ``sec_pause``, ``scan_en``,  views
+   ``scan_in`` inputs
+   ======================================  ==========================================
 
 7 Repair
 ========

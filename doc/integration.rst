@@ -45,8 +45,9 @@ be asserted and released in any cycle. Table 2 gives the minimum lengths.
    ============  =================  ===========================================
 
 Both resets may be asserted together, in either order. After ``rst_n``
-rises, ``desc_ready`` and ``fab_valid`` stay low up to release cycle 8.
-Release cycle 0 is the first cycle in which ``rst_n`` is sampled high.
+rises, ``desc_ready`` and ``fab_valid`` stay low through release cycle 7,
+and from release cycle 8 ``desc_ready`` follows the queue's room. Release
+cycle 0 is the first cycle in which ``rst_n`` is sampled high.
 
 The credit count of the fabric port is 0 after reset. The fabric must return
 its initial credits from release cycle 8 on, because a ``fab_credit`` pulse
@@ -96,10 +97,12 @@ Full throughput (128 B per cycle) needs every request granted.
 ========
 
 A line transfer takes place in every cycle in which ``fab_valid`` is high,
-and uses one credit. A ``fab_credit`` pulse adds one credit, usable three
-cycles later. Lines of one descriptor leave in line order, lines of different
-descriptors can interleave, and completions can come out of order.
-``desc_done`` follows the last line of its descriptor by at most 8 cycles.
+and uses one credit. ``fab_credit`` adds one credit in each cycle in which
+it is high, and a line that waits for the credit of cycle t leaves on
+``fab_valid`` in cycle t+5. Lines of one descriptor leave in line order,
+lines of different descriptors can interleave, and completions can come out
+of order. ``desc_done`` follows the last line of its descriptor by one to
+eight cycles.
 Each 72-bit word of ``fab_data`` carries a (72,64) Hsiao code. A word built
 from an uncorrectable shared-memory word has its check bits inverted, so
 that a reader sees an uncorrectable error.

@@ -87,7 +87,12 @@ request that is not granted is dropped, and no data follows it. A grant
 without a request in the cycle before is an error of the memory and is
 ignored. In each cycle every bank group is requested by at most one slice,
 and the owner of each group changes every cycle in rotation, so that a slice
-owns each group once in every four cycles.
+owns each group once in every four cycles. All slices shift their order
+together by one group after each 31-cycle window in which a request was
+refused (section 7.1), so that a slice does not meet a bank in one residue
+of the cycle modulo 4 for ever. In the four cycles around such a step a slice
+owns one group twice and another not at all. With every request granted the
+order never shifts.
 
 A shared-memory word holds 32 data bits in bits 31 to 0 and 7 check bits in
 bits 38 to 32, coded as section 5.4 of the specification gives. Byte address A
@@ -104,12 +109,13 @@ with 64 data bits in bits 72w+63 to 72w and 8 check bits above them. Byte i
 of the line is data byte i mod 8 of word i / 8.
 
 Each transfer uses one credit. The unit holds a credit count of 8 bits, which
-is 0 after reset. A ``fab_credit`` pulse (one cycle high) in cycle t adds one
-credit, which a transfer can use from cycle t+4 on. The fabric must not hold
-more than 255 credits at the unit at once. Credits are counted from release
-cycle 8: a pulse in release cycles 0 to 7, or while ``rst_n`` is low, is
-ignored, and the fabric must return its initial credits from release cycle 8
-on. ``rst_n`` resets the fabric's end of the link too.
+is 0 after reset. ``fab_credit`` adds one credit in each cycle in which it is
+high, and a line that waits for the credit of cycle t leaves on
+``fab_valid`` in cycle t+5. The fabric must not hold more than 255 credits
+at the unit at once. Credits are counted from release cycle 8: a pulse in
+release cycles 0 to 7, or while ``rst_n`` is low, is ignored, and the fabric
+must return its initial credits from release cycle 8 on. ``rst_n`` resets
+the fabric's end of the link too.
 
 The unit never asserts ``fab_valid`` without a credit.
 
@@ -117,18 +123,21 @@ The unit never asserts ``fab_valid`` without a credit.
 =================
 
 A descriptor is accepted at each rising edge at which ``desc_valid`` and
-``desc_ready`` are both high. ``desc_ready`` is high when the descriptor queue
-has a free entry, and low during reset and up to release cycle 8. Its format
-is in section 4 of the specification.
+``desc_ready`` are both high. ``desc_ready`` is low from the third cycle
+after ``rst_n`` is sampled low through release cycle 7. From release cycle 8
+it follows the queue's room: it is high only while fewer than 128
+descriptors wait outside the prefetch registers, and it is high in every
+cycle that follows one in which at most 126 waited. The format of a
+descriptor is in section 4 of the specification.
 
 ``desc_done`` is high for one cycle for each completed descriptor, with its
 tag on ``desc_done_tag`` and ``desc_done_error`` high if any of its reads had
 an uncorrectable error or the descriptor was malformed. A descriptor is
-complete when the last of its 16 lines has left on ``fab_valid``; ``desc_done``
-follows that transfer by at most 8 cycles, and ``desc_done_tag`` is zero
-while ``desc_done`` is low. Completions can come out of the
-order of the descriptors. A malformed descriptor writes no line and completes
-with the error bit set.
+complete when the last of its 16 lines has left on ``fab_valid``, and
+``desc_done`` follows that transfer by one to eight cycles.
+``desc_done_tag`` and ``desc_done_error`` are zero while ``desc_done`` is
+low. Completions can come out of the order of the descriptors. A malformed
+descriptor writes no line and completes with the error bit set.
 
 6 APB port
 ==========
@@ -138,7 +147,8 @@ The port is an APB slave (AMBA APB with ``pready`` and ``pslverr``) on
 ``apb_pready`` is high. ``apb_prdata`` is valid in that cycle for a read.
 The register map is in section 8 of the specification. A read of a register
 that lives in the ``clk`` domain waits for a snapshot from that domain and
-takes up to 12 ``apb_pclk`` cycles while ``clk`` runs at 1.5 GHz.
+takes up to 12 ``apb_pclk`` cycles with ``clk`` at 1.5 GHz and ``apb_pclk``
+at 100 MHz.
 
 7 Ports of tsu_slice
 ====================
@@ -171,6 +181,7 @@ receiving register in cycle x+1. All slice ports are on ``clk``.
    rdq_req              8      out   0            request for bank k of the owned group
    rdq_addr             88     out   (none)       word address of bank k, bits 11k+10 to 11k
    rdq_gnt              8      in                 grant for the request sent 6 cycles before
+   rdq_shift            2      in                 group offset of the request leaving 2 cycles later
    rdd_valid            8      in                 word k carries granted data
    rdd_data             312    in                 word k in bits 39k+38 to 39k
    sec_valid            1      out   0            a sector is on sec_data
@@ -184,7 +195,13 @@ receiving register in cycle x+1. All slice ports are on ``clk``.
 Cycle numbers here are the top's cycle counter t. For slice s:
 
 * A request that leaves the slice's register in cycle t is on the
-  ``smem_req`` pins in cycle t+2, for bank group (s + t + 2) mod 4.
+  ``smem_req`` pins in cycle t+2, for bank group (s + t + 2 + f) mod 4, where
+  f is the group offset of cycle t. ``rdq_shift`` in cycle t-2 holds that
+  offset.
+* The offset is 0 after reset. It steps by one, modulo 4, in cycle 31n + 34
+  if a request that left a slice in cycles 31n - 4 to 31n + 26 was refused
+  (n = 0, 1, 2 and so on). Cycle numbers count from release cycle 0 of the
+  pins here, where the counter t mod 4 is 0.
 * Its grant is on ``smem_gnt`` in cycle t+3 and in the slice's grant register
   in cycle t+6 (``rdq_gnt``).
 * Its data is on ``smem_rdata`` in cycle t+6 and in the slice's input register

@@ -35,6 +35,11 @@ Table 1 lists the clocks. They are asynchronous to each other.
 Two modes are timed. In ``func``, ``scan_en`` is 0. In ``shift``, both clock
 pins carry the 100 MHz shift clock and ``scan_en`` is a timed input.
 
+In ``func``, ``clk`` may also run at 100 MHz while ``apb_pclk`` runs at
+100 MHz, and ``apb_pclk`` at 40 MHz while ``clk`` runs at 1.5 GHz.
+``apb_pclk`` may stop while no APB transfer is in progress, and the ``clk``
+domain keeps working.
+
 2.1 Resets
 ----------
 
@@ -54,19 +59,29 @@ Table 2 gives each reset's minimum length and effect.
                                      buffer, clears the credit count and the ``clk``-domain
                                      counters. Queued and running descriptors are dropped with
                                      no completion. ``desc_ready`` and ``fab_valid`` are low
-                                     from the third cycle after ``rst_n`` is sampled low until
-                                     release cycle 8.
-   apb_presetn   4 apb_pclk cycles   Returns CTRL to its reset value and ends an APB transfer
-                                     in progress without a response. ``apb_pready`` is low
-                                     while the reset lasts.
+                                     from the third cycle after ``rst_n`` is sampled low
+                                     through release cycle 7. From release cycle 8
+                                     ``desc_ready`` follows the queue's room.
+   apb_presetn   4 apb_pclk cycles   Returns CTRL to its reset value. ``apb_pready``,
+                                     ``apb_pslverr`` and ``apb_prdata`` are 0 from the third
+                                     ``apb_pclk`` cycle after ``apb_presetn`` is sampled low
+                                     until the release. A transfer can still complete before
+                                     that, and one still in progress then ends without a
+                                     response. Whether a write that the reset ends takes
+                                     effect is free.
    ============  ==================  ==========================================================
 
 A reset of one domain alone leaves the other running. While the ``clk``
 domain is in reset, an APB read of a register in that domain completes with
 ``apb_pslverr`` high and ``apb_prdata`` zero, and a write to one is ignored
-with ``apb_pslverr`` high. A read whose snapshot was taken before the reset
-began completes with that snapshot. During an ``apb_presetn`` reset alone the
-``clk`` domain sees DISPATCH_EN at its reset value of 1 and keeps working.
+with ``apb_pslverr`` high. A read whose request reaches the ``clk`` domain
+from the third cycle after ``rst_n`` is sampled low through release cycle 3
+completes with ``apb_pslverr`` high and ``apb_prdata`` zero, also when it
+ends after the release. A read whose request reaches that domain by the
+cycle in which ``rst_n`` is sampled low completes with its snapshot, and one
+whose request arrives in the two cycles after that completes with either.
+During an ``apb_presetn`` reset alone the ``clk`` domain sees DISPATCH_EN at
+its reset value of 1 and keeps working.
 
 Both resets may be asserted together, in either order, from any state.
 
@@ -98,14 +113,21 @@ When the last line has left, the unit reports the descriptor's tag.
 
 Descriptors start in the order in which they are accepted. Lines of one
 descriptor leave in line order, 0 to 15. Lines of different descriptors
-interleave, and completions can come out of order. The queue holds 128
-descriptors in its RAMs beside a short write stage and one prefetched
-descriptor a slice, and dispatches in order: the head goes to an idle slice
-first, else to the lowest-numbered slice whose tile input register is free.
-With DISPATCH_EN at 0 the head waits, malformed descriptors included. The order in which two
-descriptors write the same line address is free until the first of them has
-completed: software must wait for ``desc_done`` of a descriptor before it
-queues another that writes an overlapping destination.
+interleave, and completions can come out of order.
+
+The unit holds up to 132 descriptors not yet offered to a slice: 128 in the
+queue RAMs, write stage and input register, and four prefetched. A
+descriptor leaves the queue when it is offered to a slice or, if it is
+malformed, passed to completion. The queue dispatches in order. The head
+goes to an idle slice first, and which of several idle slices takes it is
+free. If no slice is idle, it goes to the lowest-numbered slice whose tile
+input register is free. With DISPATCH_EN at 0 no descriptor leaves the
+queue, malformed ones included. A tile already in a slice's input register
+still starts, and started tiles finish.
+
+The order in which two descriptors write the same line address is free until
+the first of them has completed: software must wait for ``desc_done`` of a
+descriptor before it queues another that writes an overlapping destination.
 
 4 Descriptor format
 ===================
@@ -131,7 +153,8 @@ Table 3 gives the fields of ``desc_data``.
 Output line L (0 to 15) goes to ``fab_addr`` = (DST_LINE + L * DST_PITCH)
 mod 2^41. A descriptor with any reserved bit set is malformed. It reads and
 writes nothing, completes with ``desc_done_error`` high, and counts in
-MALFORMED_COUNT.
+MALFORMED_COUNT. A malformed descriptor completes once every descriptor
+accepted before it has left the queue.
 
 5 Conversion
 ============
@@ -182,10 +205,31 @@ reads in rotation j (0 to 15).
 
 A word that is not granted is read again in a repair rotation that repeats
 the row quads of the rotation it belongs to and requests only the missing
-words. A refusal is known six cycles after its request. One repair rotation
-is made for each rotation that had refusals, at the first rotation boundary
-after its last refusal is known, ahead of further new rotations. The original
-rotation's staging writes leave the refused bytes untouched (byte masks).
+words. A refusal is known six cycles after its request, so a rotation is
+checked in the second slot after its own. A rotation with missing words gets
+one repair rotation, in the third slot after its own, ahead of new
+rotations. The slice counts its slots modulo 37 from reset, pausing while it
+is idle. In the slot with count 36 a due repair is held: that slot stays
+empty, and the repairs due in it and in the next two slots come one slot
+later each. Repairs are made one a slot, in the order of the rotations they
+repair, so two never meet at one boundary. The original rotation's staging
+writes leave the refused bytes untouched (byte masks).
+
+In its repair rotation a missing word is requested in the first cycle in
+which the slice owns the word's bank group. Where the group offset of the
+interface document (sections 3 and 7.1) does not change in between, that
+cycle comes exactly 12 cycles after the refused request, or 16 cycles after
+it across a held slot. Each step of the offset in between moves the request
+one cycle earlier in the rotation, or from its first cycle to its last. A
+word whose group the slice does not own in any cycle of the repair rotation,
+because the offset stepped during it, is missing again and is repaired in
+the same way.
+
+Refusals therefore cost throughput only, for any refusal pattern that
+repeats with a period of 2 to 30 cycles and grants every bank in at least
+one cycle of each period. A pattern with a period of 31 or 37 cycles, or a
+multiple of one, that grants a bank in only a few cycles of each period can
+refuse every retry of a word, because the retry schedule itself repeats.
 
 5.3 Staging map
 ---------------
@@ -293,16 +337,16 @@ granted word is on ``smem_rdata``. With credits always available, every grant
 given and a descriptor always waiting, the unit sends one line every cycle,
 128 B per cycle, once running.
 
-Table 7 counts the cycles from the grant of a tile's last read to the first
-line. The read register beside the banks is one wire pipeline stage of the
-top, and two cycles stay in reserve.
+Table 7 counts the cycles from the cycle in which a tile's last granted word
+is on ``smem_rdata`` to the first line on ``fab_valid``. The read register
+beside the banks is one wire pipeline stage of the top, and five cycles stay
+in reserve.
 
 .. table:: Table 7. Latency
 
    ======================================================  ======
    Step                                                    Cycles
    ======================================================  ======
-   return data after the grant                             3
    west input register, router register                    2
    slice input register, syndrome, correction, deskew      3
    permutation and two staging write cycles                3
@@ -310,7 +354,7 @@ top, and two cycles stay in reserve.
    combiner input register and the line's other sectors    4
    wait for the slice's line slot, worst case              3
    line write, buffer write and read, two read registers   5
-   Total (limit 28)                                        26
+   Total (limit 28)                                        23
    ======================================================  ======
 
 8 Registers
@@ -319,7 +363,8 @@ top, and two cycles stay in reserve.
 The APB registers are 32 bits wide at word addresses, and ``apb_paddr[1:0]``
 is ignored. Registers marked ``clk`` are read as a snapshot of the ``clk``
 domain, taken under a request and acknowledge handshake, and written through
-it. Counters saturate at 0xFFFFFFFF. Table 8 gives the map.
+it. Counters saturate at 0xFFFFFFFF, and bits outside the listed fields read
+0. Table 8 gives the map.
 
 .. table:: Table 8. Register map
 
@@ -327,7 +372,8 @@ it. Counters saturate at 0xFFFFFFFF. Table 8 gives the map.
    Offset   Name                 Access  Domain    Reset       Fields
    =======  ===================  ======  ========  ==========  ==================================
    0x000    ID                   RO      apb_pclk  0x54535501  identification
-   0x004    CTRL                 RW      apb_pclk  0x00000001  [0] DISPATCH_EN: tiles may start
+   0x004    CTRL                 RW      apb_pclk  0x00000001  [0] DISPATCH_EN: descriptors may
+                                                               leave the queue
    0x008    STATUS               RO      clk       0           [7:0] queued descriptors,
                                                                [11:8] slice s busy,
                                                                [22:16] lines in the buffer
@@ -341,16 +387,17 @@ it. Counters saturate at 0xFFFFFFFF. Table 8 gives the map.
 The snapshot is taken when the request reaches the ``clk`` domain, two to
 three ``apb_pclk`` cycles before ``apb_pready``, so a counter read during
 traffic can be older than the transfer's end by up to about 45 ``clk``
-cycles. STATUS[7:0] counts descriptors accepted and not yet offered to a
-slice. CREDITS counts credits received and not yet spent; a credit is spent
-when its line is read from the buffer, two cycles before ``fab_valid``.
-DONE_COUNT counts every ``desc_done``, malformed descriptors included.
+cycles. STATUS[7:0] counts descriptors accepted that have not yet left the
+queue, prefetched ones included. CREDITS counts credits received and not
+yet spent; a credit is spent when its line is read from the buffer, two
+cycles before ``fab_valid``. DONE_COUNT counts every ``desc_done``,
+malformed descriptors included.
 
-WC: any write clears the counter; a clear wins over an event in the same
-cycle. A write to a read-only register, or an access to an offset not listed,
-completes with ``apb_pslverr`` high, ``apb_prdata`` zero and no effect. CTRL
-bits other than bit 0 read 0. With DISPATCH_EN at 0, queued descriptors wait
-and tiles already started finish.
+A write to a WC register clears it, whatever its data, and completes without
+``apb_pslverr``. A clear wins over an event in the same cycle. A write to ID,
+STATUS, CREDITS, DONE_COUNT or MALFORMED_COUNT, or an access to an offset not
+listed, completes with ``apb_pslverr`` high, ``apb_prdata`` zero and no
+effect.
 
 9 Size
 ======

@@ -74,9 +74,11 @@ The fabric returns its initial credits from release cycle 8, the first of
 them in exactly that cycle, and then one credit for each line received. It
 can withhold credits at random, stop them for a chosen time, or give a fixed
 number. In some runs it pulses ``fab_credit`` at random during reset and in
-release cycles 0 to 7, and those pulses must be ignored. The model keeps the
-unit's count by the interface rule (a pulse in cycle t is usable from t+4)
-and fails on any ``fab_valid`` without a usable credit.
+release cycles 0 to 7, and those pulses must be ignored. The model counts
+each pulse as a credit usable from the fourth cycle after it, one cycle
+ahead of the interface document's t+5, and fails on any ``fab_valid``
+without a usable credit. It therefore does not fail on a line that leaves in
+cycle t+4, or later than t+5.
 
 3 Checks
 ========
@@ -216,23 +218,24 @@ The back-pressure run measured the same worst latency of 20 cycles on 64
 tiles accepted 500 cycles after a credit gap. The latency was 19 cycles
 before the line buffer's read data gained a register beside each bank pair.
 The window times moved by a few nanoseconds because the fabric model now
-makes a credit usable one cycle later, as the interface states.
+makes a credit usable one cycle later.
 
 6 Results
 =========
 
 All eleven runs pass on the RTL with seeds 1 to 7 in the two-state
-simulator, and the four-state simulator runs them too. The runs also measure
-two behaviours that the specification allows but does not fix:
+simulator, and the four-state simulator runs them too. The back-pressure run
+prints the cycle in which a credit returned in cycle t carries a waiting
+line, t+5, as the interface document gives. It does not fail on another
+value.
 
-* A credit returned in cycle t carries a waiting line in cycle t+5, one cycle
-  after the earliest use that the interface allows (back-pressure run).
-* With refused grants, a slice that is still repairing its tile holds the
-  descriptor fetched ahead for it, and a later descriptor can start reading
-  first on a free slice. Up to three earlier descriptors were overtaken in
-  the grants, mixed and reset runs. The testbench reports the count and does
-  not fail on it, because the specification does not say whether a start is
-  the first read or the departure from the queue.
+The runs also measure one behaviour that the specification allows but does
+not fix. With refused grants, a slice that is still repairing its tile holds
+the descriptor fetched ahead for it, and a later descriptor can start
+reading first on a free slice. Up to three earlier descriptors were
+overtaken in the grants, mixed and reset runs. The testbench reports the
+count and does not fail on it, because the specification does not say
+whether a start is the first read or the departure from the queue.
 
 The mutant check of the sign-off command passes its bars at both levels. At
 the top 30 of 30 mutants of the whole draw and 19 of 20 in control logic are
@@ -347,36 +350,26 @@ are not excluded. The configurations hold no ``[[coverage.exclude]]`` entry.
 
 The testbench takes these readings where the specification leaves room:
 
-* ``desc_ready`` is low in release cycles 0 to 7 and high from release
-  cycle 8 when the queue has room. A descriptor offered through reset is
-  taken in release cycle 8.
 * Every output with a reset value holds it from the third cycle of ``rst_n``
   low to release cycle 7, as ``desc_ready`` and ``fab_valid`` do.
 * A descriptor dropped by ``rst_n`` may still write lines or complete in the
   first three cycles of the reset, and never after.
-* ``desc_done`` may come in the cycle of the 16th line or up to 8 cycles
-  later.
-* DONE_COUNT counts malformed descriptors too, once for each ``desc_done``.
-* With DISPATCH_EN clear, the STATUS count of queued descriptors includes
-  those fetched ahead for the slices.
-* Bits of STATUS and CREDITS outside their fields read 0.
 * The 12-cycle bound on snapshot reads also holds while ``rst_n`` is low.
 * Once a pause is raised, a slice that is not refilling the staging half it
   reads delivers at most three more lines, the lines in flight that the pause
   threshold counts.
 * A repair rotation asks only for missing words, so no word of a tile that one
   descriptor reads is granted twice.
-* ``apb_pclk`` may run slower than 100 MHz and ``clk`` slower than 1.5 GHz,
-  for example at the 100 MHz of the shift clock, and the ports keep their
-  function. The reset_core run uses ``apb_pclk`` at 40 MHz and the apb run
-  ``clk`` at 100 MHz. The 12-cycle bound is checked only at the full rates.
 
 9 Not covered
 =============
 
 The counters are not run to saturation, and a clear and a counted word are
 not placed in the same cycle on purpose. The runs use ``LANES`` = 32 only and
-keep ``scan_en`` at 0. Scan shift is left to its own simulation.
+keep ``scan_en`` at 0. Scan shift is left to its own simulation. No run stops
+``apb_pclk``. A read that overlaps ``rst_n`` passes with an error, with the
+count from before the reset or with zero, so the testbench does not check
+the cycles in which the specification (section 2.1) requires the error.
 
 10 Exceptions inside one clock
 ==============================
