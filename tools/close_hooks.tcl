@@ -10,4 +10,14 @@ proc hook_close_timing {} {
   set extract [list -ext_model_file $::platform_dir/rcx_patterns.rules -exact]
   repair_routed_timing -setup_margin $::close_setup_margin -hold_margin $::hold_margin \
     -extract_args $extract -skip_design -all_gains
+
+  # Hold in shift mode, which the closure stage's leaf moves change after
+  # the route stage's repair: a scan hop into a moved smem_addr register
+  # missed by 26.5 ps at sign-off (run top-r32, first trial).
+  unset_case_analysis [get_ports scan_en]
+  set ::SIGNOFF_MODE shift
+  read_sdc $::env(SDC)
+  repair_routed_timing -hold_margin $::hold_margin -extract_args $extract -skip_design
+  set ::SIGNOFF_MODE func
+  read_sdc $::env(SDC)
 }
