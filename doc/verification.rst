@@ -23,7 +23,9 @@ netlists see no race. It uses no DPI, no file output and no reference into
 ``dut``. A run ends with ``BENCH PASS`` as its last line, or prints
 ``BENCH FAIL`` with the values compared. Every run has a watchdog of 200 us
 of simulated time, and a progress watchdog fails a run in which descriptors
-wait for 6,000 cycles with nothing moving.
+wait for 6,000 cycles with nothing moving. The refusal run also limits each
+of its 30 batches to 2,000 cycles (section 4.1), so it ends well within the
+watchdog even when every batch stalls.
 
 Table 1 lists the files.
 
@@ -50,6 +52,12 @@ three. The model can refuse requests at random or refuse every request of
 one bank for a stretch of cycles. It can also give grants without a request,
 and the junk data behind such a grant carries a double error. Banks that
 return no data carry random words.
+
+For the refusal run the model also has fixed refusal patterns. A pattern
+names a set of banks, a period and a phase. It refuses those banks in every
+cycle whose number, counted from the first request after the pattern is
+set, equals the phase modulo the period. A pattern therefore meets the unit
+at the same point whenever a batch starts from reset with the same phase.
 
 Errors are stored in the image, so a word read twice returns the same value.
 The model can flip one data bit, one check bit or two bits of chosen words.
@@ -79,6 +87,16 @@ each pulse as a credit usable from the fourth cycle after it, one cycle
 ahead of the interface document's t+5, and fails on any ``fab_valid``
 without a usable credit. It therefore does not fail on a line that leaves in
 cycle t+4, or later than t+5.
+
+A run can delay the first initial credit by a set number of cycles
+(``initial_delay``). The reset_snapshot run delays it by two and gives 200
+initial credits, so that a credit arrives in every cycle from release cycle
+10 and the count rises by one a cycle through its reads.
+
+The model ignores a pulse in the cycle in which ``rst_n`` falls, as the
+interface document (section 4) requires, but records it. The unit sees the
+reset only through its synchronizer, and a snapshot taken before the reset
+reaches the count can still hold that pulse (section 4.2).
 
 3 Checks
 ========
@@ -180,12 +198,68 @@ in the queue run. Table 3 lists the runs.
                    malformed descriptors among well-formed ones
    mixed           random credits, grants, gaps, queue depth, errors and
                    malformed descriptors, with DISPATCH_EN toggled
+   refusal         30 fixed refusal patterns, each from ``rst_n`` with 24
+                   descriptors, with every bank refused in one cycle of 3
+                   (three phases) or one bank refused in one cycle of 2, 3,
+                   4, 6 or 12 (banks 8, 30, 23, 7 and 10, every phase), all 24
+                   descriptors complete within 2,000 cycles of the first
+                   request with their lines checked, then 8 descriptors with
+                   every grant given and exact registers
+   reset_snapshot  ``apb_pclk`` locked to 15 ``clk`` periods, credits in every
+                   cycle from release cycle 10, a reference CREDITS read,
+                   then ``rst_n`` for 20 cycles at each offset from the read's
+                   setup edge to its ``apb_pready``, the snapshot required
+                   from the offset where the count was seen to hold it,
+                   earlier reads bounded by the credits counted before the
+                   reset, then 4 descriptors and exact registers
    ==============  ==============================================================
 
 ``make bench`` builds the testbench once under ``build/bench`` and runs all
-eleven runs, and fails if any run's last line is not ``BENCH PASS``.
+thirteen runs, and fails if any run's last line is not ``BENCH PASS``.
 ``make bench-run TEST=NAME`` runs one. ``make bench-4state`` runs the same
-runs in the four-state simulator.
+runs in the four-state simulator. The sign-off command takes at most twelve
+bench entries, so its configuration runs refusal and reset_snapshot one
+after the other in one simulation (``+test=refusal,reset_snapshot``) and
+each of the other eleven runs alone.
+
+4.1 Refusal run
+---------------
+
+Each batch starts from ``rst_n``, so that a pattern meets the read
+scheduler's rotation at the same point whenever its phase is the same. The
+patterns' periods lie in the range of 2 to 30 cycles that the specification
+(section 5.2) says costs throughput only. The specification gives no time
+for a batch, so the limit of 2,000 cycles is the testbench's own. It is the
+slowest batch measured on the RTL, 1,469 cycles (section 5), with about a
+third added. A batch over the limit is reported as a miss, and the run goes
+on with the next pattern.
+
+4.2 Snapshot sweep
+------------------
+
+In the reset_snapshot run ``apb_pclk`` is locked to ``clk``. It runs at
+exactly 15 ``clk`` periods and rises a quarter of a ``clk`` period after a
+``clk`` edge, so every trial meets the same phase of both clocks. Each trial
+resets both domains and releases ``rst_n`` at a fixed phase of
+``apb_pclk``. A CREDITS read then starts its setup phase at the third rising
+edge of ``apb_pclk`` after the release (edge E). A reference read without a
+further reset shows when its snapshot was taken, because the count rises by
+one a cycle. It returns 80, a count that the unit held by E+49, and ends at
+E+97.
+
+The sweep asserts ``rst_n`` at every offset from E to E+97. From one cycle
+after that (E+50) the read must return the reference snapshot without
+``apb_pslverr``. An earlier read may end with an error, which must read
+zero, or with a snapshot. Such a snapshot must not exceed what the unit can
+have counted before its reset. A request that reaches the ``clk`` domain up
+to two cycles after ``rst_n`` is sampled low may still take its snapshot
+(specification, section 2.1). The count is at least two registers behind
+``fab_credit``, because every input is registered before it reaches logic
+(interface document, section 1). Such a snapshot can therefore hold the
+pulse of the cycle in which ``rst_n`` was sampled low, and no later one. The
+bound is the fabric model's largest count over the transfer plus that pulse.
+The reset at E+45 returns 80, exactly the bound. With the bound made one
+smaller, the run fails at that offset (section 6).
 
 5 Figures
 =========
@@ -218,13 +292,83 @@ The back-pressure run measured the same worst latency of 20 cycles on 64
 tiles accepted 500 cycles after a credit gap. The latency was 19 cycles
 before the line buffer's read data gained a register beside each bank pair.
 The window times moved by a few nanoseconds because the fabric model now
-makes a credit usable one cycle later.
+makes a credit usable one cycle later. The bench run on commit b54a1f6
+(seed 1) printed the same six values.
+
+The refusal run prints, for each batch, the cycles from the first request to
+the last completion of its 24 descriptors. Table 5 gives the slowest and
+fastest phase of each pattern from the bench run on commit b54a1f6 (seed 1,
+RTL, two-state simulation). The slowest batch, 1,469 cycles, is the run's
+figure ``refusal_worst_cycles``.
+
+.. table:: Table 5. Batch times of the refusal run
+
+   ===============  ===========  ======  ==============  ==============
+   Refused banks    Period       Phases  Slowest         Fastest
+   ===============  ===========  ======  ==============  ==============
+   all 32           3 cycles     3       1,469 cycles    1,466 cycles
+   bank 8           2 cycles     2       954 cycles      914 cycles
+   bank 30          3 cycles     3       788 cycles      752 cycles
+   bank 23          4 cycles     4       676 cycles      654 cycles
+   bank 7           6 cycles     6       633 cycles      623 cycles
+   bank 10          12 cycles    12      624 cycles      549 cycles
+   ===============  ===========  ======  ==============  ==============
 
 6 Results
 =========
 
-All eleven runs pass on the RTL with seeds 1 to 7 in the two-state
-simulator, and the four-state simulator runs them too. The back-pressure run
+The thirteen runs were made on the RTL of commit b54a1f6 with the testbench
+as this document describes it. Table 6 gives their results. The two-state
+runs used ``make bench`` for seed 1 and the same build with ``+seed=2`` to
+``+seed=7``. The sign-off command's combined entry
+(``+test=refusal,reset_snapshot``) was run as one simulation for each seed
+as well. The four-state runs used ``make bench-4state`` for seed 1 and the
+same file list with ``+seed=2`` to ``+seed=7``, and the combined entry was
+run in the four-state simulator with seed 1 only.
+
+.. table:: Table 6. Results on commit b54a1f6
+
+   =========================  =======================  ========================
+   Run                        Two-state, seeds 1 to 7  Four-state, seeds 1 to 7
+   =========================  =======================  ========================
+   workload                   pass                     pass
+   idle                       pass                     pass
+   reset_core                 pass                     pass
+   reset_apb                  pass                     pass
+   reset_both                 pass                     pass
+   backpressure               pass                     pass
+   grants                     pass                     pass
+   ecc                        pass                     pass
+   apb                        pass                     pass
+   queue                      pass                     pass
+   mixed                      pass                     pass
+   refusal                    pass                     pass
+   reset_snapshot             pass                     pass
+   refusal,reset_snapshot     pass                     pass, seed 1 only
+   =========================  =======================  ========================
+
+Before the bound of section 4.2 counted the pulse of the cycle in which
+``rst_n`` is sampled low, the reset_snapshot run failed at the reset 45
+cycles after E::
+
+   BENCH FAIL [cycle 10675, 7109.7 ns] CREDITS read with rst_n asserted 45
+   cycles after E returned 80, more than the unit held over the transfer
+
+The value 80 holds the credit pulse of the cycle in which ``rst_n`` was
+sampled low, which the count can hold two cycles later at the earliest. The
+request therefore reached the ``clk`` domain two cycles after ``rst_n`` was
+sampled low, where the specification allows the snapshot. The bound was
+wrong and the RTL was not.
+
+Built once with the bound made one smaller, the run failed again at exactly
+that offset and passed every other trial, so the check still rejects a value
+one above what the unit can count. The same build with a refusal limit of
+1,400 cycles failed the three batches that take longer (every bank refused
+in one cycle of 3) and passed the other 27.
+
+The seed changes no timing in the refusal and reset_snapshot runs. Seeds 1
+to 7 printed the same batch times, the same counts of granted and refused
+words and the same snapshot sweep. The back-pressure run
 prints the cycle in which a credit returned in cycle t carries a waiting
 line, t+5, as the interface document gives. It does not fail on another
 value.
@@ -233,20 +377,24 @@ The runs also measure one behaviour that the specification allows but does
 not fix. With refused grants, a slice that is still repairing its tile holds
 the descriptor fetched ahead for it, and a later descriptor can start
 reading first on a free slice. Up to three earlier descriptors were
-overtaken in the grants, mixed and reset runs. The testbench reports the
-count and does not fail on it, because the specification does not say
-whether a start is the first read or the departure from the queue.
+overtaken in the back-pressure, grants, mixed, refusal and reset runs with
+seeds 1 to 7. The testbench reports the count and does not fail on it,
+because the specification does not say whether a start is the first read or
+the departure from the queue.
 
-The mutant check of the sign-off command passes its bars at both levels. At
-the top 30 of 30 mutants of the whole draw and 19 of 20 in control logic are
-caught (run ``build/signoff/cov_final``), and in the slice 29 of 30 and 20 of
-20 (run ``build/signoff/mut_slice_2``). Table 5 lists the mutants that the earlier runs left alive, and the run that
-now catches each of them. The numbers are those of the draws in runs
+The mutant check of the sign-off command passed its bars at both levels. At
+the top 30 of 30 mutants of the whole draw and 19 of 20 in control logic
+were caught (run ``build/signoff/cov_final``), and in the slice 29 of 30 and
+20 of 20 (run ``build/signoff/mut_slice_2``). Both runs came before the
+refusal and reset_snapshot runs and before the RTL changes of commits
+56dae9f and 3b9a976, and the mutant check was not repeated since. Table 7
+lists the mutants that the earlier runs left alive, and the run that now
+catches each of them. The numbers are those of the draws in runs
 ``build/signoff/mut_1`` (top) and ``build/signoff/mut_slice_1`` (slice), and
 the results those of runs ``build/signoff/cov_final`` (top) and
 ``build/signoff/mut_slice_2`` (slice).
 
-.. table:: Table 5. Surviving mutants
+.. table:: Table 7. Surviving mutants
 
    ===========================  ==========================================  =======================
    Mutant                       Change                                      Result
@@ -312,14 +460,17 @@ survivor.
 7 Coverage
 ==========
 
-The coverage check of the sign-off command runs the eleven runs with line
-and branch coverage of the RTL, and each level needs 90% of both. Table 6
+The coverage check of the sign-off command runs every bench entry with line
+and branch coverage of the RTL, and each level needs 90% of both. Table 8
 gives the figures before and after the runs were extended as section 4
 describes. Between the two top runs the RTL gained the register on the line
 buffer's read data and the snapshot acknowledge that is held through a
 ``clk``-domain reset, and the counted code grew by 13 lines and 4 branches.
+These figures were made with the eleven runs that came before the refusal
+and reset_snapshot runs, on the RTL before commits 56dae9f and 3b9a976, and
+were not repeated for the thirteen runs.
 
-.. table:: Table 6. Coverage of the RTL
+.. table:: Table 8. Coverage of the RTL
 
    ==========  ========================  ========================  ===============================
    Level       Lines                     Branches                  Run
@@ -360,6 +511,9 @@ The testbench takes these readings where the specification leaves room:
   threshold counts.
 * A repair rotation asks only for missing words, so no word of a tile that one
   descriptor reads is granted twice.
+* A ``fab_credit`` pulse in the cycle in which ``rst_n`` is sampled low is
+  ignored for the count after the reset, but a snapshot taken in the two
+  cycles that follow may still hold it.
 
 9 Not covered
 =============
@@ -370,6 +524,27 @@ keep ``scan_en`` at 0. Scan shift is left to its own simulation. No run stops
 ``apb_pclk``. A read that overlaps ``rst_n`` passes with an error, with the
 count from before the reset or with zero, so the testbench does not check
 the cycles in which the specification (section 2.1) requires the error.
+
+The snapshot sweep has these limits:
+
+* It runs at one phase of ``apb_pclk`` against ``clk``, reads one register
+  (CREDITS) and depends on no random choice, so every seed repeats the same
+  trials.
+* Its judged range starts one cycle after the cycle by which the count was
+  seen to hold the snapshot (E+50), because the testbench does not see when
+  the request reaches the ``clk`` domain. A reset in the few cycles before
+  that, where the specification already requires the snapshot or allows
+  either answer, is only held to the bound of section 4.2. An earlier reset,
+  for which the specification requires the error, passes with an error or
+  with a value within the bound, zero included.
+
+The refusal run uses periods of 2, 3, 4, 6 and 12 cycles only, and no
+pattern with a period above 30 cycles is run. The specification's claim
+that every period of 2 to 30 cycles costs throughput only rests on the
+reference model's retry game (model test ``test_retry_periods``), not on
+the testbench. The run's limit of 2,000 cycles a batch is taken from the
+measured RTL, not from the specification. It catches a batch that stalls or
+slows by more than about a third, and a smaller slowdown passes.
 
 10 Exceptions inside one clock
 ==============================

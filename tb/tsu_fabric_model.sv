@@ -41,6 +41,7 @@ module tsu_fabric_model
   longint transfers;
   longint first_initial_cycle;
   longint reset_low_cycle;
+  bit     reset_entry_pulse;
   bit     was_low;
   logic   credit_next;
   int     held_history [1024];
@@ -56,6 +57,7 @@ module tsu_fabric_model
     transfers           = 0;
     first_initial_cycle = -1;
     reset_low_cycle     = -1;
+    reset_entry_pulse   = 1'b0;
     was_low             = 1'b0;
     credit_next         = 1'b0;
     fab_credit          = 1'b0;
@@ -87,7 +89,12 @@ module tsu_fabric_model
 
     // Reset of both ends of the link
     if (!rst_n) begin
-      if (!was_low) reset_low_cycle = cycle;
+      // The pulse of the cycle in which rst_n falls is ignored here, but the
+      // unit only sees the reset two cycles later and may still count it.
+      if (!was_low) begin
+        reset_low_cycle   = cycle;
+        reset_entry_pulse = (fab_credit === 1'b1 && release_cycle >= 7);
+      end
       was_low       = 1'b1;
       release_cycle = -1;
     end else if (was_low) begin

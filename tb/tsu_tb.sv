@@ -104,7 +104,11 @@ module tsu_tb;
   localparam int          CORE_RESET_CYCLES = 16;
   localparam int          APB_RESET_CYCLES  = 4;
   localparam int          REFUSAL_BATCH     = 24;
-  localparam int          REFUSAL_LIMIT     = 15000;
+
+  // The slowest refusal batch measured on the RTL took 1,469 cycles (every
+  // bank refused in one cycle of three), and the limit keeps a third more.
+  // The specification states no completion time under refusals.
+  localparam int          REFUSAL_LIMIT     = 2000;
 
   // ==========================================================================
   // Clocks
@@ -2206,6 +2210,7 @@ module tsu_tb;
     longint      ready_offset;
     int          first_judged;
     int          judged;
+    int          most;
 
     // Credits every cycle from release cycle 10, and no descriptor
     apb_locked               = 1'b1;
@@ -2250,9 +2255,16 @@ module tsu_tb;
             fail($sformatf("CREDITS read with rst_n asserted %0d cycles after E: 0x%08h pslverr %0b, expected the snapshot %0d with pslverr 0",
                            offset, result.rdata, result.slverr, snapshot));
           end
-        end else if (!result.slverr && result.rdata > 32'(u_fabric.held_max(setup_cycle - 16, result.end_cycle))) begin
-          fail($sformatf("CREDITS read with rst_n asserted %0d cycles after E returned %0d, more than the unit held over the transfer",
-                         offset, result.rdata));
+        end else begin
+          // A request that reaches the clk domain up to two cycles after rst_n
+          // is sampled low can still take its snapshot. The count is two
+          // registers behind fab_credit, so it may then hold the pulse of the
+          // cycle in which rst_n fell as well.
+          most = u_fabric.held_max(setup_cycle - 16, result.end_cycle) + int'(u_fabric.reset_entry_pulse);
+          if (!result.slverr && result.rdata > 32'(most)) begin
+            fail($sformatf("CREDITS read with rst_n asserted %0d cycles after E returned %0d, more than the %0d that the unit could count before its reset",
+                           offset, result.rdata, most));
+          end
         end
         wait_release();
       end
@@ -2285,11 +2297,6 @@ module tsu_tb;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     split_runs(test_name);
     watchdog_us = 200.0;
-
-    // A refusal run that hangs spends its whole bound in each of 30 batches
-    foreach (run_names[i]) begin
-      if (run_names[i] == "refusal") watchdog_us = 400.0;
-    end
     void'($value$plusargs("watchdog_us=%f", watchdog_us));
     $display("tsu_tb: test %s, seed %0d, clk period %0.4f ns", test_name, seed, period_ns);
 
