@@ -74,39 +74,49 @@ run_hook eco_routed_repair
 # at FF stays 10 ps above the repair's own margin; held cells keep their
 # masters. Only the shared-memory inputs are traded. The changed cells are legalised alone and their nets routed
 # again by the last detailed route below.
-# The window is the base's. The floor keeps 5 ps above the repair's
+# The window is the base's. The floor keeps 2 ps above the repair's
 # margin, where the base's closure stage keeps 10: on these inputs the
 # two timers' hold at FF came within 2 ps (trial 5 of run eco-r4: the
 # layout tool's worst 10.0 ps, sign-off's 8.1 ps on smem_rdata[940]),
 # and at 10 ps the trade left two inputs up to 1.5 ps short by the layout
-# tool (trial 6), pads of 88 ps whose next step read 18.3 ps of hold.
+# tool (trial 6), pads of 88 ps whose next step read 18.3 ps of hold. At
+# 5 ps the first layout of the changed RTL kept six inputs up to 8.9 ps
+# short of setup (run eco-r6, first trial), and 2 ps took them to -0.1 ps
+# on the same base.
 set pad_trim_window 15.0
-set pad_trim_hold_floor [expr {$hold_margin + 5.0}]
+set pad_trim_hold_floor [expr {$hold_margin + 2.0}]
 # The fabric input keeps its pads: without them the gate-level
 # backpressure run failed (run eco-r3, section 5).
 set pad_trim_starts {smem_*}
-global_route -start_incremental
-source $::env(LEVEL_DIR)/pad_trim.tcl
-if {[llength $pad_trim_insts]} {
-  set locked {}
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] ne "PLACED"} continue
-    if {[$inst getName] in $pad_trim_insts} continue
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-  detailed_placement
-  foreach inst $locked { $inst setPlacementStatus PLACED }
-  foreach name $pad_trim_insts {
-    foreach iterm [[$block findInst $name] getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
-      set wire [$net getWire]
-      if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+# The trade runs twice: after the first pass's cells are legalised and
+# their nets routed globally, the hold at FF into some inputs reads more
+# room than the pass saw (smem_rdata[448]: 17.4 ps through its last pad,
+# 24.9 ps into its register, -7.8 ps of setup at sign-off; run eco-r6).
+foreach pad_trim_pass {1 2} {
+  global_route -start_incremental
+  source $::env(LEVEL_DIR)/pad_trim.tcl
+  file rename -force $out/pad_trim.txt $out/pad_trim_$pad_trim_pass.txt
+  if {[llength $pad_trim_insts]} {
+    set locked {}
+    foreach inst [$block getInsts] {
+      if {[$inst getPlacementStatus] ne "PLACED"} continue
+      if {[$inst getName] in $pad_trim_insts} continue
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+    detailed_placement
+    foreach inst $locked { $inst setPlacementStatus PLACED }
+    foreach name $pad_trim_insts {
+      foreach iterm [[$block findInst $name] getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        set wire [$net getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+      }
     }
   }
+  global_route -end_incremental
 }
-global_route -end_incremental
 
 # The repair's reroutes may put back cells and wires that touch the new
 # ones (run eco-r1), so the router runs once more on the whole database,
