@@ -437,8 +437,9 @@ top-r17). Table 10 gives the fences.
 The channel wires are the top's longest unbuffered routes, up to about
 200 um each. With the slices' read pins in the lower 60% of their west
 edges they reach the pins with at most 320 ps of transition, and a channel
-wire that the closure stage finds over its limit is held to M4 to M7 and
-routed again (run top-r27).
+wire that the closure stage finds over its limit is held to M4 and M5 and
+routed again (run top-r32; M4 to M7 until run top-r31, where M6 ended one
+such wire inside a slice's edge cut).
 
 12 Top pins
 ===========

@@ -105,7 +105,7 @@ if {$pad_count} {
 # Channel wires over their transition limit
 # ----------------------------------------------------------------------------
 # A channel wire keeps its driver at the mouth and may take no buffer, so
-# one over its limit is held to M4 to M7, whose resistance is about half
+# one over its limit is held to M4 and M5, whose resistance is about half
 # that of M2 and M3, and routed again.
 with_output_to_variable slews { report_check_types -max_slew -violators }
 set slice_names [lmap inst [$block getInsts] {
@@ -127,7 +127,11 @@ foreach line [split $slews \n] {
 }
 puts "close: [llength $slow_nets] channel wires over their transition limit"
 if {[llength $slow_nets] || [llength $port_nets]} {
+  # Not M6 or M7: on M4 to M7 the reroute of S3's rdd_data[103] ended its
+  # M6 wire inside the slice's edge cut, and the router left two markers
+  # against the slice (run top-r32, first trials).
   if {[llength $slow_nets]} {
+    set ::channel_layers M4-M5
     set ::channel_nets $slow_nets
     run_hook channel_routing
   }
