@@ -74,7 +74,7 @@ run_hook eco_routed_repair
 # at FF stays 10 ps above the repair's own margin; held cells keep their
 # masters. Only the shared-memory inputs are traded. The changed cells are legalised alone and their nets routed
 # again by the last detailed route below.
-# The window is the base's. The floor keeps 2 ps above the repair's
+# The floor keeps 2 ps above the repair's
 # margin, where the base's closure stage keeps 10: on these inputs the
 # two timers' hold at FF came within 2 ps (trial 5 of run eco-r4: the
 # layout tool's worst 10.0 ps, sign-off's 8.1 ps on smem_rdata[940]),
@@ -83,8 +83,13 @@ run_hook eco_routed_repair
 # 5 ps the first layout of the changed RTL kept six inputs up to 8.9 ps
 # short of setup (run eco-r6, first trial), and 2 ps took them to -0.1 ps
 # on the same base.
-set pad_trim_window 15.0
 set pad_trim_hold_floor [expr {$hold_margin + 2.0}]
+# The revision's hold repair also pads with BUFx4 (43 ps at SS on
+# smem_rdata[817], which sign-off read at -3.7 ps where the final stage
+# read +1.4 ps; run eco-r6), and those step down to BUFx2. The window
+# aims 5 ps higher than the base's for that gap between the two timers.
+set pad_trim_extra {BUFx4_ASAP7_75t_R BUFx2_ASAP7_75t_R}
+set pad_trim_window 20.0
 # The fabric input keeps its pads: without them the gate-level
 # backpressure run failed (run eco-r3, section 5).
 set pad_trim_starts {smem_*}

@@ -21,7 +21,12 @@
 set pad_trim_ladder {HB4xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R
                      HB1xp67_ASAP7_75t_R BUFx2_ASAP7_75t_R}
 
+# Where pad_trim_extra is set, it maps further pad masters to a faster
+# one; such a pad must carry the hold repair's instance name.
 proc pad_trim_faster {master} {
+  if {[info exists ::pad_trim_extra] && [dict exists $::pad_trim_extra $master]} {
+    return [dict get $::pad_trim_extra $master]
+  }
   set index [lsearch -exact $::pad_trim_ladder $master]
   if {$index < 0 || $index + 1 >= [llength $::pad_trim_ladder]} { return "" }
   return [lindex $::pad_trim_ladder [expr {$index + 1}]]
@@ -69,7 +74,11 @@ foreach path_end $pad_trim_ends {
     if {[get_property $pin direction] ne "output"} continue
     set inst [$pin instance]
     if {$inst eq "NULL" || $inst eq ""} continue
-    if {[get_property $inst ref_name] ni [lrange $pad_trim_ladder 0 end-1]} continue
+    set pad_master [get_property $inst ref_name]
+    if {$pad_master ni [lrange $pad_trim_ladder 0 end-1]} {
+      if {![info exists pad_trim_extra] || ![dict exists $pad_trim_extra $pad_master]} continue
+      if {![string match hold* [get_full_name $inst]]} continue
+    }
     # A held cell (the write-port revision holds every cell off its open
     # paths) keeps its master
     if {[[[ord::get_db_block] findInst [get_full_name $inst]] isDoNotTouch]} continue
