@@ -284,6 +284,7 @@ now settles them.
        (specification, section 3).
      - * none beyond the specification's statement
        * queue checks each descriptor's lines on their own
+
 4 Review of the group offset
 ============================
 

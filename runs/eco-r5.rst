@@ -70,9 +70,15 @@ with the figures of Table 1. All 24 steps passed
   against 2.0%, DRC, LVS, the router check, equivalence, the constraint
   audit and all 22 gate-level runs passed; 750.8 mW on the workload at
   TT.
-* Every project check passed, among them flat timing (setup +6.6 ps,
-  hold +8.6 ps at the least), the unit's clock skew and insertion, and
-  the base's IR and idle power (11.68%).
+* Every project check of the base passed, among them flat timing (setup
+  +6.6 ps, hold +8.6 ps at the least), the unit's clock skew and
+  insertion, and the base's IR and idle power (11.68%). These checks read
+  the base only, not the revision. On the revision's own final layout (a
+  build of commit 7d95352, whose base reproduced this run's figures), flat timing
+  gives -2.9 ps of setup at SS in ``func`` on 11 shared-memory inputs
+  (``smem_rdata[337]`` the worst), while its clock skew (93.1 ps at SS,
+  60.2 ps at FF), insertion (597.0 ps), scan shift through all 80 chains,
+  four-state netlist run and SLVT share (6.78%) pass.
 
 The lock check is not applicable in a clone without the shared lock
 beside it, at each level.

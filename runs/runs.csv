@@ -195,3 +195,16 @@ eco-r4,top,1d87518,final,4.1,0.0,10.1,,0,58037.9,97024
 eco-r5,top,b5b3995,global_route,-25.3,-34.6,13.6,,,58034.3,97007
 eco-r5,top,b5b3995,route,-6.7,-27.2,10.0,,0,58037.9,97024
 eco-r5,top,b5b3995,final,4.1,0.0,10.1,,0,58037.9,97024
+slice-r20,slice,56dae9f,place,47.9,0.0,-7.1,,,5814.2,23472
+slice-r20,slice,56dae9f,cts,7.7,0.0,8.1,,,5982.6,25081
+slice-r20,slice,56dae9f,global_route,-14.4,-36.3,10.1,,,6048.6,26274
+slice-r20,slice,56dae9f,final,9.4,0.0,9.5,,,6048.8,26276
+top-r32,top,64cdbde,place,31.6,0.0,-8.4,,,56407.6,72043
+top-r32,top,64cdbde,cts,-63.6,-219.6,12.3,,,57340.9,80897
+top-r32,top,64cdbde,route,0.1,0.0,10.8,,0,58319.6,95163
+top-r32,top,64cdbde,repair,-29.5,-93.5,4.0,,,58319.6,95163
+top-r32,top,64cdbde,close,6.1,0.0,10.2,,0,58375.5,95975
+top-r32,top,64cdbde,final,6.4,0.0,3.6,,0,58375.5,95975
+eco-r6,top,e8457b7,global_route,-25.9,-119.3,10.5,,,58821.8,98771
+eco-r6,top,e8457b7,route,-0.1,-0.1,3.6,,0,58824.9,98779
+eco-r6,top,e8457b7,final,1.7,0.0,3.6,,0,58824.9,98779
