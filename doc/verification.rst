@@ -387,7 +387,11 @@ the top 30 of 30 mutants of the whole draw and 19 of 20 in control logic
 were caught (run ``build/signoff/cov_final``), and in the slice 29 of 30 and
 20 of 20 (run ``build/signoff/mut_slice_2``). Both runs came before the
 refusal and reset_snapshot runs and before the RTL changes of commits
-56dae9f and 3b9a976, and the mutant check was not repeated since. Table 7
+56dae9f and 3b9a976. On the changed RTL with all thirteen runs, the top's
+check in a clean-clone CI run of commit e8457b7 caught 30 of 30 mutants of
+its draw and 19 of 20 in control logic, mutant 95 below surviving again
+(``build/signoff/ci_top_function``); the slice's mutant check is not part
+of CI and was not repeated. Table 7
 lists the mutants that the earlier runs left alive, and the run that now
 catches each of them. The numbers are those of the draws in runs
 ``build/signoff/mut_1`` (top) and ``build/signoff/mut_slice_1`` (slice), and
@@ -467,8 +471,10 @@ describes. Between the two top runs the RTL gained the register on the line
 buffer's read data and the snapshot acknowledge that is held through a
 ``clk``-domain reset, and the counted code grew by 13 lines and 4 branches.
 These figures were made with the eleven runs that came before the refusal
-and reset_snapshot runs, on the RTL before commits 56dae9f and 3b9a976, and
-were not repeated for the thirteen runs.
+and reset_snapshot runs, on the RTL before commits 56dae9f and 3b9a976. With
+the thirteen runs on the changed RTL, the clean-clone CI run of commit
+e8457b7 measured 100% of lines (1,166) and 98.99% of branches (390 of 394)
+at the top, and 100% of lines (521) and of branches (166) at the slice.
 
 .. table:: Table 8. Coverage of the RTL
 

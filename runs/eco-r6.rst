@@ -58,11 +58,26 @@ Sign-off's slack check alone (``signoff run signoff/tsu_top_eco.toml
 (``fab_data[653]``), hold +8.5 ps (FF, ``shift``) and +8.8 ps (FF,
 ``func``, ``desc_data[119]``).
 
+The project's checks of the revision, on its final layout in the work
+build (``make NO_FLOW=1 check-slvt-eco check-scan-eco check-xcheck-eco
+check-clock-eco``), passed: SLVT 7.30% against 32%, scan shift through
+all 80 chains holding all 38,458 scan flops, no control output unknown
+after reset in the four-state netlist run, and the unit's clock skew
+92.1 ps at SS and 72.9 ps at FF against 120 ps, insertion 641.6 ps at SS
+against 650 ps (run eco-r5's base: 597.0 ps; the base of run top-r32 is
+later throughout, by about 45 ps). Flat timing of the revision (``make NO_FLOW=1
+flat-timing-eco``, four sessions at 4 threads) misses: setup -0.8 ps at SS
+in ``func`` on 2 shared-memory inputs (``smem_rdata[591]`` the worst, TNS
+-1.5 ps; run eco-r5's layouts: -2.9 ps on 11), hold +6.0 ps at the least.
+The flat unit counts the inputs' budget from the register nearest the mean
+clock arrival over every register, the slices' included, a few ps later
+than the top's reference at sign-off. The miss is in signoff/pending.
+
 DISTURBED_TEXT
 
 3 Not run
 =========
 
 The revision's whole sign-off run (frozen, DRC, LVS, equivalence and the
-constraint audit among it), the project's checks on its final layout,
-its hand-off, IR and idle power were not run on this layout.
+constraint audit among it), the faults of its project checks, its
+hand-off, IR and idle power were not run on this layout.
