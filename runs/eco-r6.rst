@@ -73,11 +73,16 @@ The flat unit counts the inputs' budget from the register nearest the mean
 clock arrival over every register, the slices' included, a few ps later
 than the top's reference at sign-off. The miss is in signoff/pending.
 
-DISTURBED_TEXT
+A clean-clone CI run of commit e8457b7 built the revision at 4 threads
+with the same final DEF checksum, and passed sign-off's placement, grid,
+slack, macros and routing groups on it, its equivalence to the RTL and
+the disturbed count: of the
+base's 95,975 instances 2,804 added and 3,656 moved, 6.73% against 12%,
+none of the slices' (5,355 resized, which the count leaves out).
 
 3 Not run
 =========
 
-The revision's whole sign-off run (frozen, DRC, LVS, equivalence and the
-constraint audit among it), the faults of its project checks, its
+The revision's whole sign-off run (frozen, DRC, LVS and the constraint
+audit among it), the faults of its project checks, its
 hand-off, IR and idle power were not run on this layout.
