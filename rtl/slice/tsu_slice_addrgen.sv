@@ -102,7 +102,7 @@ module tsu_slice_addrgen
   logic        queued_half;
   logic [3:0]  queued_row_quad;
   logic [31:0] queued_mask;
-  logic [5:0]  hold_count;
+  logic [30:0] hold_sequence;
 
   // ==========================================================================
   // Next rotation
@@ -132,10 +132,12 @@ module tsu_slice_addrgen
     end
   end
 
-  // In every 37th slot a due repair waits one slot and the slot stays empty.
-  // This moves the retries of a refused word to another rotation modulo 3,
-  // which the group offset alone cannot do.
-  assign hold        = repair_valid && (hold_count == 6'd36);
+  // In slots picked by a 31-bit maximal-length sequence, one in eight on
+  // average and at least three apart, a due repair waits one slot and the
+  // slot stays empty. This varies the spacing of a refused word's retries,
+  // which the group offset alone cannot do, and the spacing repeats only
+  // after 2^31 - 1 slots.
+  assign hold        = repair_valid && (hold_sequence[2:0] == 3'b100);
   assign slot_repair = repair_valid && !hold;
   assign slot_new    = !repair_valid && current_active;
   assign slot_take   = !repair_valid && !current_active && tile_held && !pause && half_free[fill_half] && clock_on;
@@ -363,9 +365,9 @@ module tsu_slice_addrgen
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      hold_count <= '0;
+      hold_sequence <= '1;
     end else if (decide) begin
-      hold_count <= (hold_count == 6'd36) ? 6'd0 : hold_count + 6'd1;
+      hold_sequence <= {hold_sequence[29:0], hold_sequence[30] ^ hold_sequence[24]};
     end
   end
 

@@ -182,12 +182,14 @@ module tsu_read_scheduler (
   // A refused word is asked for again in a later rotation of the same slice.
   // With a fixed offset, a slice meets each group in one residue of the cycle
   // modulo 4, and a refusal pattern of that period would refuse every retry.
-  // The offset therefore advances by one after every 31-cycle window in which
-  // a request was refused. The window is prime to the slices' 37-slot repair
-  // hold and to small refusal periods. Each slice registers its copy and uses
-  // it one cycle ahead of the request, so the scheduler's copy trails by
-  // three. The window count is 0 in release cycle 0 of the pins.
-  logic [4:0]      window_q;
+  // The offset therefore advances by one at a step point after a refusal.
+  // Step points come from a 31-bit maximal-length sequence, so that the
+  // group order repeats only after 2^31 - 1 cycles or a multiple, which no
+  // short refusal period divides, and two are at least five cycles apart.
+  // Each slice registers its copy and uses it one cycle ahead of the
+  // request, so the scheduler's copy trails by three.
+  logic [30:0]     step_sequence;
+  logic            step_point;
   logic            refused;
   logic            refusal_seen;
   logic [1:0]      shift_lead;
@@ -195,20 +197,22 @@ module tsu_read_scheduler (
   logic [1:0]      shift_delay2;
   logic [3:0][1:0] slice_shift_q;
 
-  assign refused = (request_delay2 & ~grant_in) != '0;
+  assign refused    = (request_delay2 & ~grant_in) != '0;
+  assign step_point = step_sequence[4:0] == 5'b10000;
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
-      window_q     <= 5'd2;
-      refusal_seen <= 1'b0;
-      shift_lead   <= '0;
-    end else if (window_q == 5'd30) begin
-      window_q     <= '0;
-      refusal_seen <= 1'b0;
-      shift_lead   <= shift_lead + {1'b0, refusal_seen | refused};
+      step_sequence <= '1;
+      refusal_seen  <= 1'b0;
+      shift_lead    <= '0;
     end else begin
-      window_q     <= window_q + 5'd1;
-      refusal_seen <= refusal_seen | refused;
+      step_sequence <= {step_sequence[29:0], step_sequence[30] ^ step_sequence[27]};
+      if (step_point) begin
+        refusal_seen <= 1'b0;
+        shift_lead   <= shift_lead + {1'b0, refusal_seen | refused};
+      end else begin
+        refusal_seen <= refusal_seen | refused;
+      end
     end
   end
 
