@@ -132,12 +132,12 @@ module tsu_slice_addrgen
     end
   end
 
-  // In slots picked by a 31-bit maximal-length sequence, one in eight on
-  // average and at least three apart, a due repair waits one slot and the
+  // In slots picked by a 31-bit maximal-length sequence, one in 32 on
+  // average and at least five apart, a due repair waits one slot and the
   // slot stays empty. This varies the spacing of a refused word's retries,
   // which the group offset alone cannot do, and the spacing repeats only
   // after 2^31 - 1 slots.
-  assign hold        = repair_valid && (hold_sequence[2:0] == 3'b100);
+  assign hold        = repair_valid && (hold_sequence[4:0] == 5'b10000);
   assign slot_repair = repair_valid && !hold;
   assign slot_new    = !repair_valid && current_active;
   assign slot_take   = !repair_valid && !current_active && tile_held && !pause && half_free[fill_half] && clock_on;
