@@ -358,49 +358,126 @@ def test_schedule_write_latency_window():
 # ----------------------------------------------------------------------------
 # Retries under periodic refusals
 # ----------------------------------------------------------------------------
+# The new schedule is run for every period of 2 to 200 cycles and for 257,
+# 400 and 600 with all residues, and for 4,096 and 65,536 with 64 sampled
+# residues. Periods between these, and more starts or a longer horizon, are
+# left to the retry command of the model.
+RETRY_PERIODS = list(range(2, 201)) + [257, 400, 600]
+RETRY_BOUND   = 60000
+OLD_FAILURES  = [37, 62, 74, 93, 111, 124, 148, 155]
+
+
+def test_retry_sequences():
+    # 2^31 - 1 is prime, so a return to all ones after it is maximal length
+    ones = model.SEQUENCE_ONES
+    for taps in (model.STEP_TAPS, model.HOLD_TAPS):
+        assert model.lfsr_jump(ones, taps, model.SEQUENCE_LENGTH) == ones
+        state = ones
+        for _ in range(1000):
+            state = model.lfsr_step(state, taps)
+        assert model.lfsr_jump(ones, taps, 1000) == state
+
+    # Step points from release, q all ones in release cycle 2
+    schedule = model.RetrySchedule(64, 64, 20000)
+    state = ones
+    points = []
+    for cycle in range(2, 64 + 4 * 20000):
+        if cycle >= 60 and state & 0x1F == 0x10:
+            points.append(cycle - 64 + 4)
+        state = model.lfsr_step(state, model.STEP_TAPS)
+    assert schedule.steps[:len(points)] == points
+
+    # Spacing and density of step points and hold slots
+    gaps = [b - a for a, b in zip(schedule.steps, schedule.steps[1:])]
+    assert min(gaps) >= 5
+    assert 2300 < len(schedule.steps) < 2700
+    holds = sorted(schedule.holds)
+    assert min(b - a for a, b in zip(holds, holds[1:])) >= 3
+    assert 2300 < len(holds) < 2700
+
+
 def test_retry_walk():
-    # 12 cycles apart, 16 across a held slot
-    ways = model.retry_walk(5, 1, False, False, window=0, own=True)
-    assert [way[0][:3] for way in ways] == [(1, 13, 25)]
-    ways = model.retry_walk(37, 1, False, False, window=0)
-    assert [(way[0][0], way[1]) for way in ways] == [(5, 1)]
+    # 12 cycles apart, 16 across a held slot, 20 behind a held repair
+    schedule = model.RetrySchedule(64, 64, 4000, steps=False)
+    requests = model.retry_walk(schedule, 1)
+    assert requests[:3] == [1, 13, 25]
+    gaps = {b - a for a, b in zip(requests, requests[1:])}
+    assert gaps == {12, 16}
+    for a, b in zip(requests, requests[1:]):
+        assert (b - a == 16) == ((a // 4 + 3) in schedule.holds)
+    requests = model.retry_walk(schedule, 1, repairs=True)
+    assert {b - a for a, b in zip(requests, requests[1:])} == {12, 16, 20}
 
-    # Free delay in the slot after a held one
-    ways = model.retry_walk(38, 1, False, False, window=0)
-    assert sorted((way[0][0], way[1]) for way in ways) == [(1, 0), (5, 1)]
+    # A step moves the request one cycle earlier, or from the first cycle
+    # to the last, and a step inside a repair rotation can skip the group
+    schedule = model.RetrySchedule(64, 64, 4000, holds=False)
+    requests = model.retry_walk(schedule, 1)
+    assert None in requests
+    gaps = {b - a for a, b in zip(requests, requests[1:])
+            if a is not None and b is not None}
+    assert {11, 12, 15} <= gaps <= {10, 11, 12, 14, 15}
 
-    # A step in the word's beat skips it, and is free without a refusal
-    ways = model.retry_walk(7, 3, False, False, own=True)
-    assert sorted(way[0][0] for way in ways) == [3, 14]
-    ways = model.retry_walk(7, 3, True, False, own=True)
-    assert [way[0][0] for way in ways] == [14]
 
-
+# Both fail at present. From period 11 on every period tried is still refused
+# at the horizon from some start, because the adversary can put the word's
+# repair behind an earlier repair that a hold delayed, or not, and holds now
+# come about one slot in eight.
 def test_retry_periods():
-    for period in range(2, 31):
-        failures, longest = model.retry_failures(period)
-        assert failures == [], (period, failures[:1])
-        assert longest <= 4700, (period, longest)
+    summary, _ = model.retry_failures(RETRY_PERIODS, model.retry_starts(4),
+                                      model.RETRY_HORIZON)
+    failing = [period for period in RETRY_PERIODS if summary[period][1]]
+    assert failing == [], "%d periods refused at the horizon: %s" % (
+        len(failing), failing[:40])
+    assert max(summary[period][0] for period in RETRY_PERIODS) <= RETRY_BOUND
+
+
+def test_retry_large_periods():
+    generator = random.Random(1)
+    periods = [4096, 65536]
+    residues = {period: sorted(generator.sample(range(period), 64))
+                for period in periods}
+    summary, _ = model.retry_failures(periods, model.retry_starts(2),
+                                      1 << 18, residues=residues)
+    failing = [(period, summary[period][1][0][1][:4]) for period in periods
+               if summary[period][1]]
+    assert failing == [], failing
+
+
+def test_retry_old_schedule():
+    summary, _ = model.retry_failures(list(range(2, 31)),
+                                      model.retry_starts(16), 5000, old=True)
+    assert all(not summary[period][1] for period in range(2, 31))
+    assert max(summary[period][0] for period in range(2, 31)) <= 5000
+    summary, _ = model.retry_failures(list(range(32, 161)),
+                                      model.retry_starts(4), 30000, old=True)
+    assert [period for period in range(32, 161)
+            if summary[period][1]] == OLD_FAILURES
 
 
 def test_retry_period_of_the_window():
-    failures, _ = model.retry_failures(model.OFFSET_WINDOW)
-    assert failures
+    summary, _ = model.retry_failures([model.OFFSET_WINDOW],
+                                      model.retry_starts(4), 10000, old=True)
+    failures = summary[model.OFFSET_WINDOW][1]
+    assert len(failures) == 4 and all(repeated for _, _, repeated in failures)
 
 
 def test_retry_period_of_the_hold():
-    failures, _ = model.retry_failures(model.REPAIR_HOLD)
-    assert failures
+    summary, _ = model.retry_failures([model.REPAIR_HOLD],
+                                      model.retry_starts(4), 10000, old=True)
+    failures = summary[model.REPAIR_HOLD][1]
+    assert len(failures) == 4 and all(repeated for _, _, repeated in failures)
 
 
 def test_retry_without_hold():
-    failures, _ = model.retry_failures(6, hold=0)
-    assert failures
+    schedule = model.RetrySchedule(64, 64, 5000, holds=False)
+    results, _ = model._retry_game([3, 12], schedule)
+    assert not results[3][1] and results[12][1]
 
 
 def test_retry_without_offset_step():
-    failures, _ = model.retry_failures(4, window=0)
-    assert failures
+    schedule = model.RetrySchedule(64, 64, 5000, steps=False)
+    results, _ = model._retry_game([3, 4], schedule)
+    assert not results[3][1] and results[4][1]
 
 
 # ----------------------------------------------------------------------------

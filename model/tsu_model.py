@@ -3,6 +3,7 @@
 # tsu_model.py : reference model, staging maps and slice schedule
 # ============================================================================
 import argparse
+import bisect
 import functools
 import math
 import random
@@ -941,190 +942,439 @@ def command_check(arguments):
 # Retries under periodic refusals
 # ----------------------------------------------------------------------------
 # One word whose bank is granted only in cycles of one residue modulo a
-# period, followed from its own rotation through its repairs. Cycles count
-# from the first cycle of slot 0, the offset steps in cycles that are
-# multiples of the window, and the slots with hold count 36 are the multiples
-# of the hold. Starting the word in every slot covers every phase of both.
-# meet is the beat in which the slice meets the word's group, and each step
-# moves it one beat earlier.
+# period, followed from its own rotation in slot 0 through its repairs.
+# Cycles count from the first cycle of slot 0, which is cycle_position cycles
+# after release in the top's count, and h has made slot_position shifts in
+# slot 0. meet is the beat in which the slice meets the word's group, and
+# each offset step moves it one beat earlier.
 #
-# Other words and slices are refused as an adversary chooses. A hold then
-# delays a repair due one or two slots after a held slot or not, and a window
-# without a refusal of this word steps the offset or not. The word fails if
-# some choices keep its requests off the residue for ever.
-OFFSET_WINDOW = 31
-REPAIR_HOLD = 37
-STEP_DELAY = 8
+# Other words and slices are refused as an adversary chooses. A step point
+# whose window holds no refusal of this word steps the offset or not, and a
+# rotation of another word leaves a repair or not, so the word's repair can
+# queue behind earlier repairs that a hold delayed. The step points and the
+# hold slots are fixed by q and h, whose periods are too long to close the
+# game, so each start is followed to a horizon with the branches merged.
+STEP_TAPS       = (30, 27)
+STEP_PATTERN    = (0x1F, 0x10)
+STEP_RELEASE    = 2
+HOLD_TAPS       = (30, 24)
+HOLD_PATTERN    = (0x07, 0x04)
+SEQUENCE_ONES   = (1 << 31) - 1
+SEQUENCE_LENGTH = (1 << 31) - 1
+STEP_DELAY      = 8
 REPAIR_DISTANCE = 3
-HOLD_REACH = 3
+OFFSET_WINDOW   = 31
+REPAIR_HOLD     = 37
+RETRY_STARTS    = 4
+RETRY_HORIZON   = 20000
 
 
-def _retry_cycles(branches, begin, end, window, rotation):
-    """Branches (meet, seen, later, request) after cycles begin to end - 1.
-    seen and later mark a refusal of the word in the window that decides the
-    next step, and in the one after."""
-    for cycle in range(begin, end):
-        if window and cycle % window == 0:
-            stepped = set()
-            for meet, seen, later, request in branches:
-                stepped.add(((meet - 1) % 4, later, False, request))
-                if not seen:
-                    stepped.add((meet, later, False, request))
-            branches = stepped
-        if rotation:
-            asked = set()
-            for meet, seen, later, request in branches:
-                if request is None and meet == cycle - begin:
-                    request = cycle
-                    # Requests in the last cycles before a step count for
-                    # the next window
-                    if window and cycle + STEP_DELAY > (cycle // window + 1) * window:
-                        later = True
-                    else:
-                        seen = True
-                asked.add((meet, seen, later, request))
-            branches = asked
-    return branches
+def lfsr_step(state, taps):
+    feedback = ((state >> taps[0]) ^ (state >> taps[1])) & 1
+    return ((state << 1) & SEQUENCE_ONES) | feedback
 
 
-@functools.lru_cache(maxsize=None)
-def retry_walk(slot, meet, seen, later, window=OFFSET_WINDOW, hold=REPAIR_HOLD,
-               own=False):
-    """Every way from a repair due in slot, or from the word's own rotation
-    there, to the next repair due in a held slot or the two after it: the
-    request cycles counted from the slot's first cycle, the delay chosen in
-    the slot, the slots passed and the state at the end."""
-    ways = set()
-    pending = [(slot, 4 * slot, (meet, seen, later), (), None)]
-    while pending:
-        due, cycle, state, requests, chosen = pending.pop()
-        if own and due == slot:
-            delays = (0,)
-        elif hold and due % hold == 0:
-            delays = (1,)
-        elif hold and due % hold < HOLD_REACH:
-            delays = (0, 1)
+def _lfsr_apply(images, state):
+    value = 0
+    bit = 0
+    while state:
+        if state & 1:
+            value ^= images[bit]
+        state >>= 1
+        bit += 1
+    return value
+
+
+def lfsr_jump(state, taps, count):
+    """State after count shifts, by squaring the one-shift map"""
+    images = [lfsr_step(1 << bit, taps) for bit in range(31)]
+    count %= SEQUENCE_LENGTH
+    while count:
+        if count & 1:
+            state = _lfsr_apply(images, state)
+        images = [_lfsr_apply(images, image) for image in images]
+        count >>= 1
+    return state
+
+
+class RetrySchedule:
+    """Step cycles and hold slots of one start, to a horizon in slots. The
+    old schedule steps after fixed 31-cycle windows and holds in every 37th
+    slot."""
+
+    def __init__(self, cycle_position, slot_position, slots, old=False,
+                 steps=True, holds=True):
+        self.cycle_position = cycle_position
+        self.slot_position = slot_position
+        self.slots = slots
+        self.old = old
+        cycles = 4 * slots + 4 * STEP_DELAY
+
+        # Step cycles p + 4 of the step points p from cycle -4 on
+        self.steps = []
+        if old:
+            for point in range(-4, cycles):
+                if (cycle_position + point) % OFFSET_WINDOW == OFFSET_WINDOW - 1:
+                    self.steps.append(point + 4)
         else:
-            delays = (0,)
-        for delay in delays:
-            begin = 4 * (due + delay)
-            branches = _retry_cycles({state + (None,)}, cycle, begin, window, False)
-            branches = _retry_cycles(branches, begin, begin + 4, window, True)
-            following = due + delay + REPAIR_DISTANCE
-            for meet, seen, later, request in branches:
-                asked = requests
+            state = lfsr_jump(SEQUENCE_ONES, STEP_TAPS,
+                              cycle_position - 4 - STEP_RELEASE)
+            for point in range(-4, cycles):
+                if state & STEP_PATTERN[0] == STEP_PATTERN[1]:
+                    self.steps.append(point + 4)
+                state = lfsr_step(state, STEP_TAPS)
+
+        if not steps:
+            self.steps = []
+
+        # Slots held when a repair is due, from h in the slot before
+        self.holds = set()
+        if old:
+            for slot in range(slots):
+                if (slot_position + slot) % REPAIR_HOLD == REPAIR_HOLD - 1:
+                    self.holds.add(slot)
+        else:
+            state = lfsr_jump(SEQUENCE_ONES, HOLD_TAPS, slot_position - 1)
+            for slot in range(slots):
+                if state & HOLD_PATTERN[0] == HOLD_PATTERN[1]:
+                    self.holds.add(slot)
+                state = lfsr_step(state, HOLD_TAPS)
+        if not holds:
+            self.holds = set()
+
+        # Per slot: held, beats with a step, and for a request in each beat
+        # the step it forces, counted from the slot's first cycle
+        self.features = []
+        index = 0
+        forcing = 0
+        for slot in range(slots):
+            base = 4 * slot
+            while index < len(self.steps) and self.steps[index] < base:
+                index += 1
+            beats = []
+            while (index + len(beats) < len(self.steps)
+                   and self.steps[index + len(beats)] < base + 4):
+                beats.append(self.steps[index + len(beats)] - base)
+            forced = []
+            for beat in range(4):
+                while (forcing < len(self.steps)
+                       and self.steps[forcing] < base + beat + STEP_DELAY):
+                    forcing += 1
+                if forcing < len(self.steps):
+                    forced.append(self.steps[forcing] - base)
+                else:
+                    forced.append(None)
+            self.features.append((slot in self.holds, tuple(beats),
+                                  tuple(forced)))
+
+    def repeat(self, period):
+        """Slots after which the old schedule and the period both repeat"""
+        if not self.old:
+            return None
+        return math.lcm(4, OFFSET_WINDOW, 4 * REPAIR_HOLD, period) // 4
+
+
+# A state is (meet, forced, ahead, behind, due, eligible) at the start of a
+# slot. forced lists the steps that refusals of this word force, counted
+# from the slot's first cycle. ahead and behind count the due repairs queued
+# ahead of the word's own and, once that has joined the queue, behind it.
+# due is the slots until the word's repair is due, -1 once it is queued, and
+# None in slot 0. Bits 0 to 2 of eligible mark slots 3, 2 and 1 back that
+# held a rotation of other words, which may leave a repair.
+@functools.lru_cache(maxsize=1 << 20)
+def _retry_slot(state, features):
+    """Children over one slot: (choices, state, whether the slot holds the
+    word's rotation, beat of its request or None). Choices are r or k (a
+    repair left or not) and s or n (a free step point steps or not), and h
+    marks a held slot."""
+    meet, forced, ahead, behind, due, eligible = state
+    held, step_beats, forcing = features
+
+    # Arrival of the repair of the rotation three slots back
+    if due is None:
+        options = [("", 0, 0, -1)]
+    elif due == 0:
+        options = [("", ahead, behind, -1)]
+    elif eligible & 1:
+        options = [("k", ahead, behind, due)]
+        if due > 0:
+            options.append(("r", ahead + 1, behind, due))
+        else:
+            options.append(("r", ahead, behind + 1, due))
+    else:
+        options = [("", ahead, behind, due)]
+
+    # Use of the slot
+    fills = []
+    for label, ahead, behind, due_now in options:
+        waiting = ahead or due_now < 0
+        if waiting and held and due is not None:
+            fills.append((label + "h", False, ahead, behind, due_now, 0))
+        elif ahead:
+            fills.append((label, False, ahead - 1, behind, due_now, 1))
+        elif waiting:
+            fills.append((label, True, behind, 0, REPAIR_DISTANCE, 0))
+        else:
+            fills.append((label, False, 0, 0, due_now, 1))
+
+    children = []
+    for label, own, ahead, behind, due_next, rotation in fills:
+        # Beats, offset steps before the request of their cycle
+        partials = [(label, meet, forced, None)]
+        for beat in range(4):
+            if beat in step_beats:
+                stepped = []
+                for choices, meet_now, forced_now, request in partials:
+                    if forced_now and forced_now[0] == beat:
+                        stepped.append((choices, (meet_now - 1) % 4,
+                                        forced_now[1:], request))
+                    else:
+                        stepped.append((choices + "s", (meet_now - 1) % 4,
+                                        forced_now, request))
+                        stepped.append((choices + "n", meet_now, forced_now,
+                                        request))
+                partials = stepped
+            if own:
+                for number, (choices, meet_now, forced_now, request) in \
+                        enumerate(partials):
+                    if request is None and meet_now == beat:
+                        step = forcing[beat]
+                        if step is not None and step not in forced_now:
+                            forced_now = forced_now + (step,)
+                        partials[number] = (choices, meet_now, forced_now, beat)
+
+        if due_next > 0 and not own:
+            due_next -= 1
+        elif own:
+            due_next = REPAIR_DISTANCE - 1
+        following = (eligible >> 1) | (rotation << 2)
+        for choices, meet_now, forced_now, request in partials:
+            forced_now = tuple(step - 4 for step in forced_now)
+            children.append((choices, (meet_now, forced_now, ahead, behind,
+                                       due_next, following), own, request))
+    return tuple(children)
+
+
+def _retry_start(meet):
+    return (meet, (), 0, 0, None, 0b110)
+
+
+def retry_walk(schedule, meet, repairs=False, steps=False):
+    """Request cycles of a word refused throughout, with the same choice in
+    every slot: other rotations leave repairs or not, and free step points
+    step or not. None stands for a repair rotation that missed the group."""
+    state = _retry_start(meet)
+    wanted = ("r" if repairs else "k") + ("s" if steps else "n")
+    requests = []
+    for slot in range(schedule.slots):
+        for choices, child, own, request in _retry_slot(
+                state, schedule.features[slot]):
+            if all(choice in wanted for choice in choices.replace("h", "")):
+                break
+        if own:
+            requests.append(None if request is None else 4 * slot + request)
+        state = child
+    return requests
+
+
+def _retry_layout(periods, residues):
+    """Bit fields of the periods in one mask, each (period, offset, index of
+    a sampled residue or None for all of them, residues)"""
+    layout = []
+    offset = 0
+    for period in periods:
+        chosen = residues.get(period) if residues else None
+        if chosen is None:
+            layout.append((period, offset, None, list(range(period))))
+            offset += period
+        else:
+            index = {residue % period: number
+                     for number, residue in enumerate(chosen)}
+            layout.append((period, offset, index, list(chosen)))
+            offset += len(chosen)
+    return layout, offset
+
+
+def _retry_bits(layout, cycle):
+    bits = 0
+    for period, offset, index, _ in layout:
+        if index is None:
+            bits |= 1 << (offset + cycle % period)
+        elif cycle % period in index:
+            bits |= 1 << (offset + index[cycle % period])
+    return bits
+
+
+def _retry_game(periods, schedule, residues=None):
+    """Every period at once from one start. Per period: the longest wait from
+    the first cycle of the word's own rotation to a granted request, the
+    residues still refused at the horizon, and whether the old schedule's
+    states were seen to repeat. Also the longest repair queue."""
+    layout, width = _retry_layout(periods, residues)
+    offsets = [entry[1] for entry in layout]
+    states = {_retry_start(meet): (1 << width) - 1 for meet in range(4)}
+    repeat = None
+    if schedule.old:
+        repeat = math.lcm(*[schedule.repeat(period) for period in periods])
+    snapshot = None
+    repeated = False
+    fields = [((1 << len(entry[3])) - 1) << entry[1] for entry in layout]
+    found = []
+    queue = 0
+    for slot in range(schedule.slots):
+        if repeat and slot % repeat == 0 and slot:
+            if states == snapshot:
+                repeated = True
+                break
+            snapshot = states
+        features = schedule.features[slot]
+        granted = {}
+        following = {}
+        for state, mask in states.items():
+            for _, child, _, request in _retry_slot(state, features):
+                alive = mask
                 if request is not None:
-                    asked = requests + (request - 4 * slot,)
-                first = delay if chosen is None else chosen
-                if hold and following % hold >= HOLD_REACH:
-                    pending.append((following, begin + 4, (meet, seen, later), asked, first))
+                    cycle = 4 * slot + request
+                    bits = granted.get(cycle)
+                    if bits is None:
+                        bits = _retry_bits(layout, cycle)
+                        granted[cycle] = bits
+                    if alive & bits:
+                        found.append((cycle, alive & bits))
+                        alive &= ~bits
+                        if not alive:
+                            continue
+                following[child] = following.get(child, 0) | alive
+                queue = max(queue, child[2] + child[3] + (child[4] == -1))
+        states = following
+        if not states:
+            break
+
+    # Last grant of each period, from the end
+    longest = [0] * len(layout)
+    covered = 0
+    for cycle, hits in reversed(found):
+        hits &= ~covered
+        while hits:
+            lowest = (hits & -hits).bit_length() - 1
+            field = bisect.bisect_right(offsets, lowest) - 1
+            longest[field] = max(longest[field], cycle)
+            covered |= fields[field]
+            hits &= ~fields[field]
+
+    alive = 0
+    for mask in states.values():
+        alive |= mask
+    results = {}
+    for number, (period, offset, _, chosen) in enumerate(layout):
+        refused = [residue for bit, residue in enumerate(chosen)
+                   if alive >> (offset + bit) & 1]
+        results[period] = (longest[number], refused, repeated and bool(refused))
+    return results, queue
+
+
+def retry_path(period, residue, schedule):
+    """Request cycles of one branch that is still refused at the horizon, or
+    None if the residue is granted on every branch"""
+    layers = [{_retry_start(meet): None for meet in range(4)}]
+    for slot in range(schedule.slots):
+        following = {}
+        for state in layers[-1]:
+            for _, child, own, request in _retry_slot(state,
+                                                      schedule.features[slot]):
+                if request is not None \
+                        and (4 * slot + request) % period == residue % period:
                     continue
-                ends = _retry_cycles({(meet, seen, later, None)}, begin + 4,
-                                     4 * following, window, False)
-                for end_meet, end_seen, end_later, _ in ends:
-                    ways.add((asked, first, following - slot,
-                              (end_meet, end_seen, end_later)))
-    return tuple(sorted(ways))
+                if child not in following:
+                    following[child] = (state, own, request)
+        if not following:
+            return None
+        layers.append(following)
+    state = next(iter(layers[-1]))
+    requests = []
+    for slot in range(schedule.slots, 0, -1):
+        state, own, request = layers[slot][state]
+        if own and request is not None:
+            requests.append(4 * (slot - 1) + request)
+    return requests[::-1]
 
 
-# A node is a due repair in a held slot or one of the two after it, the only
-# slots where a delay is chosen. Chains move 3 slots at a time, or 4 across
-# a hold, so they land there once every hold. The walks between nodes do not
-# depend on the period and are shared. A node's slot is taken modulo the
-# hold, the window in slots (31, as 4 is prime to 31) and the period in
-# slots (period / gcd(period, 4)), after which every phase repeats. Moving
-# every start by phases slots keeps the hold and window phases and moves the
-# granted residue by 4 * phases cycles, so only residues below
-# gcd(4 * phases, period) are checked.
-def _retry_game(period, residue, phases, slots, window, hold):
-    """Failing start with its path, or the longest wait from the first cycle
-    of the word's own rotation to its granted request."""
-    tables = {}
-
-    def options(slot, meet, seen, later, own=False):
-        key = (slot % phases, meet, seen, later, own)
-        if key not in tables:
-            found = []
-            for asked, delay, passed, tail in retry_walk(*key[:4], window=window,
-                                                         hold=hold, own=own):
-                table = {}
-                for offset in asked:
-                    table.setdefault(offset % period, offset)
-                first = asked[0] if asked and asked[0] < 4 else None
-                found.append((table, delay, passed, tail, first))
-            tables[key] = found
-        return tables[key]
-
-    waits = {}
-
-    def solve(root):
-        stack = [[root, options(*root), 0, 0]]
-        depth = {root: 0}
-        while stack:
-            frame = stack[-1]
-            node, choices, index, _ = frame
-            if index == len(choices):
-                waits[node] = frame[3]
-                del depth[node]
-                stack.pop()
-                if stack:
-                    parent = stack[-1]
-                    passed = parent[1][parent[2]][2]
-                    parent[3] = max(parent[3], 4 * passed + frame[3])
-                    parent[2] += 1
-                continue
-            table, _, passed, tail, _ = choices[index]
-            hit = table.get((residue - 4 * node[0]) % period)
-            if hit is not None:
-                frame[3] = max(frame[3], hit)
-                frame[2] += 1
-                continue
-            child = ((node[0] + passed) % slots,) + tail
-            if child in waits:
-                frame[3] = max(frame[3], 4 * passed + waits[child])
-                frame[2] += 1
-            elif child in depth:
-                path = [(entry[0][0], entry[0][1], entry[1][entry[2]][1])
-                        for entry in stack]
-                return None, (path[:depth[child]], path[depth[child]:])
-            else:
-                depth[child] = len(stack)
-                stack.append([child, options(*child), 0, 0])
-        return waits[root], None
-
-    longest = 0
-    for slot in range(slots):
-        for meet in range(4):
-            for table, _, passed, tail, first in options(slot, meet, False, False,
-                                                         own=True):
-                hit = table.get((residue - 4 * slot) % period)
-                if hit is not None:
-                    if hit != first:
-                        longest = max(longest, hit)
-                    continue
-                node = ((slot + passed) % slots,) + tail
-                wait = waits.get(node)
-                if wait is None:
-                    wait, loop = solve(node)
-                    if loop:
-                        return (slot, meet, loop), longest
-                longest = max(longest, 4 * passed + wait)
-    return None, longest
+def retry_starts(count):
+    """Start points spread over both sequences: (cycle_position,
+    slot_position), each cycle_position of another residue modulo 4"""
+    spacing = SEQUENCE_LENGTH // count
+    return [(64 + number * spacing + number % 4,
+             64 + ((5 * number + 3) % count) * spacing + 7 * number)
+            for number in range(count)]
 
 
-def retry_failures(period, window=OFFSET_WINDOW, hold=REPAIR_HOLD):
-    """Failing cases (residue, own slot, meet, path to a loop and the loop,
-    each node as due slot, meet and delay), and the longest wait."""
-    phases = math.lcm(hold or 1, window // math.gcd(window, 4) if window else 1)
-    slots = math.lcm(phases, period // math.gcd(period, 4))
-    failures = []
-    longest = 0
-    for residue in range(math.gcd(4 * phases, period)):
-        failure, wait = _retry_game(period, residue, phases, slots, window, hold)
-        if failure:
-            failures.append((residue,) + failure)
-        longest = max(longest, wait)
-    return failures, longest
+def _retry_one(periods, start, slots, old, residues):
+    schedule = RetrySchedule(start[0], start[1], slots, old=old)
+    return _retry_game(periods, schedule, residues)
+
+
+def retry_failures(periods, starts, slots, old=False, residues=None, jobs=1):
+    """Per period: the longest wait over the starts, and the failing cases
+    as (start, residues still refused, proved to repeat). Also the longest
+    repair queue."""
+    summary = {period: [0, []] for period in periods}
+    queue = 0
+    tasks = [(periods, start, slots, old, residues) for start in starts]
+    if jobs > 1:
+        import multiprocessing
+        with multiprocessing.Pool(jobs) as pool:
+            outcomes = pool.starmap(_retry_one, tasks)
+    else:
+        outcomes = [_retry_one(*task) for task in tasks]
+    for start, (results, depth) in zip(starts, outcomes):
+        queue = max(queue, depth)
+        for period, (longest, refused, repeated) in results.items():
+            summary[period][0] = max(summary[period][0], longest)
+            if refused:
+                summary[period][1].append((start, refused, repeated))
+    return {period: tuple(entry) for period, entry in summary.items()}, queue
+
+
+def _period_list(text):
+    periods = []
+    for part in text.split(","):
+        if "-" in part:
+            first, last = part.split("-")
+            periods.extend(range(int(first), int(last) + 1))
+        else:
+            periods.append(int(part))
+    return periods
+
+
+def command_retry(arguments):
+    periods = _period_list(arguments.periods)
+    starts = retry_starts(arguments.starts)
+    residues = None
+    if arguments.residues:
+        generator = random.Random(arguments.seed)
+        residues = {period: sorted(generator.sample(range(period),
+                                                    arguments.residues))
+                    for period in periods if period > arguments.residues}
+    summary, queue = retry_failures(periods, starts, arguments.slots,
+                                    old=arguments.old, residues=residues,
+                                    jobs=min(arguments.jobs, 3))
+    failing = 0
+    for period in periods:
+        longest, failures = summary[period]
+        text = "period %6d: longest wait %8d cycles" % (period, longest)
+        if failures:
+            failing += 1
+            start, refused, repeated = failures[0]
+            text += (", refused at the horizon from %d of %d starts, first"
+                     " (%d, %d) residues %s%s"
+                     % (len(failures), len(starts), start[0], start[1],
+                        refused[:6], ", states repeat" if repeated else ""))
+        print(text)
+    print("%s schedule, %d starts, horizon %d slots (%d cycles), %d of %d "
+          "periods refused, repair queue at most %d"
+          % ("old" if arguments.old else "new", len(starts), arguments.slots,
+             4 * arguments.slots, failing, len(periods), queue))
+    return 1 if failing else 0
 
 
 def main(argv=None):
@@ -1140,9 +1390,23 @@ def main(argv=None):
                        help="last request to first staging write")
     check.add_argument("--full", action="store_true",
                        help="every order of three modes, more pause lengths")
+    retry = commands.add_parser("retry", help="retry game under refusals")
+    retry.add_argument("--periods", default="2-200",
+                       help="periods, as 2-200,257,400")
+    retry.add_argument("--starts", type=int, default=RETRY_STARTS)
+    retry.add_argument("--slots", type=int, default=RETRY_HORIZON,
+                       help="horizon in slots of four cycles")
+    retry.add_argument("--residues", type=int, default=0,
+                       help="sample this many residues of larger periods")
+    retry.add_argument("--seed", type=int, default=1)
+    retry.add_argument("--old", action="store_true",
+                       help="31-cycle windows and a hold every 37 slots")
+    retry.add_argument("--jobs", type=int, default=1, help="at most 3")
     arguments = parser.parse_args(argv)
     if arguments.command == "convert":
         return command_convert(arguments)
+    if arguments.command == "retry":
+        return command_retry(arguments)
     return command_check(arguments)
 
 
