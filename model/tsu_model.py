@@ -954,11 +954,14 @@ def command_check(arguments):
 # queue behind earlier repairs that a hold delayed. The step points and the
 # hold slots are fixed by q and h, whose periods are too long to close the
 # game, so each start is followed to a horizon with the branches merged.
+# The adversary may choose afresh at every slot, which no refusal pattern of
+# fixed period can do, so a word it keeps refused may still be granted under
+# every periodic pattern. The pattern walk below follows those exactly.
 STEP_TAPS       = (30, 27)
 STEP_PATTERN    = (0x1F, 0x10)
 STEP_RELEASE    = 2
 HOLD_TAPS       = (30, 24)
-HOLD_PATTERN    = (0x07, 0x04)
+HOLD_PATTERN    = (0x1F, 0x10)
 SEQUENCE_ONES   = (1 << 31) - 1
 SEQUENCE_LENGTH = (1 << 31) - 1
 STEP_DELAY      = 8
@@ -1335,6 +1338,320 @@ def retry_failures(periods, starts, slots, old=False, residues=None, jobs=1):
     return {period: tuple(entry) for period, entry in summary.items()}, queue
 
 
+# ----------------------------------------------------------------------------
+# Pattern walk
+# ----------------------------------------------------------------------------
+# One bank is refused by a fixed pattern that repeats every period cycles,
+# and every other bank is always granted. The four slices run their slots
+# exactly: slice s starts a slot where t mod 4 = s, and in cycle t it owns
+# bank group (s + t + 2 + f) mod 4. A rotation asks for the bank once, in the
+# first cycle of its slot in which it owns the bank's group, while its word
+# of that bank is missing. Words of other groups are tracked per group, so a
+# group skipped by an offset step leaves a repair that asks only for it.
+# Refusals of all four slices count for the offset, and every slice holds
+# by its own h.
+#
+# Cycles are the top's, of the request in the slice's register, and the
+# pattern is read at that cycle. Each slice always has tiles to take, so it
+# is never idle and its h never pauses. The walk leaves out pauses, credit
+# stalls and the gather, except that a tile may start only REFILL_SLOTS
+# slots after the slot that completed the tile two before it, as the slice
+# schedule gives for a tile completed by a repair.
+WALK_BANK       = 30
+REFILL_SLOTS    = 17
+WALK_MARGIN     = 64
+
+
+def _sequence_matches(state, taps, pattern, count):
+    """Shift counts n (0 to count) after which the low bits read pattern,
+    from a block recurrence of the Fibonacci register"""
+    mask, value = pattern
+    width = mask.bit_length()
+    distance = taps[0] - taps[1]
+    block = taps[1] + 1
+    block_mask = (1 << block) - 1
+    chunks = [format(state & mask, "0%db" % width)]
+    made = 0
+    while made < count:
+        chunks.append(format(((state >> distance) ^ state) & block_mask,
+                             "0%db" % block))
+        state = ((state << block) | (((state >> distance) ^ state)
+                                     & block_mask)) & SEQUENCE_ONES
+        made += block
+    text = "".join(chunks)
+    target = format(value, "0%db" % width)
+    matches = []
+    index = text.find(target)
+    while 0 <= index <= count:
+        matches.append(index)
+        index = text.find(target, index + 1)
+    return matches
+
+
+def walk_step_points(origin, cycles, old=False):
+    """Step points p, in walk cycles, from -WALK_MARGIN to cycles"""
+    first = origin - WALK_MARGIN
+    if old:
+        return [cycle - origin for cycle in range(first, origin + cycles + 1)
+                if cycle % OFFSET_WINDOW == OFFSET_WINDOW - 1]
+    state = lfsr_jump(SEQUENCE_ONES, STEP_TAPS, first - STEP_RELEASE)
+    return [n - WALK_MARGIN for n in _sequence_matches(
+        state, STEP_TAPS, STEP_PATTERN, cycles + WALK_MARGIN)]
+
+
+def walk_hold_slots(position, slots, old=False):
+    """Slots that are held if a repair is due, for a slice whose h has made
+    position shifts in its slot 0"""
+    if old:
+        return {slot for slot in range(slots)
+                if (position + slot) % REPAIR_HOLD == REPAIR_HOLD - 1}
+    state = lfsr_jump(SEQUENCE_ONES, HOLD_TAPS, position - 1)
+    return set(_sequence_matches(state, HOLD_TAPS, HOLD_PATTERN, slots))
+
+
+@functools.lru_cache(maxsize=16)
+def _walk_schedule(start, cycles, old):
+    origin, positions, _ = start
+    return (walk_step_points(origin, cycles, old),
+            [walk_hold_slots(position, cycles // 4 + 2, old)
+             for position in positions])
+
+
+class RefusalPattern:
+    """Granted residues of one bank, modulo a period"""
+
+    def __init__(self, period, granted, bank=WALK_BANK):
+        self.period = period
+        self.granted = frozenset(residue % period for residue in granted)
+        self.bank = bank
+        self.table = bytes(residue in self.granted
+                           for residue in range(period))
+
+    @classmethod
+    def refused(cls, period, refused, bank=WALK_BANK):
+        refused = {residue % period for residue in refused}
+        return cls(period, [residue for residue in range(period)
+                            if residue not in refused], bank)
+
+    def describe(self):
+        if len(self.granted) == 1:
+            return "bank %d granted in c mod %d = %d" % (
+                self.bank, self.period, next(iter(self.granted)))
+        return "bank %d granted in %d of %d residues mod %d" % (
+            self.bank, len(self.granted), self.period, self.period)
+
+
+def window_pattern(remainder, bank=WALK_BANK):
+    """Refused in cycles r with ((r - 36) mod 31) mod 4 = remainder"""
+    return RefusalPattern.refused(
+        OFFSET_WINDOW, [r for r in range(OFFSET_WINDOW)
+                        if ((r - 36) % OFFSET_WINDOW) % 4 == remainder], bank)
+
+
+def walk_starts(count):
+    """Start points spread over both sequences: (origin, h positions of the
+    four slices, offset), origin a multiple of 4 with its residue modulo
+    31 x 37 varied"""
+    spacing = SEQUENCE_LENGTH // count
+    starts = []
+    for number in range(count):
+        origin = 4 * ((64 + number * spacing) // 4) + 4 * 97 * number
+        positions = tuple(64 + ((5 * number + 3 + 7 * s) % count) * spacing
+                          + 11 * number + 131 * s for s in range(4))
+        starts.append((origin, positions, number % 4))
+    return starts
+
+
+class WalkResult:
+    def __init__(self):
+        self.longest = 0
+        self.longest_word = None
+        self.granted = 0
+        self.refused = 0
+        self.steps = 0
+        self.holds = 0
+        self.queue = 0
+        self.cycles = 0
+        self.outstanding = 0
+        self.ungranted = []
+
+
+def pattern_walk(pattern, start, tiles=1, limit=None, old=False, trace=False):
+    """Words are [slice, tile, rotation, groups missing, bank missing,
+    first request, requests]. tiles is the supply of each slice, and the
+    walk ends when every word is granted or at limit cycles."""
+    origin, positions, offset = start
+    period = pattern.period
+    table = pattern.table
+    group = pattern.bank // 8
+    if limit is None:
+        limit = 64 * tiles * 4 * period + 4000
+    points, holds = _walk_schedule(start, (limit // 65536 + 1) * 65536, old)
+    result = WalkResult()
+
+    # Per slice: repair queue, word in the slot, next new rotation,
+    # completed rotations and completing slot of each tile
+    queues = [[] for _ in range(4)]
+    heads = [0] * 4
+    current = [None] * 4
+    next_tile = [0] * 4
+    next_rotation = [0] * 4
+    finished = [[0] * tiles for _ in range(4)]
+    completed = [[None] * tiles for _ in range(4)]
+    outstanding = 64 * tiles
+
+    def decide(s, slot):
+        queue = queues[s]
+        if heads[s] < len(queue) and queue[heads[s]][0] <= slot:
+            if slot in holds[s]:
+                result.holds += 1
+                return None
+            word = queue[heads[s]][1]
+            heads[s] += 1
+            if heads[s] > 64:
+                del queue[:heads[s]]
+                heads[s] = 0
+            return word
+        tile = next_tile[s]
+        if tile >= tiles:
+            return None
+        if next_rotation[s] == 0 and tile >= 2:
+            done = completed[s][tile - 2]
+            if done is None or slot < done + REFILL_SLOTS:
+                return None
+        word = [s, tile, next_rotation[s], 0xF, True, None, [] if trace
+                else None]
+        next_rotation[s] += 1
+        if next_rotation[s] == ROTATIONS:
+            next_rotation[s] = 0
+            next_tile[s] += 1
+        return word
+
+    for s in range(4):
+        current[s] = decide(s, 0)
+
+    history = [offset] * 8
+    point = bisect.bisect_left(points, -4)
+    refusals = []
+    cycle = 0
+    while cycle < limit and outstanding:
+
+        # Offset step in p + 4 after a refusal from p' - 3 to p - 4
+        if point < len(points) and points[point] + 4 == cycle:
+            last = points[point] - 4
+            first = points[point - 1] - 3 if point else -WALK_MARGIN
+            if any(first <= refused <= last for refused in refusals):
+                offset = (offset + 1) & 3
+                result.steps += 1
+            refusals = [refused for refused in refusals if refused > last]
+            point += 1
+        history[cycle & 7] = offset
+
+        # End of the slot of slice s that began in cycle - 3
+        s = (cycle + 1) & 3
+        begin = cycle - 3
+        if begin >= 0:
+            slot = begin >> 2
+            word = current[s]
+            if word is not None:
+
+                # Cycle of the bank's request, and the groups owned
+                request = None
+                if history[begin & 7] == offset:
+                    issued = 0xF
+                    if word[4]:
+                        request = begin + ((group - s - begin - 2 - offset)
+                                           & 3)
+                else:
+                    issued = 0
+                    for t in range(begin, cycle + 1):
+                        bit = 1 << ((s + t + 2 + history[t & 7]) & 3)
+                        if not issued & bit:
+                            issued |= bit
+                            if bit >> group == 1 and word[4]:
+                                request = t
+                if request is not None:
+                    if word[5] is None:
+                        word[5] = request
+                    if trace:
+                        word[6].append(request)
+                    if table[(origin + request) % period]:
+                        word[4] = False
+                        result.granted += 1
+                        wait = request - word[5]
+                        if wait > result.longest:
+                            result.longest = wait
+                            result.longest_word = (word[0], word[1],
+                                                   word[2], word[5], request)
+                    else:
+                        refusals.append(request)
+                        result.refused += 1
+                word[3] &= ~issued
+                if word[4] or word[3]:
+                    queues[s].append((slot + 3, word))
+                    depth = len(queues[s]) - heads[s]
+                    if depth > result.queue:
+                        result.queue = depth
+                else:
+                    outstanding -= 1
+                    tile = word[1]
+                    finished[s][tile] += 1
+                    if finished[s][tile] == ROTATIONS:
+                        completed[s][tile] = slot
+            current[s] = decide(s, slot + 1)
+        cycle += 1
+
+    result.cycles = cycle
+    result.outstanding = outstanding
+    for s in range(4):
+        pending = [entry[1] for entry in queues[s][heads[s]:]]
+        if current[s] is not None and current[s] not in pending:
+            pending.append(current[s])
+        for word in pending:
+            if word[4]:
+                result.ungranted.append(tuple(word[:3]) + (word[5], word[6]))
+    return result
+
+
+def _walk_one(period, granted, bank, start, tiles, limit, old):
+    pattern = RefusalPattern(period, granted, bank)
+    result = pattern_walk(pattern, start, tiles, limit, old)
+    return (result.longest, result.longest_word, result.outstanding,
+            result.ungranted[:4], result.cycles, result.queue)
+
+
+def walk_sweep(patterns, starts, tiles=1, limit=None, old=False, jobs=1):
+    """Per pattern: the longest wait over the starts and the failing starts
+    as (start index, words not done, first ungranted words). Also the
+    longest repair queue of any slice."""
+    tasks = [(pattern.period, tuple(sorted(pattern.granted)), pattern.bank,
+              start, tiles, limit, old)
+             for pattern in patterns for start in starts]
+    if jobs > 1:
+        import multiprocessing
+        with multiprocessing.Pool(min(jobs, 3)) as pool:
+            outcomes = pool.starmap(_walk_one, tasks, chunksize=8)
+    else:
+        outcomes = [_walk_one(*task) for task in tasks]
+    summary = []
+    queue = 0
+    for number, pattern in enumerate(patterns):
+        longest = 0
+        worst = None
+        failures = []
+        for index in range(len(starts)):
+            wait, word, outstanding, ungranted, _, depth = \
+                outcomes[number * len(starts) + index]
+            queue = max(queue, depth)
+            if wait >= longest:
+                longest = wait
+                worst = (index, word)
+            if outstanding:
+                failures.append((index, outstanding, ungranted))
+        summary.append((pattern, longest, worst, failures))
+    return summary, queue
+
+
 def _period_list(text):
     periods = []
     for part in text.split(","):
@@ -1346,8 +1663,70 @@ def _period_list(text):
     return periods
 
 
+def command_walk(arguments, periods):
+    starts = walk_starts(arguments.starts)
+    generator = random.Random(arguments.seed)
+    patterns = []
+    if arguments.window is not None:
+        patterns = [window_pattern(remainder, arguments.bank)
+                    for remainder in arguments.window]
+    for period in periods:
+        residues = range(period)
+        if arguments.residues and period > arguments.residues:
+            residues = sorted(generator.sample(range(period),
+                                               arguments.residues))
+        patterns.extend(RefusalPattern(period, [residue], arguments.bank)
+                        for residue in residues)
+    limit = arguments.slots * 4 if arguments.slots else None
+    summary, queue = walk_sweep(patterns, starts, arguments.tiles, limit,
+                                old=arguments.old, jobs=arguments.jobs)
+
+    # One line a period, or a pattern of the window shape
+    lines = {}
+    for pattern, longest, worst, failures in summary:
+        key = pattern.describe() if len(pattern.granted) > 1 else \
+            pattern.period
+        entry = lines.setdefault(key, [pattern, 0, None, []])
+        if longest >= entry[1]:
+            entry[1] = longest
+            entry[2] = (pattern, worst)
+        entry[3].extend((pattern, failure) for failure in failures)
+    failing = 0
+    for key, (pattern, longest, worst, failures) in lines.items():
+        name = key if isinstance(key, str) else "period %6d" % key
+        text = "%s: longest wait %8d cycles" % (name, longest)
+        if worst and worst[1][1]:
+            slice_index, tile, rotation, first, grant = worst[1][1]
+            text += " (%s, start %d, slice %d tile %d rotation %d, %d to %d)" \
+                % (sorted(worst[0].granted)[:1], worst[1][0], slice_index,
+                   tile, rotation, first, grant)
+        if failures:
+            failing += 1
+            text += ", %d cases not done" % len(failures)
+        print(text)
+        if failures:
+            failed, (index, outstanding, _) = failures[0]
+            result = pattern_walk(failed, starts[index], arguments.tiles,
+                                  limit, old=arguments.old, trace=True)
+            print("  first: %s, start %d, %d words not done at cycle %d"
+                  % (failed.describe(), index, outstanding, result.cycles))
+            for word in result.ungranted[:3]:
+                print("  slice %d tile %d rotation %d requests %s ..."
+                      % (word[0], word[1], word[2], word[4][:12]))
+    print("pattern walk, %s schedule, bank %d, %d starts, %d tiles a slice, "
+          "%d of %d failing, repair queue at most %d"
+          % ("old" if arguments.old else "new", arguments.bank, len(starts),
+             arguments.tiles, failing, len(lines), queue))
+    return 1 if failing else 0
+
+
 def command_retry(arguments):
-    periods = _period_list(arguments.periods)
+    if arguments.periods is None and arguments.walk and arguments.window:
+        periods = []
+    else:
+        periods = _period_list(arguments.periods or "2-200")
+    if arguments.walk:
+        return command_walk(arguments, periods)
     starts = retry_starts(arguments.starts)
     residues = None
     if arguments.residues:
@@ -1355,7 +1734,8 @@ def command_retry(arguments):
         residues = {period: sorted(generator.sample(range(period),
                                                     arguments.residues))
                     for period in periods if period > arguments.residues}
-    summary, queue = retry_failures(periods, starts, arguments.slots,
+    slots = arguments.slots or RETRY_HORIZON
+    summary, queue = retry_failures(periods, starts, slots,
                                     old=arguments.old, residues=residues,
                                     jobs=min(arguments.jobs, 3))
     failing = 0
@@ -1372,8 +1752,8 @@ def command_retry(arguments):
         print(text)
     print("%s schedule, %d starts, horizon %d slots (%d cycles), %d of %d "
           "periods refused, repair queue at most %d"
-          % ("old" if arguments.old else "new", len(starts), arguments.slots,
-             4 * arguments.slots, failing, len(periods), queue))
+          % ("old" if arguments.old else "new", len(starts), slots,
+             4 * slots, failing, len(periods), queue))
     return 1 if failing else 0
 
 
@@ -1391,10 +1771,10 @@ def main(argv=None):
     check.add_argument("--full", action="store_true",
                        help="every order of three modes, more pause lengths")
     retry = commands.add_parser("retry", help="retry game under refusals")
-    retry.add_argument("--periods", default="2-200",
-                       help="periods, as 2-200,257,400")
+    retry.add_argument("--periods", default=None,
+                       help="periods, as 2-200,257,400 (default 2-200)")
     retry.add_argument("--starts", type=int, default=RETRY_STARTS)
-    retry.add_argument("--slots", type=int, default=RETRY_HORIZON,
+    retry.add_argument("--slots", type=int, default=None,
                        help="horizon in slots of four cycles")
     retry.add_argument("--residues", type=int, default=0,
                        help="sample this many residues of larger periods")
@@ -1402,6 +1782,13 @@ def main(argv=None):
     retry.add_argument("--old", action="store_true",
                        help="31-cycle windows and a hold every 37 slots")
     retry.add_argument("--jobs", type=int, default=1, help="at most 3")
+    retry.add_argument("--walk", action="store_true",
+                       help="pattern walk of four slices, one refused bank")
+    retry.add_argument("--bank", type=int, default=WALK_BANK)
+    retry.add_argument("--tiles", type=int, default=1,
+                       help="walk: tiles supplied to each slice")
+    retry.add_argument("--window", type=int, nargs="*",
+                       help="walk: refuse ((r - 36) mod 31) mod 4 = these")
     arguments = parser.parse_args(argv)
     if arguments.command == "convert":
         return command_convert(arguments)
