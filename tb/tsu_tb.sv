@@ -1492,8 +1492,16 @@ module tsu_tb;
     longint      start;
     longint      gap_end;
     longint      started;
+    longint      tiles_before;
+    longint      lines_before;
+    longint      owed;
+    longint      lowest;
+    longint      highest;
+    longint      buffered;
 
     power_on(64);
+    tiles_before = tiles_started;
+    lines_before = lines_total;
     feed_limit = 24;
     feeding    = 1'b1;
     wait_cycles(300);
@@ -1511,17 +1519,21 @@ module tsu_tb;
     end
 
     // Full line buffer
-    // The lines held lie between the pause threshold (more than 40, fewer
-    // than 24 free) and the buffer's 64. How far past the threshold the
-    // slices get depends on the tiles in flight, which the random waits
-    // above set.
+    // Every line owed (lines of started tiles less lines sent) must reach the
+    // buffer until fewer than 24 of its 64 lines are free, so it holds exactly
+    // the lines owed up to 40, and otherwise at least 41 and at most 64.
     u_fabric.stop = 1'b1;
     stall_watch   = 1'b0;
     wait_cycles(1500);
     apb_read(REG_STATUS, result);
-    $display("tsu_tb: STATUS 0x%08h with credits withheld", result.rdata);
-    if (result.slverr || result.rdata[22:16] > 64 || result.rdata[22:16] < 41 || result.rdata[31:23] != 0 || result.rdata[15:12] != 0) begin
-      fail($sformatf("STATUS 0x%08h with credits withheld, expected 41 to 64 lines in the buffer", result.rdata));
+    buffered = result.rdata[22:16];
+    owed     = LINES * (tiles_started - tiles_before) - (lines_total - lines_before);
+    lowest   = (owed > 40) ? 41 : owed;
+    highest  = (owed > 64) ? 64 : owed;
+    $display("tsu_tb: STATUS 0x%08h with credits withheld, %0d lines owed", result.rdata, owed);
+    if (result.slverr || buffered > highest || buffered < lowest || result.rdata[31:23] != 0 || result.rdata[15:12] != 0) begin
+      fail($sformatf("STATUS 0x%08h with credits withheld and %0d lines owed, expected %0d to %0d lines in the buffer",
+                     result.rdata, owed, lowest, highest));
     end
     apb_expect(REG_CREDITS, 32'(u_fabric.held), 1'b0, "with credits withheld");
     u_fabric.stop = 1'b0;
