@@ -5,7 +5,8 @@ BENCH_DIR    := $(BUILD)/bench
 BENCH_TOP    := tsu_tb
 BENCH_PERIOD ?= 0.6667
 BENCH_TESTS  ?= workload idle reset_core reset_apb reset_both backpressure \
-                grants ecc apb queue mixed refusal reset_snapshot
+                grants ecc apb queue mixed refusal reset_snapshot refusal_window \
+                refusal_sparse
 
 RTL_FILES   ?= rtl/lib/tsu_pkg.sv \
                $(filter-out rtl/lib/tsu_pkg.sv,$(sort $(wildcard rtl/lib/*_pkg.sv))) \

@@ -23,12 +23,12 @@ module tsu_smem_model
   int  refused_bank   = -1;
   real drive_delay_ns = 0.05;
 
-  // Periodic refusal: banks of refuse_banks are refused in every cycle c
-  // with c mod refuse_period = refuse_phase, c counted from the first
-  // request after the pattern is armed.
+  // Periodic refusal: a bank of refuse_banks is refused in cycle c when
+  // refuse_slot[(c - refuse_origin) mod refuse_period] is set. An origin of
+  // -1 is taken from the first request after the pattern is armed.
   logic [31:0] refuse_banks  = '0;
   int          refuse_period = 0;
-  int          refuse_phase  = 0;
+  bit          refuse_slot [];
   longint      refuse_origin = -1;
 
   // ==========================================================================
@@ -77,16 +77,35 @@ module tsu_smem_model
     rst_sampled <= rst_n;
   end
 
+  // Refused in one residue, from the first request
   function automatic void arm_pattern(logic [31:0] banks, int period, int phase);
+    int residues [$];
+    if (period > 0) residues.push_back(phase);
+    arm_residues(banks, period, residues, 1'b0, -1);
+  endfunction
+
+  // With granted set, the listed residues are the only cycles granted
+  function automatic void arm_residues(logic [31:0] banks, int period, int residues [$], bit granted, longint origin);
     refuse_banks  = banks;
     refuse_period = period;
-    refuse_phase  = phase;
-    refuse_origin = -1;
+    refuse_origin = origin;
+    refuse_slot   = new[period > 0 ? period : 1];
+    foreach (refuse_slot[i]) refuse_slot[i] = granted;
+    foreach (residues[i]) begin
+      if (residues[i] < 0 || residues[i] >= period) begin
+        fail($sformatf("refusal residue %0d outside a period of %0d", residues[i], period));
+      end else begin
+        refuse_slot[residues[i]] = !granted;
+      end
+    end
   endfunction
 
   function automatic bit pattern_refuses(int bank);
+    int offset;
     if (refuse_period == 0 || refuse_origin < 0 || !refuse_banks[bank]) return 1'b0;
-    return (cycle - refuse_origin) % refuse_period == refuse_phase;
+    offset = int'((cycle - refuse_origin) % refuse_period);
+    if (offset < 0) offset += refuse_period;
+    return refuse_slot[offset];
   endfunction
 
   function automatic void clear_counts();

@@ -2166,6 +2166,166 @@ module tsu_tb;
   endtask
 
   // ==========================================================================
+  // Runs: refusal_window and refusal_sparse
+  // ==========================================================================
+  // One bank follows a pattern of period P counted from release cycle 0, and
+  // every other bank is always granted. A batch must complete within its
+  // limit, counted from the first request. The least time of a batch is the
+  // pattern bank's 16 words of each tile at one word in every cycle in which
+  // the pattern grants that bank. Window batches are allowed four times it
+  // and sparse batches eight times it, because the last words of a sparse
+  // batch are asked for by one slice alone. The slowest batches measured on
+  // the RTL took 1.61 times their least time (window, 832 cycles) and 2.13
+  // times (sparse, period 400, 54,531 cycles).
+  localparam int WINDOW_FACTOR = 4;
+  localparam int SPARSE_FACTOR = 8;
+
+  // Periods above 37 run one descriptor a slice, because each tile needs at
+  // least 16 P cycles there.
+  localparam int SPARSE_COUNT  = 4;
+
+  function automatic longint pattern_least(int count, int period, int granted);
+    return (longint'(16 * count) * period + granted - 1) / granted;
+  endfunction
+
+  task automatic pattern_batch(string label, int bank, int period, int residues [$], bit granted, int count,
+                               longint limit, inout longint worst, inout int missed);
+    longint first_request;
+    longint finish;
+
+    u_smem.arm_pattern('0, 0, 0);
+    core_reset(CORE_RESET_CYCLES);
+    wait_release();
+    u_smem.arm_residues(32'd1 << bank, period, residues, granted, release_start);
+
+    // Offered from release cycle 10, back to back
+    while (cycle < release_start + 9) @(negedge clk);
+    send(count);
+    while (smem_req == '0) @(negedge clk);
+    first_request = cycle;
+    $display("tsu_tb: %s first request in release cycle %0d", label, first_request - release_start);
+    while (done_total < count && cycle - first_request <= limit) @(negedge clk);
+    wait_cycles(1);
+
+    if (done_total < count) begin
+      fail($sformatf("refusal pattern %s: %0d of %0d descriptors completed within %0d cycles of the first request",
+                     label, done_total, count, limit));
+      for (int t = 0; t < 256; t++) begin
+        if (flight[t].valid) begin
+          $display("  in flight: %s, %0d lines seen, %0d of 512 words granted", describe(t), flight[t].next_line,
+                   $countones(tile_read_mask[int'(flight[t].descriptor[22:16])]));
+        end
+      end
+      missed++;
+    end else begin
+      finish = last_done_cycle - first_request;
+      $display("FIGURE refusal_%s_cycles %0d", label, finish);
+      if (finish > worst) worst = finish;
+    end
+    u_smem.arm_pattern('0, 0, 0);
+  endtask
+
+  // All grants given again, and the registers
+  task automatic pattern_recover(string note);
+    core_reset(CORE_RESET_CYCLES);
+    wait_release();
+    wait_credits_settled();
+    send(8);
+    wait_drain();
+    wait_credits_settled();
+    check_idle_registers(note);
+    $display("tsu_tb: %0d words granted, %0d refused", u_smem.granted_words, u_smem.refused_words);
+  endtask
+
+  // Bank refused in cycles r with ((r - 36) mod 31) mod 4 = a
+  task automatic run_refusal_window();
+    int     banks [4] = '{0, 16, 17, 18};
+    int     residues [$];
+    int     refused;
+    longint limit;
+    longint worst;
+    int     missed;
+
+    error_limit = 100;
+    power_on(96);
+    worst  = 0;
+    missed = 0;
+
+    for (int a = 0; a < 4; a++) begin
+      residues.delete();
+      for (int r = 0; r < 31; r++) begin
+        if (((r - 36) % 31 + 31) % 31 % 4 == a) residues.push_back(r);
+      end
+      refused = residues.size();
+      limit = WINDOW_FACTOR * pattern_least(REFUSAL_BATCH, 31, 31 - refused);
+      $display("tsu_tb: window a=%0d refuses %0d of 31 cycles, limit %0d cycles", a, refused, limit);
+      foreach (banks[i]) begin
+        pattern_batch($sformatf("window_bank%0d_a%0d", banks[i], a), banks[i], 31, residues, 1'b0, REFUSAL_BATCH,
+                      limit, worst, missed);
+      end
+    end
+
+    if (missed == 0) begin
+      $display("FIGURE refusal_window_worst_cycles %0d", worst);
+    end else begin
+      $display("tsu_tb: %0d of 16 window patterns left descriptors incomplete", missed);
+    end
+    pattern_recover("after the window patterns");
+  endtask
+
+  // Bank granted in one cycle of each period
+  task automatic sparse_batch(int bank, int period, int phase, int count, inout longint worst, inout int missed);
+    int     residues [$];
+    longint limit;
+
+    residues.push_back(phase);
+    limit = SPARSE_FACTOR * pattern_least(count, period, 1);
+    $display("tsu_tb: bank %0d granted in cycle %0d of %0d, %0d descriptors, limit %0d cycles", bank, phase, period,
+             count, limit);
+    pattern_batch($sformatf("sparse_bank%0d_mod%0d_grant%0d", bank, period, phase), bank, period, residues, 1'b1,
+                  count, limit, worst, missed);
+  endtask
+
+  task automatic run_refusal_sparse();
+    int     banks   [4]  = '{3, 4, 8, 19};
+    int     phases  [4][3] = '{'{0, 13, 26}, '{7, 20, 33}, '{2, 15, 28}, '{9, 22, 35}};
+    int     periods [11] = '{31, 37, 62, 74, 93, 111, 124, 148, 257, 400, 600};
+    int     others  [11] = '{5, 11, 14, 22, 27, 30, 1, 24, 13, 6, 31};
+    int     count;
+    longint worst;
+    int     missed;
+    int     batches;
+
+    error_limit = 100;
+    power_on(96);
+    worst   = 0;
+    missed  = 0;
+    batches = 0;
+
+    // Period 37, full batches
+    foreach (banks[i]) begin
+      for (int j = 0; j < 3; j++) begin
+        sparse_batch(banks[i], 37, phases[i][j], REFUSAL_BATCH, worst, missed);
+        batches++;
+      end
+    end
+
+    // Periods from 31 to 600
+    foreach (periods[i]) begin
+      count = (periods[i] <= 37) ? REFUSAL_BATCH : SPARSE_COUNT;
+      sparse_batch(others[i], periods[i], (7 * i + 3) % periods[i], count, worst, missed);
+      batches++;
+    end
+
+    if (missed == 0) begin
+      $display("FIGURE refusal_sparse_worst_cycles %0d", worst);
+    end else begin
+      $display("tsu_tb: %0d of %0d sparse patterns left descriptors incomplete", missed, batches);
+    end
+    pattern_recover("after the sparse patterns");
+  endtask
+
+  // ==========================================================================
   // Run: reset_snapshot
   // ==========================================================================
   // The read's setup phase starts at apb_pclk edge E, the third after the
@@ -2309,6 +2469,9 @@ module tsu_tb;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     split_runs(test_name);
     watchdog_us = 200.0;
+    foreach (run_names[i]) begin
+      if (run_names[i] == "refusal_sparse") watchdog_us += 2000.0;
+    end
     void'($value$plusargs("watchdog_us=%f", watchdog_us));
     $display("tsu_tb: test %s, seed %0d, clk period %0.4f ns", test_name, seed, period_ns);
 
@@ -2326,6 +2489,8 @@ module tsu_tb;
         "queue":          run_queue();
         "mixed":          run_mixed();
         "refusal":        run_refusal();
+        "refusal_window": run_refusal_window();
+        "refusal_sparse": run_refusal_sparse();
         "reset_snapshot": run_reset_snapshot();
         default:          fail($sformatf("unknown test %s", run_names[i]));
       endcase
