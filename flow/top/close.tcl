@@ -115,12 +115,18 @@ if {$pad_count} {
 # the wires that earlier rounds' routes pushed up: in trials of run
 # top-r33 with one and two rounds, S1's rdd_data[131] went from under its
 # limit to 320.5 ps and rdd_data[301] to 347.8 ps; three rounds left none.
+# A wire still slow after its first reroute keeps to M6 and M7, whose
+# resistance is lower again: on the layout of commit f56cf89, S1's
+# rdd_data[12] and rdd_data[140], with the strong driver and rerouted on M4
+# to M7, still read 361 and 343 ps after three rounds, against 319 ps here and
+# at sign-off. The rounds go on until no wire is slow, five at most.
 set slice_names [lmap inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $slice_master} continue
   $inst getName
 }]
 set strong_drivers {}
-foreach round {1 2 3} {
+set rerouted {}
+foreach round {1 2 3 4 5} {
   # Read with scan_en free, as in shift: held at 0 in func, its channel
   # wires carry no transition for the timer, and sign-off read S1's at
   # 299 ps against 293 ps where this stage had not seen it (run top-r33,
@@ -178,11 +184,22 @@ foreach round {1 2 3} {
   # M6 wire inside the slice's edge cut and left two router markers, so it
   # was held to M4 and M5 until run top-r33, whose rerouted wires on M4 to
   # M7 left none (sign-off's routing check reads them).
-  if {[llength $slow_nets]} {
+  set again {}
+  set first {}
+  foreach name $slow_nets {
+    if {$name in $rerouted} { lappend again $name } else { lappend first $name }
+  }
+  if {[llength $first]} {
     set ::channel_layers M4-M7
-    set ::channel_nets $slow_nets
+    set ::channel_nets $first
     run_hook channel_routing
   }
+  if {[llength $again]} {
+    set ::channel_layers M6-M7
+    set ::channel_nets $again
+    run_hook channel_routing
+  }
+  lappend rerouted {*}$first
   global_route -start_incremental
   foreach name [concat $slow_nets $port_nets] {
     set wire [[$block findNet $name] getWire]
