@@ -144,7 +144,7 @@ CI_DIR          := $(BUILD)/ci
 CI_JOBS         := 3
 CI_LANE_LAYOUT  := flow-slice flow-top-place flow-top routed-top
 CI_LANE_SIGNOFF := function-top early-slice routed-slice $(if $(ECO_STAGE),eco-top test-eco)
-CI_LANE_CHECKS  := model-check function-slice floorplan-fault equiv-slice early-top floorplan equiv-top slack-top
+CI_LANE_CHECKS  := model-check bench-refusal function-slice floorplan-fault equiv-slice early-top floorplan equiv-top slack-top
 CI_STEPS        := $(CI_LANE_LAYOUT) $(CI_LANE_SIGNOFF) $(CI_LANE_CHECKS)
 
 ci.run.flow-slice      = $(STEP_BUILD) THREADS=8 test-flow-slice
@@ -157,6 +157,7 @@ ci.run.routed-slice    = $(STEP_CHECK) SIGNOFF_JOBS=4 test-routed-slice
 ci.run.eco-top         = $(STEP_BUILD) THREADS=4 eco-top
 ci.run.test-eco        = $(STEP_BUILD) THREADS=4 SIGNOFF_JOBS=4 test-eco
 ci.run.model-check     = $(STEP_CHECK) model-check
+ci.run.bench-refusal   = $(STEP_CHECK) bench BENCH_TESTS="$(BENCH_LONG_TESTS)"
 ci.run.function-slice  = $(STEP_CHECK) SIGNOFF_JOBS=3 test-function-slice
 ci.run.floorplan-fault = $(STEP_CHECK) test-floorplan-fault
 ci.run.equiv-slice     = $(STEP_CHECK) EQUIV_THREADS=3 equiv-slice-fault
@@ -217,7 +218,7 @@ SIGNOFF_LANE_LEVELS := build-slice build-top $(if $(ECO_STAGE),build-eco) \
 SIGNOFF_ECO_CHECKS  := $(if $(ECO_STAGE),check-slvt-eco check-slvt-eco-fault check-scan-eco check-scan-eco-fault \
                          check-xcheck-eco check-xcheck-eco-fault check-clock-eco check-clock-eco-fault \
                          flat-timing-eco flat-timing-eco-fault)
-SIGNOFF_LANE_CHECKS := check-xcheck check-xcheck-fault check-ir-fault signoff-tsu_slice \
+SIGNOFF_LANE_CHECKS := check-xcheck check-xcheck-fault check-ir-fault signoff-tsu_slice model-check bench-refusal \
                        check-slvt check-slvt-fault check-util check-util-fault \
                        check-scan check-scan-top check-scan-fault check-xcheck-netlist \
                        check-clock check-clock-fault flat-timing flat-timing-fault \
@@ -249,9 +250,11 @@ so.wait.signoff-tsu_top        := signoff-tsu_slice
 so.after.signoff-tsu_top_eco   := build-eco
 
 # Scripts read the routed netlists of both levels, check-ir both reports
-$(foreach check,$(filter-out check-xcheck check-xcheck-fault check-ir-fault signoff-tsu_slice check-ir,$(SIGNOFF_LANE_CHECKS)),\
+$(foreach check,$(filter-out model-check bench-refusal check-xcheck check-xcheck-fault check-ir-fault signoff-tsu_slice check-ir,$(SIGNOFF_LANE_CHECKS)),\
   $(eval so.run.$(check) = $$(STEP_CHECK) THREADS=4 FLAT_THREADS=4 XCHECK_THREADS=2 $(check))\
   $(eval so.after.$(check) := build-slice build-top))
+so.run.model-check       = $(STEP_CHECK) model-check
+so.run.bench-refusal     = $(STEP_CHECK) bench BENCH_TESTS="$(BENCH_LONG_TESTS)"
 so.run.check-xcheck       = $(STEP_CHECK) XCHECK_THREADS=2 check-xcheck
 so.run.check-xcheck-fault = $(STEP_CHECK) XCHECK_THREADS=2 check-xcheck-fault
 so.run.check-ir-fault     = $(STEP_CHECK) check-ir-fault

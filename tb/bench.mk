@@ -8,6 +8,9 @@ BENCH_TESTS  ?= workload idle reset_core reset_apb reset_both backpressure \
                 grants ecc apb queue mixed refusal reset_snapshot refusal_window \
                 refusal_sparse
 
+# Runs too long for sign-off's bench entries, run in their own step
+BENCH_LONG_TESTS := refusal_window refusal_sparse
+
 RTL_FILES   ?= rtl/lib/tsu_pkg.sv \
                $(filter-out rtl/lib/tsu_pkg.sv,$(sort $(wildcard rtl/lib/*_pkg.sv))) \
                $(filter-out %_pkg.sv,$(sort $(wildcard rtl/lib/*.sv))) \

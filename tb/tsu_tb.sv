@@ -105,9 +105,10 @@ module tsu_tb;
   localparam int          APB_RESET_CYCLES  = 4;
   localparam int          REFUSAL_BATCH     = 24;
 
-  // The slowest refusal batch measured on the RTL took 1,469 cycles (every
-  // bank refused in one cycle of three), and the limit keeps a third more.
-  // The specification states no completion time under refusals.
+  // The slowest refusal batch measured on the RTL took 1,672 cycles (every
+  // bank refused in one cycle of three), and the limit keeps about a fifth
+  // more. It was set at a third over the 1,469 cycles of the fixed retry
+  // schedule. The specification states no completion time under refusals.
   localparam int          REFUSAL_LIMIT     = 2000;
 
   // ==========================================================================
