@@ -321,13 +321,11 @@ the rules. Table 3 lists the cases found and how they are settled.
        its tile never completes. Periods of 37, 62 and other multiples fail
        the same way.
      - serious
-     - None in hardware. A finite retry schedule repeats, so some period
-       always defeats it. The specification bounds the rule to periods of 2
-       to 30 cycles and names the periods that are not covered (section
-       5.2). Listed as a weakness.
-     - * model tests test_retry_periods (2 to 30 cycles) and
-         test_retry_period_of_the_window (31 cycles fails)
-       * refusal (periods 2, 3, 4, 6 and 12 at every phase)
+     - Settled by the change of section 5: the offset steps and the held
+       slots now follow 31-bit maximal-length sequences, so the retry
+       schedule no longer repeats every 31 or 37 cycles.
+     - * model tests of the old schedule (31 and 37 cycles fail)
+       * refusal_window and refusal_sparse (section 5)
    * - R3-2
      - A refused word in the last rotation of tile n delays the gather of
        tile n, while tile n+2 starts its reads into the same half on time and
@@ -371,3 +369,124 @@ the rules. Table 3 lists the cases found and how they are settled.
      - The copy runs on the ungated clock, beside the ``tile_`` input
        register.
      - reset_core, workload (first tiles after idle)
+
+5 Review of the retry sequences
+===============================
+
+The offset steps and the held slots were changed again after the unit was
+built, because the fixed 31-cycle window and 37-slot hold of section 4 let a
+refusal pattern of period 31 or 37 refuse every retry of a word (case R3-1).
+The offset now steps at the step points of a 31-bit step register in the
+read scheduler, and a slice holds a due repair in the slots that its own
+31-bit hold register picks, one in 32 (specification, section 5.2; interface
+document, sections 3 and 7.1). The change was reviewed as the architecture
+was, from the requirements, the plan and the changed rules of those
+sections alone, on a cycle model of the rules written for the review. Its
+text did not include the specification's section 5.3. Table 4 lists the
+cases and how they are settled.
+
+.. list-table:: Table 4. Review cases of the retry sequences
+   :header-rows: 1
+   :widths: 6 26 8 36 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R4-1
+     - A refused word in rotation 15 of tile 0 of slice 3 moves its repair
+       and the start of the tile's gather 12 cycles later, while tile 2
+       starts its reads into the same half on time and overwrites words of
+       line 15 before they are read.
+     - none
+     - Not a fault of the design. A half is refilled only once its gather
+       has at most three lines not yet started (specification, section
+       5.3), so the refill follows the delayed gather, as in case R3-2.
+     - refusal, refusal_window, refusal_sparse, with data checked
+   * - R4-2
+     - If a held slot counted as idle, the hold register would not shift,
+       every later slot would be held and the tile would never complete.
+     - minor
+     - Wording. The register shifts at the end of every slot, held and
+       empty slots included, and stops only while the slice holds no tile
+       and its clock is gated off (specification, section 5.2).
+     - refusal_window, refusal_sparse (every descriptor completes)
+   * - R4-3
+     - "Reads 10000 at the end of the slot before it" left open whether the
+       value before or after that slot's shift is meant, which moves a
+       retry by four cycles.
+     - minor
+     - Wording. The value held during the slot before the held one counts.
+     - model retry checks (sequences from reset)
+   * - R4-4
+     - A second repair of rotation n and the first repair of rotation n+2
+       fall due in one slot, and "in the order of the rotations they
+       repair" did not say which goes first.
+     - minor
+     - Wording. Repairs go in the order in which their rotations were
+       checked, a repair rotation counting as a rotation, which is the
+       order of the slice's queue.
+     - refusal (all banks refused every third cycle)
+   * - R4-5
+     - The rules gave the owner of every group but not where a slice's
+       slots begin, so a reader could not tell which rotation a step
+       splits, nor whether a group met twice is requested twice.
+     - minor
+     - Slice s's slots start in the cycles with t mod 4 = s (interface
+       document, section 7.1), and a group met twice in one rotation is
+       requested once (specification, section 5.2).
+     - grants and refusal runs (read-once check of the memory model)
+   * - R4-6
+     - One refusal steps the offset for all slices and splits the current
+       rotation of three of them: in the review's model, one refusal in
+       2,048 requests cost 6.6% of throughput.
+     - minor
+     - None. It costs throughput under refusals only, as case R3-5.
+       Applying steps only at common slot boundaries would need all slices'
+       slots aligned, a change of the plan.
+     - refusal (figures of its batches)
+   * - R4-7
+     - From the all-ones reset value the first step points fall 31 cycles
+       apart for several windows, and all four slices' hold registers run
+       the same sequence.
+     - minor
+     - None. The early windows end after a few steps, and the former
+       period-31 pattern completes from reset. Different hold seeds would
+       need a slice input, since the four slices are one hardened block.
+       Listed as a weakness.
+     - refusal_window (from reset)
+   * - R4-8
+     - The rule's claim rests on the sequences' length, which bounds no
+       completion time: in the review's model one bank granted once every
+       65,536 cycles needed up to 266,046 tries for one word.
+     - minor
+     - The specification and the integration notes state the same claim in
+       the same words, that every refused word is in time granted, and give
+       no completion time. The argument for it is the length of the two
+       sequences, 2^31 - 1 steps, against a pattern's period of at most
+       65,536 cycles; it is shown on the listed cases, not proved. Listed
+       as a weakness.
+     - model retry checks and refusal_sparse (periods up to several
+       hundred cycles)
+   * - R4-9
+     - The interface document said the order shifts "at a step point" and
+       later "in cycle p + 4", and gave no value of the step register before
+       cycle 2.
+     - minor
+     - Wording. The order shifts four cycles after the step point, and the
+       register holds all ones up to cycle 2 (interface document, sections
+       3 and 7.1).
+     - model retry checks (step points from reset)
+   * - R4-10
+     - The first step window after reset covers requests from cycle -4,
+       before any request can leave a slice.
+     - none
+     - Harmless. Later windows are contiguous.
+     - none
+   * - R4-11
+     - With every grant given, no step, repair or held slot occurs, each
+       word is requested once, and each slice starts a tile every 16 slots.
+     - none
+     - The rates are unchanged.
+     - workload (128 B per cycle, first-line latency)

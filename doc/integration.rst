@@ -86,8 +86,10 @@ The unit reads one 39-bit word a bank with ``smem_req``, ``smem_addr``,
 ``smem_gnt`` and ``smem_rdata``. The memory must answer a request in cycle
 t with the grant in cycle t+1, and must return the word of a granted request
 in cycle t+4. A request that is not granted is dropped by the memory, and the
-unit asks for it again later, so grants may be withheld at any time at the
-cost of throughput. A grant without a request is ignored. The unit never
+unit asks for it again later. Refusals cost throughput only, for any refusal
+pattern that repeats with a period of up to 65,536 cycles and grants every
+bank in at least one cycle of each period. A grant without a request is
+ignored. The unit never
 requests one bank group from two slices in one cycle. The words carry the
 (39,32) Hsiao code of the specification, section 5.4.
 

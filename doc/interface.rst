@@ -88,11 +88,11 @@ without a request in the cycle before is an error of the memory and is
 ignored. In each cycle every bank group is requested by at most one slice,
 and the owner of each group changes every cycle in rotation, so that a slice
 owns each group once in every four cycles. All slices shift their order
-together by one group after each 31-cycle window in which a request was
-refused (section 7.1), so that a slice does not meet a bank in one residue
-of the cycle modulo 4 for ever. In the four cycles around such a step a slice
-owns one group twice and another not at all. With every request granted the
-order never shifts.
+together by one group four cycles after a step point that follows a refusal
+(section 7.1), so that a slice does not meet a bank in one residue of the
+cycle modulo 4 for ever. Step points follow a 31-bit maximal-length
+sequence. In the four cycles around a step a slice owns one group twice and
+another not at all. With every request granted the order never shifts.
 
 A shared-memory word holds 32 data bits in bits 31 to 0 and 7 check bits in
 bits 38 to 32, coded as section 5.4 of the specification gives. Byte address A
@@ -198,10 +198,18 @@ Cycle numbers here are the top's cycle counter t. For slice s:
   ``smem_req`` pins in cycle t+2, for bank group (s + t + 2 + f) mod 4, where
   f is the group offset of cycle t. ``rdq_shift`` in cycle t-2 holds that
   offset.
-* The offset is 0 after reset. It steps by one, modulo 4, in cycle 31n + 34
-  if a request that left a slice in cycles 31n - 4 to 31n + 26 was refused
-  (n = 0, 1, 2 and so on). Cycle numbers count from release cycle 0 of the
-  pins here, where the counter t mod 4 is 0.
+* Slice s's slots, and so its rotations, start in the cycles with
+  t mod 4 = s.
+* The offset is 0 after reset. The scheduler's 31-bit step register holds
+  all ones up to cycle 2, and from there in each cycle takes bits 29 to 0
+  and bit 30 XOR bit 27 as bits 30 to 0 of its next value
+  (x^31 + x^3 + 1). A cycle p in
+  which bits 4 to 0 of the register read 10000 is a step point. The offset
+  steps by one, modulo 4, in cycle p + 4 if a request that left a slice in
+  cycles p' - 3 to p - 4 was refused, p' being the step point before p, or
+  -1 for the first. Step points are at least five cycles apart, one in 32
+  on average. Cycle numbers count from release cycle 0 of the pins here,
+  where the counter t mod 4 is 0.
 * Its grant is on ``smem_gnt`` in cycle t+3 and in the slice's grant register
   in cycle t+6 (``rdq_gnt``).
 * Its data is on ``smem_rdata`` in cycle t+6 and in the slice's input register

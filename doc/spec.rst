@@ -207,29 +207,37 @@ A word that is not granted is read again in a repair rotation that repeats
 the row quads of the rotation it belongs to and requests only the missing
 words. A refusal is known six cycles after its request, so a rotation is
 checked in the second slot after its own. A rotation with missing words gets
-one repair rotation, in the third slot after its own, ahead of new
-rotations. The slice counts its slots modulo 37 from reset, pausing while it
-is idle. In the slot with count 36 a due repair is held: that slot stays
-empty, and the repairs due in it and in the next two slots come one slot
-later each. Repairs are made one a slot, in the order of the rotations they
-repair, so two never meet at one boundary. The original rotation's staging
-writes leave the refused bytes untouched (byte masks).
+one repair rotation, ahead of new rotations, in the third slot after its own
+or the first later slot that is neither held nor taken by an earlier repair.
+Repairs are made one a slot, in the order in which their rotations were
+checked, a repair rotation being checked like any other, so two never meet
+at one boundary. The original rotation's staging writes leave the refused
+bytes untouched (byte masks).
 
-In its repair rotation a missing word is requested in the first cycle in
-which the slice owns the word's bank group. Where the group offset of the
-interface document (sections 3 and 7.1) does not change in between, that
-cycle comes exactly 12 cycles after the refused request, or 16 cycles after
-it across a held slot. Each step of the offset in between moves the request
-one cycle earlier in the rotation, or from its first cycle to its last. A
-word whose group the slice does not own in any cycle of the repair rotation,
-because the offset stepped during it, is missing again and is repaired in
-the same way.
+A slot in which a repair is due is held, and stays empty, when bits 4 to 0
+of the slice's hold register read 10000 during the slot before it. The hold
+register is 31 bits wide and all ones after reset. It shifts at the end of
+every slot, held and empty slots included, with bit 30 XOR bit 24 into bit
+0 (x^31 + x^6 + 1), and stops only while the slice holds no tile and its
+clock is gated off. Held slots are at least five slots apart, one in 32 on
+average.
 
-Refusals therefore cost throughput only, for any refusal pattern that
-repeats with a period of 2 to 30 cycles and grants every bank in at least
-one cycle of each period. A pattern with a period of 31 or 37 cycles, or a
-multiple of one, that grants a bank in only a few cycles of each period can
-refuse every retry of a word, because the retry schedule itself repeats.
+Slice s's slots start in the cycles with t mod 4 = s (interface document,
+section 7.1). In its repair rotation a missing word is requested in the first
+cycle in which the slice owns the word's bank group, and a group met twice
+in one rotation is requested once. Where the group offset of the interface
+document (sections 3 and 7.1) does not change in between, that cycle comes
+exactly 4 n cycles after the refused request, n being the number of slots
+from the refused rotation to its repair: 3, plus one for each held slot and
+each slot taken by an earlier repair in between. Each step of the offset in
+between moves the request one cycle earlier in the rotation, or from its
+first cycle to its last. A word whose group the slice does not own in any
+cycle of the repair rotation, because the offset stepped during it, is
+missing again and is repaired in the same way.
+
+Refusals cost throughput only, for any refusal pattern that repeats with a
+period of up to 65,536 cycles and grants every bank in at least one cycle of
+each period.
 
 5.3 Staging map
 ---------------

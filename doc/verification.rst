@@ -96,7 +96,7 @@ initial credits, so that a credit arrives in every cycle from release cycle
 The model ignores a pulse in the cycle in which ``rst_n`` falls, as the
 interface document (section 4) requires, but records it. The unit sees the
 reset only through its synchronizer, and a snapshot taken before the reset
-reaches the count can still hold that pulse (section 4.2).
+reaches the count can still hold that pulse (section 4.4).
 
 3 Checks
 ========
@@ -205,6 +205,15 @@ in the queue run. Table 3 lists the runs.
                    descriptors complete within 2,000 cycles of the first
                    request with their lines checked, then 8 descriptors with
                    every grant given and exact registers
+   refusal_window  one bank (0, 16, 17 or 18) refused in each release cycle r
+                   with ((r - 36) mod 31) mod 4 = a, for a = 0 to 3, 24
+                   descriptors a batch offered from release cycle 10, each
+                   batch within four times its least time
+   refusal_sparse  one bank granted only in one residue of a period: 37 (banks
+                   3, 4, 8 and 19 at three phases each) and 31 with 24
+                   descriptors, then 62, 74, 93, 111, 124, 148, 257, 400 and
+                   600 with one descriptor a slice, each batch within eight
+                   times its least time
    reset_snapshot  ``apb_pclk`` locked to 15 ``clk`` periods, credits in every
                    cycle from release cycle 10, a reference CREDITS read,
                    then ``rst_n`` for 20 cycles at each offset from the read's
@@ -215,26 +224,72 @@ in the queue run. Table 3 lists the runs.
    ==============  ==============================================================
 
 ``make bench`` builds the testbench once under ``build/bench`` and runs all
-thirteen runs, and fails if any run's last line is not ``BENCH PASS``.
+fifteen runs, and fails if any run's last line is not ``BENCH PASS``.
 ``make bench-run TEST=NAME`` runs one. ``make bench-4state`` runs the same
 runs in the four-state simulator. The sign-off command takes at most twelve
 bench entries, so its configuration runs refusal and reset_snapshot one
 after the other in one simulation (``+test=refusal,reset_snapshot``) and
-each of the other eleven runs alone.
+each of the other eleven runs alone. refusal_window and refusal_sparse are
+left out of its entries, because its gate-level and mutant checks repeat
+every entry many times and refusal_sparse alone simulates about half a
+million cycles. They run in a step of their own in CI and in ``make
+signoff`` (``make bench BENCH_TESTS="refusal_window refusal_sparse"``).
 
 4.1 Refusal run
 ---------------
 
 Each batch starts from ``rst_n``, so that a pattern meets the read
 scheduler's rotation at the same point whenever its phase is the same. The
-patterns' periods lie in the range of 2 to 30 cycles that the specification
-(section 5.2) says costs throughput only. The specification gives no time
-for a batch, so the limit of 2,000 cycles is the testbench's own. It is the
-slowest batch measured on the RTL, 1,469 cycles (section 5), with about a
-third added. A batch over the limit is reported as a miss, and the run goes
-on with the next pattern.
+patterns' periods are 2 to 12 cycles. The specification gives no time for a
+batch, so the limit of 2,000 cycles is the testbench's own. It was the
+slowest batch measured on the RTL before the retry sequences, 1,469 cycles,
+with about a third added. On the RTL of commit f56cf89 the slowest batch
+took 1,672 cycles (section 5), so the limit keeps about a fifth. A batch
+over the limit is reported as a miss, and the run goes on with the next
+pattern.
 
-4.2 Snapshot sweep
+4.2 Long refusal runs
+---------------------
+
+refusal_window and refusal_sparse start each batch from ``rst_n``, offer
+its descriptors back to back from release cycle 10 and count the pattern
+from release cycle 0. One bank follows the pattern and every other bank is
+always granted. A batch's least time is the 16 words of each tile in that
+bank at one word in every cycle in which the pattern grants the bank. A
+window batch must complete within four times its least time and a sparse
+batch within eight times, counted from the first request, with data, order
+and completions checked as in every run. The factors were chosen before the
+runs were made. The sparse factor is the larger because the last words of a
+sparse batch are asked for by one slice alone. A miss prints the tiles in
+flight with their granted words.
+
+4.3 Retry checks of the reference model
+---------------------------------------
+
+The model's pattern walk follows the retry rules of the specification
+(section 5.2) and the interface document (section 7.1) cycle by cycle for
+four slices. One bank is granted only in a set of residues modulo a period,
+every other bank always. The walk keeps a continuous supply of tiles and
+reports the longest wait of any word from its first request to its grant,
+or a miss at its horizon. It leaves out pauses, credit stalls and the
+gather, which it replaces by the rule that a tile starts no earlier than 17
+slots after the slot that completed the tile two before it. Its model tests
+run every period of 2 to 150 cycles at every residue from two starts, the
+periods 31, 37, 62, 74, 93, 111, 124, 148, 257, 400 and 600, samples of the
+residues of 4,096 and 65,536, and the four period-31 patterns of
+refusal_window. The same tests on the fixed 31-cycle window and 37-slot hold
+find the misses at 31 and 37.
+
+The adaptive retry game follows one word and lets an adversary decide, in
+every slot, whether other rotations leave repairs and whether a step point
+whose window holds no refusal of that word steps. It can follow both
+sequences, so it is stronger than any refusal pattern with a fixed period,
+and it defeats the retry sequences at 24 cycles and from 29 cycles on (4
+starts, 20,000 slots, periods 2 to 60). Its model test asserts exactly that
+list. The defeat is a limit of that argument, not a hang.
+
+
+4.4 Snapshot sweep
 ------------------
 
 In the reset_snapshot run ``apb_pclk`` is locked to ``clk``. It runs at
@@ -347,7 +402,7 @@ run in the four-state simulator with seed 1 only.
    refusal,reset_snapshot     pass                     pass, seed 1 only
    =========================  =======================  ========================
 
-Before the bound of section 4.2 counted the pulse of the cycle in which
+Before the bound of section 4.4 counted the pulse of the cycle in which
 ``rst_n`` is sampled low, the reset_snapshot run failed at the reset 45
 cycles after E::
 
@@ -540,17 +595,24 @@ The snapshot sweep has these limits:
   seen to hold the snapshot (E+50), because the testbench does not see when
   the request reaches the ``clk`` domain. A reset in the few cycles before
   that, where the specification already requires the snapshot or allows
-  either answer, is only held to the bound of section 4.2. An earlier reset,
+  either answer, is only held to the bound of section 4.4. An earlier reset,
   for which the specification requires the error, passes with an error or
   with a value within the bound, zero included.
 
-The refusal run uses periods of 2, 3, 4, 6 and 12 cycles only, and no
-pattern with a period above 30 cycles is run. The specification's claim
-that every period of 2 to 30 cycles costs throughput only rests on the
-reference model's retry game (model test ``test_retry_periods``), not on
-the testbench. The run's limit of 2,000 cycles a batch is taken from the
-measured RTL, not from the specification. It catches a batch that stalls or
-slows by more than about a third, and a smaller slowdown passes.
+The specification's claim that refusals cost throughput only, for any
+refusal pattern that repeats with a period of up to 65,536 cycles and grants
+every bank in at least one cycle of each period, is not proved. It rests on
+the length of the two retry sequences, on the runs' patterns (periods 2 to
+12 and the long runs' periods of 31 to 600) and on the model's pattern walk,
+which covers every period of 2 to 150 cycles but samples the residues of
+257 and above and runs 4,096 and 65,536 on a few residues from one start.
+The runs and the walk refuse one bank, or every bank in one cycle of three,
+and no pattern that refuses several banks in different residues is run.
+The adaptive game, which could have covered such patterns, is defeated from
+24 cycles up (section 4.3). Every seed of the long runs gives the same
+cycle counts, because the seed changes only modes and data. The refusal
+run's limit of 2,000 cycles a batch is taken from the measured RTL, not from
+the specification, and now keeps about a fifth over the slowest batch.
 
 10 Exceptions inside one clock
 ==============================
