@@ -74,16 +74,17 @@ run_hook eco_routed_repair
 # at FF stays 10 ps above the repair's own margin; held cells keep their
 # masters. Only the shared-memory inputs are traded. The changed cells are legalised alone and their nets routed
 # again by the last detailed route below.
-# The floor keeps 2 ps above the repair's
-# margin, where the base's closure stage keeps 10: on these inputs the
-# two timers' hold at FF came within 2 ps (trial 5 of run eco-r4: the
-# layout tool's worst 10.0 ps, sign-off's 8.1 ps on smem_rdata[940]),
-# and at 10 ps the trade left two inputs up to 1.5 ps short by the layout
-# tool (trial 6), pads of 88 ps whose next step read 18.3 ps of hold. At
-# 5 ps the first layout of the changed RTL kept six inputs up to 8.9 ps
-# short of setup (run eco-r6, first trial), and 2 ps took them to -0.1 ps
-# on the same base.
-set pad_trim_hold_floor [expr {$hold_margin + 2.0}]
+# The floor keeps 8 ps above the repair's margin, where the base's
+# closure stage keeps 10. On these inputs the two timers' hold at FF came
+# within 2 ps on run eco-r4 (smem_rdata[940]: 10.0 ps here, 8.1 ps at
+# sign-off), but on the layout of commit f56cf89 sign-off clocked the
+# return router's branch 13.5 ps later at FF than this stage did, and with
+# the floor 2 ps above the margin 50 inputs read up to 2.3 ps short of hold
+# at sign-off (smem_rdata[903]: 12.4 ps here). At 8 ps the worst read
+# +0.9 ps, and the shared-memory inputs' setup at sign-off stayed above
+# +14 ps (run eco-r8). At 10 ps the trade had left two inputs up to 1.5 ps
+# short of setup by the layout tool (run eco-r4, trial 6).
+set pad_trim_hold_floor [expr {$hold_margin + 8.0}]
 # The revision's hold repair also pads with BUFx4 (43 ps at SS on
 # smem_rdata[817], which sign-off read at -3.7 ps where the final stage
 # read +1.4 ps; run eco-r6), and those step down to BUFx2. The window
