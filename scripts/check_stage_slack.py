@@ -2,7 +2,6 @@
 # ============================================================================
 # check_stage_slack.py : stage slack against the pending list
 # ============================================================================
-import re
 import sys
 
 
@@ -19,12 +18,14 @@ def read_summary(path):
     return figures
 
 
+# A row's key is stage-slack-NAME. Sign-off's own slack check is keyed
+# NAME:slack, and a row under which that check passes must not stand.
 def pending_rows(path, name):
     rows = []
     with open(path) as handle:
         for line in handle:
             key = line.split("#")[0].split()
-            if key and re.fullmatch(name + r":slack(:.*)?", key[0]):
+            if key and key[0] == "stage-slack-" + name:
                 rows.append(key[0])
     return rows
 
