@@ -80,16 +80,20 @@ def read_spef(path):
                 continue
             if net is None:
                 raise SpefError(f"{path}:{number}: unexpected line outside a net: {line.strip()}")
-            if section == "*CONN" and word in ("*P", "*I"):
-                net.conns.append((word, expand(fields[1]), fields[2:]))
-            elif section == "*CAP" and len(fields) == 3:
-                net.caps.append((expand(fields[1]), None, float(fields[2]) * c_scale))
-            elif section == "*CAP" and len(fields) == 4:
-                net.caps.append((expand(fields[1]), expand(fields[2]), float(fields[3]) * c_scale))
-            elif section == "*RES" and len(fields) == 4:
-                net.res.append((expand(fields[1]), expand(fields[2]), float(fields[3]) * r_scale))
-            else:
-                raise SpefError(f"{path}:{number}: unparsed line in {section}: {line.strip()}")
+            # A file cut inside a line leaves a name where a value belongs
+            try:
+                if section == "*CONN" and word in ("*P", "*I"):
+                    net.conns.append((word, expand(fields[1]), fields[2:]))
+                elif section == "*CAP" and len(fields) == 3:
+                    net.caps.append((expand(fields[1]), None, float(fields[2]) * c_scale))
+                elif section == "*CAP" and len(fields) == 4:
+                    net.caps.append((expand(fields[1]), expand(fields[2]), float(fields[3]) * c_scale))
+                elif section == "*RES" and len(fields) == 4:
+                    net.res.append((expand(fields[1]), expand(fields[2]), float(fields[3]) * r_scale))
+                else:
+                    raise SpefError(f"{path}:{number}: unparsed line in {section}: {line.strip()}")
+            except (ValueError, IndexError):
+                raise SpefError(f"{path}:{number}: unparsed line in {section}: {line.strip()}") from None
     if net is not None:
         raise SpefError(f"{path}: net {net.name} has no *END")
     if c_scale is None or r_scale is None:
