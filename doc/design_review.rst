@@ -124,7 +124,7 @@ Table 1 lists the findings of the architecture review.
      - A strip on the east edge beside S1 (36 um in run top-r16) is kept
        free of cells in the base, with its routing tracks. The revision
        places the 1,195 pins within the northern 60% of the east edge,
-       packed from its north end (y 186.6 to 306.0 um in run eco-r7),
+       packed from its north end (y 186.6 to 306.0 um in run eco-r8),
        and routes their wires through the strip. Its buffers stand in the north
        band's rows east of the fence, because the strip has no rows or
        rails.

@@ -18,7 +18,7 @@ of it. The flop area counts each flop as its scan twin, since every flop is
 swapped after the floorplan. The side is rounded to the nearest multiple of
 0.27 um, which is a whole number of rows and of placement sites, so that the
 utilization lands within half a row of 56%. Table 1 gives the derivation from
-the synthesis of run slice-r21, and the utilization that sign-off's placement
+the synthesis of run slice-r22, and the utilization that sign-off's placement
 check read on its routed layout.
 
 .. table:: Table 1. Outline of the slice
@@ -26,18 +26,18 @@ check read on its routed layout.
    ========================================  ==============
    Item                                      Value
    ========================================  ==============
-   Synthesized cells (4,875 flops)           21,277
-   Cell area, flops as scan twins            3,630.0 um2
+   Synthesized cells (4,900 flops)           21,479
+   Cell area, flops as scan twins            3,640.5 um2
    Staging banks, 8 x 8.36 um x 28 um        1,872.6 um2
-   Area at 56%                               9,826 um2
+   Area at 56%                               9,845 um2
    Side, 367 rows of 0.27 um                 99.09 um
    Core area                                 9,818.8 um2
-   Utilization at synthesis                  56.04%
-   Utilization after routing                 63.5%
+   Utilization at synthesis                  56.15%
+   Utilization after routing                 62.7%
    ========================================  ==============
 
 Placement repair, the clock tree, the port buffers and hold repair add about
-675 um2 of cells (4,305 um2 at sign-off), so the routed slice is fuller than
+585 um2 of cells (4,225 um2 at sign-off), so the routed slice is fuller than
 the synthesized one. The side never falls below 80 um, which the four bank
 columns and their two strips need.
 
@@ -137,7 +137,7 @@ cuts onto each M4 pin and four onto each M6 strap. The core straps stand
 2.7 um apart, so that the cells at a row end beside a bank column, among them
 the banks' clock buffers, lie within 2.7 um of a strap. The static drop inside
 the slice is limited to 1.0% of the supply, its share of the 3% a rail.
-Sign-off's IR check of run slice-r21 read 0.48% (3.4 mV, at the ``sec_``
+Sign-off's IR check of run slice-r22 read 0.47% (3.3 mV, at the ``sec_``
 output buffers under the north edge).
 
 The first strap pair stands 1.0 um in from the west edge. At 0.3 um its via
@@ -288,7 +288,7 @@ fabric register in the north-east corner down through the strip. At
 a signal on those two layers, and it brings the outline to 1.1:1, the
 target of the plan.
 
-.. table:: Table 7. Derivation of the top's outline (run top-r33)
+.. table:: Table 7. Derivation of the top's outline (run top-r34)
 
    ==================================  ========  ========  ======================================
    Item                                Set (um)  Got (um)  Reason
@@ -375,7 +375,7 @@ Table 9 lists the placement blockages. Rows are cut out of every one of
 them before the taps go in, so that no tap or endcap lies there and no row
 is left without a tap. Rows are also cut 2 um round every macro.
 
-.. table:: Table 9. Keep-outs (run top-r33)
+.. table:: Table 9. Keep-outs (run top-r34)
 
    ====================  ======================  =======================  =========================================
    Keep-out              x (um)                  y (um)                   Reason
@@ -439,12 +439,12 @@ top-r17). Table 10 gives the fences.
 The channel wires are the top's longest unbuffered routes, up to about
 200 um each. With the slices' read pins in the lower 60% of their west
 edges most reach the pins within their limit of about 320 ps. A channel
-wire that the closure stage finds above 300 ps or its limit gets a BUFx24
-driver in place of the BUFx12f and is routed again on M4 to M7, in two
-rounds; in run top-r33 that took eight wires of S1 and S3, the worst,
-S1's ``rdd_data[111]``, from 360 ps to under its limit. Run top-r32 held
-such wires to M4 and M5, after M6 had ended one inside a slice's edge
-cut; run top-r33's rerouted wires on M4 to M7 left no router marker.
+wire that the closure stage finds above 280 ps or its limit, read with
+``scan_en`` free, gets a BUFx24 driver in place of the BUFx12f and is
+routed again on M4 to M7, and a wire still slow after that on M6 and M7
+only, in rounds until none is slow, five at most. In run top-r34 the
+rounds found 24, 17, 18, 8 and 3 such wires and left 47 BUFx24 drivers,
+with no pin over its limit and no router marker.
 
 12 Top pins
 ===========
@@ -467,7 +467,7 @@ M6, vertical pins on M5 and M7, two tracks apart at least.
    ==========================================  ======  =======================================
 
 In the ECO revision the 1,195 ``fab_`` pins stand on the east edge from
-y 186.64 to 306.01 um (run eco-r7), filled from the north end down one each 0.100 um
+y 186.64 to 306.01 um (run eco-r8), filled from the north end down one each 0.100 um
 and alternating between M4 and M6 (598 and 597 pins, 0.200 um apart on
 each layer, about four M4 and three M6 tracks). The revision's stage
 gives each pin to the port that an estimate of its slack after the move

@@ -147,16 +147,18 @@ the revisions.
    ======  =========  ===============================  ==================================
    Folder  Design     Routed database                  Status
    ======  =========  ===============================  ==================================
-   slice   tsu_slice  the slice's final stage          signed off (run slice-r21), the
+   slice   tsu_slice  the slice's final stage          signed off (run slice-r22), the
                                                        same in both top revisions
-   base    tsu_top    the top's final stage            run top-r33; not yet signed
-                                                       off by a release run (README)
+   base    tsu_top    the top's final stage            run top-r34; passes its whole
+                                                       sign-off, but the unit misses
+                                                       its clock insertion and flat
+                                                       timing (README)
    eco     tsu_top    the ECO's final stage, built on  write port on the east edge,
                       the base's routed database       tighter port budgets (Table 3);
-                                                       run eco-r7 on the base of run
-                                                       top-r33, not yet signed off by
-                                                       a release run; awaits the
-                                                       top-level owner's approval
+                                                       run eco-r8 on the base of run
+                                                       top-r34, not signed off;
+                                                       awaits the top-level owner's
+                                                       approval
    ======  =========  ===============================  ==================================
 
 The ECO revision is delivered beside the base because the write-port move
@@ -235,34 +237,24 @@ corner's SPEF and the mode's SDC, and every driver with a load must be
 annotated by the SPEF. ``make check-handoff-fault`` shows the check
 failing on a timing view with one pin renamed and on a SPEF cut short.
 
-Table 7 gives the worst ``clk`` slack of these checks for each folder,
-from ``make handoff`` on a work build with the flow of commit 20aa0fa,
-whose slice, top and ECO revision have the same final DEF checksums as the
-release run of that commit (run slice-r21 and the second trials of runs
-top-r33 and eco-r7). The last trials (commit 98ef990) change only the
-top's channel drivers and wires and the revision built on them; their
-folders were not read back. The figures come from the flow's own
-extraction and are a check of the views, not sign-off figures. Sign-off
-extracts the same databases afresh, with its own via resistances, and
-read +22.9 ps (slice), +13.9 ps (base) and +11.1 ps (ECO revision) of
-setup at SS on them. The ECO folder is timed under the revision's own
-budgets.
-
-Since release 1.1 every folder has changed: the RTL changed (group
-offset, repair hold and the APB acknowledge), and the slice, the base and
-the ECO revision were laid out again from it.
+Table 7 gives the worst ``clk`` slack of these checks for the slice and
+base folders, from ``make handoff`` on a work build whose slice and top
+have the same final DEF checksums as the release run of commit ae9b04a
+(runs slice-r22 and top-r34). The ECO folder of run eco-r8 has not been
+read back: that hand-off run was stopped when the release run ran short of
+memory. The figures come from the flow's own extraction and are a check of
+the views, not sign-off figures. Sign-off extracts the same databases
+afresh and read +27.5 ps (slice) and +5.6 ps (base) of setup at SS.
 
 .. table:: Table 7. Worst clk slack of the read-back check, in ps
 
    ======  =====  ==========  =========  ==========  ==========  =========  ==========
    Folder  Mode   Setup SS    Setup TT   Setup FF    Hold SS     Hold TT    Hold FF
    ======  =====  ==========  =========  ==========  ==========  =========  ==========
-   slice   func   +18.7       +112.9     +150.3      +25.7       +25.9      +14.6
-   slice   shift  +3,417.0    +3,915.7   +4,196.3    +25.7       +25.9      +14.6
-   base    func   +14.0       +118.1     +171.4      +57.0       +36.7      +18.8
-   base    shift  +1,637.3    +2,744.3   +3,345.9    +30.5       +17.9      +8.3
-   eco     func   +10.8       +66.1      +95.6       +58.2       +36.9      +18.0
-   eco     shift  +1,594.0    +2,715.0   +3,324.2    +30.4       +17.8      +7.8
+   slice   func   +21.2       +116.3     +150.4      +25.2       +23.0      +13.5
+   slice   shift  +3,430.7    +3,955.1   +4,244.1    +20.3       +20.5      +13.5
+   base    func   +1.8        +110.1     +160.1      +52.1       +27.5      +12.9
+   base    shift  +2,502.8    +3,311.6   +3,746.6    +5.1        +6.2       +5.2
    ======  =====  ==========  =========  ==========  ==========  =========  ==========
 
 8 Clock-domain crossings

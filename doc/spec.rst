@@ -411,21 +411,21 @@ effect.
 ======
 
 The slice width ``LANES`` was set from the first synthesis of each level.
-At 32 lanes a slice synthesizes to about 21,300 cells, a third of the
+At 32 lanes a slice synthesizes to about 21,500 cells, a third of the
 60,000 that the plan estimated, because its crossbars are built as
 registered one-hot multiplexers and its staging sits in macros. At 16 lanes
 the slice would be about half that size and would reach only 64 B per cycle,
 so 32 lanes come nearest the estimates and are kept. The RTL implements 32
 lanes only. Table 9 gives the counts.
 
-.. table:: Table 9. Cell counts (runs slice-r21 and top-r33)
+.. table:: Table 9. Cell counts (runs slice-r22 and top-r34)
 
    ==================  ===========  =========  ==========  ========  ========
    Level               Synthesized  Registers  Placed      Macros    Estimate
    ==================  ===========  =========  ==========  ========  ========
-   tsu_slice           21,277       4,875      27,429      8         60,000
-   tsu_top own cells   42,132       18,964     73,645      20        35,000
-   whole unit          127,240      38,464     183,361     52        275,000
+   tsu_slice           21,479       4,900      26,639      8         60,000
+   tsu_top own cells   41,525       18,990     71,084      20        35,000
+   whole unit          127,441      38,590     177,640     52        275,000
    ==================  ===========  =========  ==========  ========  ========
 
 Placed counts include port buffers, repair and hold buffers and, for the
@@ -438,14 +438,14 @@ follows from it. The slice is a square at 56% of its synthesized area
 channels, the west column, the north band and the east strip in an outline
 of about 1.1:1 (floorplan document, section 8).
 
-.. table:: Table 10. Areas after placement (runs slice-r21 and top-r33)
+.. table:: Table 10. Areas after placement (runs slice-r22 and top-r34)
 
    ==================  ===============  ==========  ==================  ===========
    Level               Standard cells   Macros      Outline             Aspect
    ==================  ===============  ==========  ==================  ===========
-   tsu_slice           3,893 um2        1,873 um2   99.09 x 99.09 um    1.0:1
-   tsu_top own cells   12,053 um2       4,936 um2   339.71 x 308.07 um  1.103:1
-   four slices         15,574 um2       7,490 um2   4 x 9,819 um2
+   tsu_slice           3,889 um2        1,873 um2   99.09 x 99.09 um    1.0:1
+   tsu_top own cells   11,949 um2       4,936 um2   339.71 x 308.07 um  1.103:1
+   four slices         15,557 um2       7,490 um2   4 x 9,819 um2
    ==================  ===============  ==========  ==================  ===========
 
 The top's macros are the 18 line buffer banks and the two queue RAMs; the

@@ -352,28 +352,50 @@ makes a credit usable one cycle later. The bench run on commit b54a1f6
 
 The refusal run prints, for each batch, the cycles from the first request to
 the last completion of its 24 descriptors. Table 5 gives the slowest and
-fastest phase of each pattern from the bench run on commit b54a1f6 (seed 1,
-RTL, two-state simulation). The slowest batch, 1,469 cycles, is the run's
-figure ``refusal_worst_cycles``.
+fastest phase of each pattern from a bench run of the RTL of commit f56cf89
+with the testbench of commit 5b24c24 (seed 1, two-state simulation). The
+slowest batch, 1,672 cycles, is the run's figure ``refusal_worst_cycles``.
 
 .. table:: Table 5. Batch times of the refusal run
 
    ===============  ===========  ======  ==============  ==============
    Refused banks    Period       Phases  Slowest         Fastest
    ===============  ===========  ======  ==============  ==============
-   all 32           3 cycles     3       1,469 cycles    1,466 cycles
-   bank 8           2 cycles     2       954 cycles      914 cycles
-   bank 30          3 cycles     3       788 cycles      752 cycles
-   bank 23          4 cycles     4       676 cycles      654 cycles
-   bank 7           6 cycles     6       633 cycles      623 cycles
-   bank 10          12 cycles    12      624 cycles      549 cycles
+   all 32           3 cycles     3       1,672 cycles    1,563 cycles
+   bank 8           2 cycles     2       1,043 cycles    964 cycles
+   bank 30          3 cycles     3       823 cycles      780 cycles
+   bank 23          4 cycles     4       716 cycles      675 cycles
+   bank 7           6 cycles     6       660 cycles      635 cycles
+   bank 10          12 cycles    12      625 cycles      571 cycles
    ===============  ===========  ======  ==============  ==============
+
+The long refusal runs print the same figure for each batch. In the same
+bench run every batch completed. Table 6 gives the slowest batch of each
+group and its ratio to the batch's least time (section 4.2).
+
+.. table:: Table 6. Slowest batches of the long refusal runs
+
+   ====================================  ===========  ==============  =======
+   Group                                 Batches      Slowest         Highest
+                                                                      ratio
+   ====================================  ===========  ==============  =======
+   refusal_window, 24 descriptors        16           832 cycles      1.61
+   refusal_sparse, period 37, 24         12           18,029 cycles   1.27
+   refusal_sparse, period 31, 24         1            14,144 cycles   1.19
+   refusal_sparse, 62 to 148, 4          6            14,918 cycles   1.97
+   refusal_sparse, 257 to 600, 4         3            58,337 cycles   2.13
+   ====================================  ===========  ==============  =======
+
+The group column gives the periods and the descriptors a batch. The highest
+ratios are those of periods 74 and 400. On the RTL before the retry sequences, every window
+batch and 15 of the 23 sparse batches missed their limits, with tiles held
+at 93, 510 or 511 of their 512 words.
 
 6 Results
 =========
 
 The thirteen runs were made on the RTL of commit b54a1f6 with the testbench
-as this document describes it. Table 6 gives their results. The two-state
+as this document describes it. Table 7 gives their results. The two-state
 runs used ``make bench`` for seed 1 and the same build with ``+seed=2`` to
 ``+seed=7``. The sign-off command's combined entry
 (``+test=refusal,reset_snapshot``) was run as one simulation for each seed
@@ -381,7 +403,20 @@ as well. The four-state runs used ``make bench-4state`` for seed 1 and the
 same file list with ``+seed=2`` to ``+seed=7``, and the combined entry was
 run in the four-state simulator with seed 1 only.
 
-.. table:: Table 6. Results on commit b54a1f6
+On the RTL of commit f56cf89, with the retry sequences, and the testbench of
+commit 5b24c24, all fifteen runs passed with seed 1 in the two-state
+simulator, and the backpressure run with seeds 1 to 400. Seeds 2 to 7 and
+the four-state runs of Table 7 were not repeated by hand on that RTL. The
+four-state runs of seed 1 are a step of ``make signoff`` (check-xcheck).
+Before its check counted the lines owed, the backpressure run failed with
+seven seeds of the 400 (74, 100, 121, 156, 210, 254 and 307), each with
+fewer than 41 lines in the buffer under withheld credits, all of them lines
+owed by tiles already started::
+
+   BENCH FAIL [cycle 6420, 4276.0 ns] STATUS 0x001f0016 with credits
+   withheld, expected 41 to 64 lines in the buffer
+
+.. table:: Table 7. Results on commit b54a1f6
 
    =========================  =======================  ========================
    Run                        Two-state, seeds 1 to 7  Four-state, seeds 1 to 7
@@ -446,14 +481,14 @@ refusal and reset_snapshot runs and before the RTL changes of commits
 check in a clean-clone CI run of commit e8457b7 caught 30 of 30 mutants of
 its draw and 19 of 20 in control logic, mutant 95 below surviving again
 (``build/signoff/ci_top_function``); the slice's mutant check is not part
-of CI and was not repeated. Table 7
+of CI and was not repeated. Table 8
 lists the mutants that the earlier runs left alive, and the run that now
 catches each of them. The numbers are those of the draws in runs
 ``build/signoff/mut_1`` (top) and ``build/signoff/mut_slice_1`` (slice), and
 the results those of runs ``build/signoff/cov_final`` (top) and
 ``build/signoff/mut_slice_2`` (slice).
 
-.. table:: Table 7. Surviving mutants
+.. table:: Table 8. Surviving mutants
 
    ===========================  ==========================================  =======================
    Mutant                       Change                                      Result
@@ -520,7 +555,7 @@ survivor.
 ==========
 
 The coverage check of the sign-off command runs every bench entry with line
-and branch coverage of the RTL, and each level needs 90% of both. Table 8
+and branch coverage of the RTL, and each level needs 90% of both. Table 9
 gives the figures before and after the runs were extended as section 4
 describes. Between the two top runs the RTL gained the register on the line
 buffer's read data and the snapshot acknowledge that is held through a
@@ -531,7 +566,7 @@ the thirteen runs on the changed RTL, the clean-clone CI run of commit
 e8457b7 measured 100% of lines (1,166) and 98.99% of branches (390 of 394)
 at the top, and 100% of lines (521) and of branches (166) at the slice.
 
-.. table:: Table 8. Coverage of the RTL
+.. table:: Table 9. Coverage of the RTL
 
    ==========  ========================  ========================  ===============================
    Level       Lines                     Branches                  Run

@@ -221,3 +221,16 @@ top-r33,top,e9f847e,final,17.8,0.0,13.0,,0,57970.5,95691
 eco-r7,top,e9f847e,global_route,-14.6,-34.3,13.7,,,58363.9,97501
 eco-r7,top,e9f847e,route,-11.8,-180.0,12.5,,0,58367.0,97501
 eco-r7,top,e9f847e,final,8.0,0.0,12.6,,0,58367.0,97501
+slice-r22,slice,ae9b04a,place,30.5,0.0,-6.1,,,5761.9,23585
+slice-r22,slice,ae9b04a,cts,25.6,0.0,8.0,,,6013.2,25023
+slice-r22,slice,ae9b04a,global_route,-48.4,-248.1,11.1,,,6073.1,26311
+slice-r22,slice,ae9b04a,final,14.5,0.0,13.5,,453,6097.6,26639
+top-r34,top,ae9b04a,place,17.6,0.0,-8.1,,,56159.8,71084
+top-r34,top,ae9b04a,cts,-21.3,-306.3,10.6,,,56972.0,79561
+top-r34,top,ae9b04a,route,-4.9,-13.0,11.7,,,57956.4,93544
+top-r34,top,ae9b04a,repair,-35.2,-820.6,13.6,,,57956.4,93544
+top-r34,top,ae9b04a,close,2.0,0.0,11.7,,0,57984.6,93787
+top-r34,top,ae9b04a,final,-10.9,-35.7,13.2,,0,57984.6,93787
+eco-r8,top,ae9b04a,global_route,-44.8,-488.3,10.5,,,58434.0,97255
+eco-r8,top,ae9b04a,route,-7.7,-91.6,13.2,,0,58419.2,97256
+eco-r8,top,ae9b04a,final,-4.5,-81.4,13.2,,0,58419.2,97256
