@@ -15,16 +15,11 @@ gives their results with sign-off's figures for each level. Every figure
 names the run that made it. Both revisions of the top are delivered, the base
 and the write-port move (the ECO revision).
 
-The IR figures and drop maps of the slice and the top come from the
-release run of commit 20aa0fa (``make signoff`` in a fresh clone: run
-slice-r21 and the second trial of run top-r33, whose grid, cells and
-clock tree the last trial keeps, with stronger drivers on 12 channel
-wires), drawn by the drop-map rule of ``make results``; the unit's sum by
-``make check-ir`` on that run's reports, after it. That release run was stopped before the ECO
-revision's sign-off and the unit's IR sum, and neither has been run on
-the ECO revision of the changed RTL (run eco-r7): the ECO rows, Figure 3
-and the idle power of section 3 are release 1.1's (commit b5b3995, runs
-slice-r19, top-r31 and eco-r5), whose layouts predate the RTL changes.
+The IR figures and drop maps of the slice and the top, the unit's sum and
+the base's idle power come from the release run of commit ae9b04a
+(``make signoff`` in a fresh clone: runs slice-r22 and top-r34; the top's
+whole sign-off run again alone in that build), the maps drawn by the
+drop-map rule of ``make results``. @@ECORESULTS@@
 
 2 Static IR drop
 ================
@@ -38,7 +33,7 @@ shapes a rail on the slice and 29 M7 shapes a rail on the top. The load is
 the power of the testbench's workload run over its sustained window (483 to
 1,548 ns) at TT and 0.7 V. Each 64x64 bank adds 2.0 mW and each 128x64 RAM
 1.5 mW to its Liberty power, and at the top each slice counts with the
-109.4 mW of its own run (run slice-r21). The bank power rests on their typical-only views
+108.1 mW of its own run (run slice-r22). The bank power rests on their typical-only views
 and on those added figures, so every drop in this section is an estimate.
 
 The unit's drop on a rail is taken as the slice's worst plus the top's worst
@@ -56,10 +51,10 @@ Table 1 gives sign-off's items ``drop/VDD`` and ``drop/VSS`` of each level.
    =========  ==========  ====  ========  ======  =========  ===============================================  =======
    Level      Run         Rail  Drop (%)  (mV)    Limit (%)  Worst node (um)                                  Verdict
    =========  ==========  ====  ========  ======  =========  ===============================================  =======
-   tsu_slice  slice-r21   VDD   0.483     3.38    1.0        output498 (56.54, 96.39)                         pass
-   tsu_slice  slice-r21   VSS   0.460     3.22    1.0        output521 (83.48, 98.28)                         pass
-   tsu_top    top-r33     VDD   1.728     12.1    2.0        u_slice0 (100.99, 171.43)                        pass
-   tsu_top    top-r33     VSS   1.642     11.5    2.0        u_slice1 (212.24, 171.04)                        pass
+   tsu_slice  slice-r22   VDD   0.457     3.20    1.0        output685 (67.45, 97.47)                         pass
+   tsu_slice  slice-r22   VSS   0.467     3.27    1.0        output688 (64.58, 96.66)                         pass
+   tsu_top    top-r34     VDD   1.707     12.0    2.0        u_slice0 (100.99, 171.43)                        pass
+   tsu_top    top-r34     VSS   1.623     11.4    2.0        u_slice1 (212.24, 171.04)                        pass
    ECO top    eco-r5 (1)  VDD   1.725     12.1    2.0        u_slice0 (100.69, 171.09)                        pass
    ECO top    eco-r5 (1)  VSS   1.502     10.5    2.0        u_slice0 (100.92, 170.70)                        pass
    =========  ==========  ====  ========  ======  =========  ===============================================  =======
@@ -73,8 +68,8 @@ Table 2 gives the unit's sum of each rail.
    ========  ====  =========  =======  =======  =========  =====================
    Revision  Rail  Slice (%)  Top (%)  Sum (%)  Limit (%)  Check
    ========  ====  =========  =======  =======  =========  =====================
-   base      VDD   0.483      1.728    2.211    3.0        check-ir, pass
-   base      VSS   0.460      1.642    2.102    3.0        check-ir, pass
+   base      VDD   0.457      1.707    2.164    3.0        check-ir, pass
+   base      VSS   0.467      1.623    2.090    3.0        check-ir, pass
    ECO (3)   VDD   0.562      1.725    2.287    3.0        check-ir-eco, pass
    ECO (3)   VSS   0.516      1.502    2.018    3.0        check-ir-eco, pass
    ========  ====  =========  =======  =======  =========  =====================
@@ -82,8 +77,8 @@ Table 2 gives the unit's sum of each rail.
 (3) Release 1.1's layouts (runs slice-r19 and eco-r5); not measured on
 run eco-r7.
 
-The slice keeps within its share with 0.52 points to spare (run
-slice-r21); its worst
+The slice keeps within its share with 0.53 points to spare (run
+slice-r22); its worst
 cells are the ``sec_`` output buffers under the north edge. The top keeps
 within its 2.0% share on both rails. In run top-r27 it read 2.06% at a
 line-buffer bank of the north band, and the ECO revision of run eco-r2
@@ -92,8 +87,8 @@ between two M5 straps 5.4 um apart; with the top's M5 straps every 2.7 um
 and 0.216 um memory straps every 1.08 um (the floorplan document, section
 13) the worst node is the supply pins of S0, whose model the solver feeds
 as one node, and the two revisions read alike. The unit stays within 3% on
-both rails, with 0.79 points to spare on VDD (runs slice-r21 and
-top-r33).
+both rails, with 0.84 points to spare on VDD (runs slice-r22 and
+top-r34).
 
 2.3 Drop maps
 -------------
@@ -106,12 +101,12 @@ circle marks the worst node of the rail.
 .. figure:: images/ir_tsu_slice.png
    :width: 640
 
-   Figure 1. Static drop of the slice, run slice-r21 (estimate)
+   Figure 1. Static drop of the slice, run slice-r22 (estimate)
 
 .. figure:: images/ir_tsu_top.png
    :width: 640
 
-   Figure 2. Static drop of the top, run top-r33, second trial (estimate)
+   Figure 2. Static drop of the top, run top-r34 (estimate)
 
 .. figure:: images/ir_tsu_top_eco.png
    :width: 640
@@ -141,22 +136,23 @@ estimate.
 3.2 Figures
 -----------
 
-The idle power has not been measured on the layouts of the changed RTL
-(runs top-r33 and eco-r7): the release run of commit 20aa0fa was stopped
-before its step. The figures of this section are release 1.1's.
+The base's idle power comes from the release run of commit ae9b04a (runs
+top-r34 with slice-r22). The ECO revision's has not been measured on the
+layouts of the changed RTL, and its rows are release 1.1's (run eco-r5 on
+the base of run top-r31).
 
 The gate-level run of the base passed (``BENCH PASS``) with the same figures
 as the RTL: 128 B per cycle sustained, a first-line latency of 20 cycles,
 and the windows at 483 to 1,548 ns and 4,899 to 6,999 ns. Table 3 gives the
 power of each window.
 
-.. table:: Table 3. Power of the base (run top-r31 with slice-r19) and the ECO revision (run eco-r5 on top-r31 with slice-r19), TT
+.. table:: Table 3. Power of the base (run top-r34 with slice-r22) and the ECO revision (run eco-r5 on top-r31 with slice-r19), TT
 
    ========  ==========  ==============  ==========  =============  =====  ==============  =================
    Revision  Window      Time (ns)       Sequential  Combinational  Clock  Standard cells  Macros (estimate)
    ========  ==========  ==============  ==========  =============  =====  ==============  =================
-   base      sustained   483 to 1,548    70.34       83.82          35.35  189.51          419.14
-   base      idle        4,899 to 6,999  6.04        9.14           6.96   22.14           160.03
+   base      sustained   483 to 1,548    71.52       86.58          36.21  194.32          419.14
+   base      idle        4,899 to 6,999  6.23        8.61           6.51   21.35           160.03
    ECO       sustained   483 to 1,548    71.11       95.38          35.52  201.99          419.14
    ECO       idle        4,899 to 6,999  6.04        10.99          6.97   23.99           160.03
    ========  ==========  ==============  ==========  =============  =====  ==============  =================
@@ -170,23 +166,20 @@ Table 4 gives the ratio of each revision.
    ========  ==============  ======  =====  ==========================
    Revision  Layout          Ratio   Limit  Check
    ========  ==============  ======  =====  ==========================
-   base      top-r31         11.68%  15%    check-idle-power, pass
+   base      top-r34         10.99%  15%    check-idle-power, pass
    ECO       eco-r5 (2)      11.88%  15%    check-idle-power, pass
    ========  ==============  ======  =====  ==========================
 
-(2) On the base of run top-r31.
+(2) On the base of run top-r31, release 1.1.
 
-Idle standard-cell power is 11.68% of the sustained load on the base (the
-release runs of commits 2ddfc56, 1d87518 and b5b3995, run top-r31; 11.68% on run
-top-r30, 11.69% on run top-r29) and 11.88% on the ECO revision of run
-eco-r5 on the same base (the same on run eco-r4, to 0.01 mW; 11.68% on
-run eco-r3 on that base, 11.69% on
-the base of run top-r30, 11.79% on run eco-r2), within the limit of
-15%. These figures replace the estimate of 7.7% of run top-r5, which was
-taken on the placed top without parasitics, and the 10.04% measured the
-same way on run top-r16. The ECO revision's changes (the data buffers to the
-east-edge pins, the resized port cells and the traded pads) add 12.5 mW to
-the sustained and 1.9 mW to the idle window (run eco-r5).
+Idle standard-cell power is 10.99% of the sustained load on the base of
+run top-r34 (11.68% on runs top-r29 to top-r31 of release 1.1) and 11.88%
+on the ECO revision of run eco-r5, within the limit of 15%. These figures
+replace the estimate of 7.7% of run top-r5, which was taken on the placed
+top without parasitics, and the 10.04% measured the same way on run
+top-r16. On release 1.1 the ECO revision's changes (the data buffers to the
+east-edge pins, the resized port cells and the traded pads) added 12.5 mW
+to the sustained and 1.9 mW to the idle window (run eco-r5).
 Filler, decap and tap cells have
 no view in the timer's libraries, so their leakage is left out of both
 windows.
@@ -196,18 +189,16 @@ windows.
 
 The following checks were not run or are not met:
 
-* On the layouts of the changed RTL: the idle power of both revisions,
-  and the ECO revision's IR drop and unit sum. The figures given for them
-  are release 1.1's.
+* On the layouts of the changed RTL: the ECO revision's idle power.
+  @@ECONOTRUN@@
 * The activity comes from a run without cell delays, so glitch power is left
   out of both windows. One seed was run.
 * The drop of the unit is a bound from the two levels' worst nodes. No flat
   solve of the unit with the slices' grids was made.
-* The ECO revision's idle power was measured after the release run of
-  commit b5b3995, on the work build of run eco-r5, by ``make
-  check-idle-power POWER_REVISION=eco``, which ``make signoff`` does not
-  run. That build's final netlist, DEF and SPEF have the same checksums
-  as the release run's.
+* The ECO revision's idle power of release 1.1 was measured after the
+  release run of commit b5b3995, on the work build of run eco-r5, by
+  ``make check-idle-power POWER_REVISION=eco``, which ``make signoff``
+  does not run.
 
 5 Regenerating the results
 ==========================
