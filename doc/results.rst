@@ -19,7 +19,10 @@ The IR figures and drop maps of the slice and the top, the unit's sum and
 the base's idle power come from the release run of commit ae9b04a
 (``make signoff`` in a fresh clone: runs slice-r22 and top-r34; the top's
 whole sign-off run again alone in that build), the maps drawn by the
-drop-map rule of ``make results``. @@ECORESULTS@@
+drop-map rule of ``make results``.
+The ECO revision of these layouts (run eco-r8) has no complete sign-off
+report from that run, so its rows, Figure 3 and its idle power are
+release 1.1's (commit b5b3995, runs slice-r19, top-r31 and eco-r5).
 
 2 Static IR drop
 ================
@@ -59,7 +62,7 @@ Table 1 gives sign-off's items ``drop/VDD`` and ``drop/VSS`` of each level.
    ECO top    eco-r5 (1)  VSS   1.502     10.5    2.0        u_slice0 (100.92, 170.70)                        pass
    =========  ==========  ====  ========  ======  =========  ===============================================  =======
 
-(1) On the base of run top-r31, release 1.1; not measured on run eco-r7.
+(1) On the base of run top-r31, release 1.1; not measured on run eco-r8.
 
 Table 2 gives the unit's sum of each rail.
 
@@ -75,7 +78,7 @@ Table 2 gives the unit's sum of each rail.
    ========  ====  =========  =======  =======  =========  =====================
 
 (3) Release 1.1's layouts (runs slice-r19 and eco-r5); not measured on
-run eco-r7.
+run eco-r8.
 
 The slice keeps within its share with 0.53 points to spare (run
 slice-r22); its worst
@@ -190,7 +193,8 @@ windows.
 The following checks were not run or are not met:
 
 * On the layouts of the changed RTL: the ECO revision's idle power.
-  @@ECONOTRUN@@
+  Its IR drop and unit sum come from release 1.1's layouts, because its
+  whole sign-off in the release run of commit ae9b04a ran out of memory.
 * The activity comes from a run without cell delays, so glitch power is left
   out of both windows. One seed was run.
 * The drop of the unit is a bound from the two levels' worst nodes. No flat
