@@ -174,7 +174,13 @@ Table 1 lists the findings of the architecture review.
          of the slices' (work build of commit e9f847e); sign-off's electrical
          and slack checks pass (setup +14.9 ps, the fabric outputs
          +10.6 ps, hold +7.2 ps); its whole sign-off has not been run
-         (open)
+       * run eco-r8 on the base of run top-r34 (the retry-sequence RTL,
+         release run of commit ae9b04a): the pad trade keeps 8 ps over the
+         hold repair's margin; 7.84% of the top's instances disturbed and
+         none of the slices'; sign-off's slack and electrical checks pass
+         in a work build of the same layout (hold +0.9 ps, setup +1.8 ps,
+         the fabric outputs +17.2 ps); its whole sign-off ran out of memory
+         in the release run (open)
    * - DR-8
      - The 18 line-buffer banks hold exactly the 1,152 data bits, so the
        line address, tag, error and poison marks have no place.
