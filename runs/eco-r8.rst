@@ -68,5 +68,11 @@ setup at SS on 121 endpoints, ``u_descriptor_queue.input_data`` the
 worst, with the same insertion; its hold passes at +6.3 ps. The flat
 timing's fault on a top SPEF cut in half failed as it must but missed its
 expected message, since the join stopped with a message that named no
-file; the join names it since commit fd3b81b.
+file. The join names it since commit fd3b81b, and the fault step run again
+on the release run's build with the scripts of commit a156756 saw all four
+of its faults, the cut top SPEF among them::
+
+  join_spef: ERROR build/flat_timing/eco/fault/top_cut.spef:3547345:
+    unparsed line in *CAP: 80 *54826:12 *54876
+  FAULT SEEN: exit status 2 and /^join_spef: ERROR .*top_cut\.spef/ as expected
 
