@@ -156,9 +156,10 @@ the revisions.
    eco     tsu_top    the ECO's final stage, built on  write port on the east edge,
                       the base's routed database       tighter port budgets (Table 3);
                                                        run eco-r8 on the base of run
-                                                       top-r34, not signed off;
-                                                       awaits the top-level owner's
-                                                       approval
+                                                       top-r34, passes its whole
+                                                       sign-off, with the base's
+                                                       unit misses; awaits the
+                                                       top-level owner's approval
    ======  =========  ===============================  ==================================
 
 The ECO revision is delivered beside the base because the write-port move

@@ -20,9 +20,11 @@ the base's idle power come from the release run of commit ae9b04a
 (``make signoff`` in a fresh clone: runs slice-r22 and top-r34; the top's
 whole sign-off run again alone in that build), the maps drawn by the
 drop-map rule of ``make results``.
-The ECO revision of these layouts (run eco-r8) has no complete sign-off
-report from that run, so its rows, Figure 3 and its idle power are
-release 1.1's (commit b5b3995, runs slice-r19, top-r31 and eco-r5).
+The ECO revision's IR figures (run eco-r8) come from its third whole
+sign-off in that build, run alone after the out-of-memory killer had ended
+two, and its sum from ``make check-ir-eco`` on those reports. Its idle
+power is release 1.1's (commit b5b3995, runs slice-r19, top-r31 and
+eco-r5), not measured on these layouts.
 
 2 Static IR drop
 ================
@@ -58,11 +60,9 @@ Table 1 gives sign-off's items ``drop/VDD`` and ``drop/VSS`` of each level.
    tsu_slice  slice-r22   VSS   0.467     3.27    1.0        output688 (64.58, 96.66)                         pass
    tsu_top    top-r34     VDD   1.707     12.0    2.0        u_slice0 (100.99, 171.43)                        pass
    tsu_top    top-r34     VSS   1.623     11.4    2.0        u_slice1 (212.24, 171.04)                        pass
-   ECO top    eco-r5 (1)  VDD   1.725     12.1    2.0        u_slice0 (100.69, 171.09)                        pass
-   ECO top    eco-r5 (1)  VSS   1.502     10.5    2.0        u_slice0 (100.92, 170.70)                        pass
+   ECO top    eco-r8      VDD   1.707     12.0    2.0        u_slice0 (100.99, 171.43)                        pass
+   ECO top    eco-r8      VSS   1.623     11.4    2.0        u_slice1 (212.24, 171.04)                        pass
    =========  ==========  ====  ========  ======  =========  ===============================================  =======
-
-(1) On the base of run top-r31, release 1.1; not measured on run eco-r8.
 
 Table 2 gives the unit's sum of each rail.
 
@@ -73,12 +73,9 @@ Table 2 gives the unit's sum of each rail.
    ========  ====  =========  =======  =======  =========  =====================
    base      VDD   0.457      1.707    2.164    3.0        check-ir, pass
    base      VSS   0.467      1.623    2.090    3.0        check-ir, pass
-   ECO (3)   VDD   0.562      1.725    2.287    3.0        check-ir-eco, pass
-   ECO (3)   VSS   0.516      1.502    2.018    3.0        check-ir-eco, pass
+   ECO       VDD   0.457      1.707    2.164    3.0        check-ir-eco, pass
+   ECO       VSS   0.467      1.623    2.090    3.0        check-ir-eco, pass
    ========  ====  =========  =======  =======  =========  =====================
-
-(3) Release 1.1's layouts (runs slice-r19 and eco-r5); not measured on
-run eco-r8.
 
 The slice keeps within its share with 0.53 points to spare (run
 slice-r22); its worst
@@ -114,7 +111,7 @@ circle marks the worst node of the rail.
 .. figure:: images/ir_tsu_top_eco.png
    :width: 640
 
-   Figure 3. Static drop of the ECO revision's top, run eco-r5 on the base of run top-r31, release 1.1 (estimate)
+   Figure 3. Static drop of the ECO revision's top, run eco-r8 (estimate)
 
 3 Idle standard-cell power
 ==========================
@@ -193,8 +190,7 @@ windows.
 The following checks were not run or are not met:
 
 * On the layouts of the changed RTL: the ECO revision's idle power.
-  Its IR drop and unit sum come from release 1.1's layouts, because its
-  whole sign-off in the release run of commit ae9b04a ran out of memory.
+  Its figures in section 3 are release 1.1's.
 * The activity comes from a run without cell delays, so glitch power is left
   out of both windows. One seed was run.
 * The drop of the unit is a bound from the two levels' worst nodes. No flat

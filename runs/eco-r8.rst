@@ -56,7 +56,14 @@ whole sign-off of the revision was ended after 367 s by the machine's
 out-of-memory killer, when a CI run and a hand-off run of a work build ran
 beside it, and the steps runner read no report. A second run in the same
 build, beside a CI run, was ended the same way, its main process at
-17.6 GB. A third, alone, had not ended when this record was written.
+17.6 GB. A third, alone (``signoff run signoff/tsu_top_eco.toml -j 10
+--out build/signoff/tsu_top_eco --record``), gave ``SIGNOFF PASS``, 29
+checks (runs/signoff/tsu_top_eco.txt): setup +1.8 ps at SS on
+``u_reset.u_core_sync.sync_stage2`` to ``u_write_combiner.fab_valid_q``,
+the fabric outputs +16.8 ps under their 55% budget (``fab_data[158]``),
+hold +0.9 ps at FF on ``smem_rdata[592]``, no pin over its transition
+limit, port skew 20.7 ps, clock slew 53.5 ps, static IR drop 1.71% (VDD),
+and ``make check-ir-eco`` on its reports 2.16% for the unit.
 
 The project's checks of the revision in the release run: scan through
 every chain, the four-state netlist run and the SLVT share (5.85%)
