@@ -71,7 +71,7 @@ $(eval $(call top_stage,cts,$(top_DIR)/place/done,$(top_DIR)/place/place.odb,\
   flow/top/clock_report.tcl flow/top/paths.tcl))
 $(eval $(call top_stage,route,$(top_DIR)/cts/done,$(top_DIR)/cts/cts.odb,\
   INPUT_DB=$(abspath $(top_DIR)/cts/cts.odb),\
-  flow/top/paths.tcl))
+  flow/top/clock_pads.tcl flow/top/paths.tcl))
 $(eval $(call top_stage,repair,$(top_DIR)/route/done,$(top_DIR)/route/route.odb,\
   INPUT_DB=$(abspath $(top_DIR)/route/route.odb),\
   flow/top/paths.tcl))

@@ -48,37 +48,50 @@ source $::env(LEVEL_DIR)/port_leaves.tcl
 set port_nets [lsort -unique $port_moved_nets]
 
 # ----------------------------------------------------------------------------
-# Slice branches far behind the latest slice
+# Slice branches early on the extracted wires
 # ----------------------------------------------------------------------------
-# The unit's clock skew counts every sink, inside the slices too, and the
-# slices' trees are alike, so the spread of their clk pins adds to it, and
-# more than the pins show, since each tree starts from its own input slew:
-# on run top-r29 the pins of S0 to S2 stood 21.8, 11.2 and 12.9 ps behind
-# S3's, their flops' means 45.6, 13.1 and 37.5 ps, and the unit read
-# 121.2 ps against 120 (flat timing, S0's flops the earliest sinks). A
-# branch more than close_slice_window behind the latest slice's pin gets
-# pad buffers ahead of its own buffer, each about clock_pad_delay, as the
-# tree's stage pads them; the new nets are routed with the others below.
+# The unit's clock skew and insertion count every sink, inside the slices
+# too, and the unit's flat timing counts its port budgets from the mean of
+# all its registers. Each slice's latency (its pin's arrival and its view's
+# insertion delay at the pin's transition) is held against the mean of its
+# sector registers, as in the tree's stage, now on the extracted wires. A
+# branch more than close_slice_window early gets pad buffers ahead of its
+# driver, each about clock_pad_delay, and one more than that late loses as
+# many of the tree stage's pads as bring it nearest; the changed nets are
+# routed with the others below. The tree's stage reckons the branch wires,
+# which cross up to 170 um of channel without a cell, with the placement's
+# estimates: on the first trial of run top-r35 S1 and S3 came 63.8 and
+# 32.5 ps late here, their pins' transitions 186 and 152 ps against 62 and
+# 60 ps there.
 set close_slice_window 10.0
 source $::env(LEVEL_DIR)/clock_pads.tcl
 set clock_pads 0
-set slice_pins [dict create]
+slice_branch_routing
+set slice_gaps [dict create]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $slice_master} continue
-  set clock_pin [$inst findITerm clk]
-  if {$clock_pin eq "NULL"} continue
-  dict set slice_pins [$inst getName] [rise_arrival [sta::db_to_sta_pin $clock_pin]]
+  set name [$inst getName]
+  lassign [slice_latency [$inst findITerm clk]] latency arrival slew
+  set target [mean_arrival [sector_registers $name]]
+  dict set slice_gaps $name [expr {$target - $latency}]
+  puts [format "close: %s latency %.1f ps (pin %.1f ps, transition %.1f ps) against %.1f ps" \
+    $name $latency $arrival $slew $target]
 }
-set latest [tcl::mathfunc::max {*}[dict values $slice_pins]]
 set base_insts [$block getInsts]
 set pad_count 0
-dict for {name arrival} $slice_pins {
-  set gap [expr {$latest - $arrival}]
-  set count [expr {$gap > $close_slice_window ? int(ceil(($gap - $close_slice_window) / $clock_pad_delay)) : 0}]
-  puts [format "close: %s clock pin at %.1f ps, %.1f ps behind the latest, %d pads" $name $arrival $gap $count]
-  if {$count == 0} continue
+dict for {name gap} $slice_gaps {
   set branch [$block findInst clk_slice_$name]
   if {$branch eq "NULL"} { error "close: no branch buffer clk_slice_$name" }
+  if {$gap < -$close_slice_window} {
+    set count [expr {int(round(-$gap / $clock_pad_delay))}]
+    set net [pad_remove $branch $count]
+    lappend port_nets $net
+    puts [format "close: %s %.1f ps late, %d pads taken out, fed from %s" $name [expr {-$gap}] $count $net]
+    continue
+  }
+  set count [expr {$gap > $close_slice_window ? int(ceil(($gap - $close_slice_window) / $clock_pad_delay)) : 0}]
+  puts [format "close: %s %.1f ps early, %d pads" $name $gap $count]
+  if {$count == 0} continue
   lappend port_nets [[[$branch findITerm A] getNet] getName]
   pad_ahead $branch $count
   incr pad_count $count
@@ -119,13 +132,21 @@ if {$pad_count} {
 # resistance is lower again: on the layout of commit f56cf89, S1's
 # rdd_data[12] and rdd_data[140], with the strong driver and rerouted on M4
 # to M7, still read 361 and 343 ps after three rounds, against 319 ps here and
-# at sign-off. The rounds go on until no wire is slow, five at most.
+# at sign-off. A wire that the router leaves a marker on is routed again in
+# the next round on M4 and M5 alone, its pin's layers, and stays there: on
+# the second trial of run top-r35, S1's rdd_data[1] and rdd_data[164]
+# ended M6 wires 0.24 um inside the slice's west edge, over their pins on
+# M4, and kept a short each through three rounds and the last detailed
+# route, held to M4 to M7 as well as to M6 and M7. The rounds go on until
+# no wire is slow and no marker is left, five at most.
 set slice_names [lmap inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $slice_master} continue
   $inst getName
 }]
 set strong_drivers {}
 set rerouted {}
+set marker_nets {}
+set pin_layer_nets {}
 foreach round {1 2 3 4 5} {
   # Read with scan_en free, as in shift: held at 0 in func, its channel
   # wires carry no transition for the timer, and sign-off read S1's at
@@ -179,7 +200,7 @@ foreach round {1 2 3 4 5} {
     lappend strong_drivers {*}$new_drivers
   }
   set port_nets [lsort -unique $port_nets]
-  if {![llength $slow_nets] && ![llength $port_nets]} break
+  if {![llength $slow_nets] && ![llength $port_nets] && ![llength $marker_nets]} break
   # On run top-r32 the reroute of S3's rdd_data[103] on M4 to M7 ended its
   # M6 wire inside the slice's edge cut and left two router markers, so it
   # was held to M4 and M5 until run top-r33, whose rerouted wires on M4 to
@@ -187,7 +208,15 @@ foreach round {1 2 3 4 5} {
   set again {}
   set first {}
   foreach name $slow_nets {
+    if {$name in $pin_layer_nets || $name in $marker_nets} continue
     if {$name in $rerouted} { lappend again $name } else { lappend first $name }
+  }
+  if {[llength $marker_nets]} {
+    puts "close: round $round, [join $marker_nets { }] routed again on M4-M5 after router markers"
+    set ::channel_layers M4-M5
+    set ::channel_nets $marker_nets
+    run_hook channel_routing
+    lappend pin_layer_nets {*}$marker_nets
   }
   if {[llength $first]} {
     set ::channel_layers M4-M7
@@ -201,7 +230,7 @@ foreach round {1 2 3 4 5} {
   }
   lappend rerouted {*}$first
   global_route -start_incremental
-  foreach name [concat $slow_nets $port_nets] {
+  foreach name [lsort -unique [concat $slow_nets $port_nets $marker_nets]] {
     set wire [[$block findNet $name] getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
   }
@@ -209,6 +238,18 @@ foreach round {1 2 3 4 5} {
   detailed_route -output_drc $out/drc_channels_$round.rpt -droute_end_iter $droute_iterations
   extract_and_read $out/channels_$round.spef
   set port_nets {}
+  set channel [open $out/drc_channels_$round.rpt]
+  set markers [read $channel]
+  close $channel
+  set marker_nets {}
+  foreach {-> name} [regexp -all -inline {net:([^\s:]+)} $markers] {
+    if {$name ni $marker_nets && $name ni $pin_layer_nets && [$block findNet $name] ne "NULL"} {
+      lappend marker_nets $name
+    }
+  }
+  if {[llength $marker_nets]} {
+    puts "close: round $round left router markers on [join $marker_nets { }]"
+  }
 }
 puts "close: [llength $strong_drivers] channel drivers made $channel_driver_strong"
 

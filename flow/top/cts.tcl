@@ -42,7 +42,7 @@ puts "cts: [llength $slice_pins] slice and [llength $memory_clock_pins] memory c
 # ----------------------------------------------------------------------------
 # Tree
 # ----------------------------------------------------------------------------
-clock_tree_synthesis -buf_list $clock_buffer -root_buf $clock_root -max_skew $clock_max_skew \
+clock_tree_synthesis -buf_list $clock_tree_buffers -root_buf $clock_tree_root -max_skew $clock_max_skew \
   -sink_clustering_enable
 repair_clock_nets
 
@@ -102,7 +102,7 @@ foreach entry $memory_clock_pins {
       foreach iterm [[$pin_on_net getNet] getITerms] {
         if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
       }
-      if {$driver eq "NULL" || [[$driver getMaster] getName] ne $clock_buffer} break
+      if {$driver eq "NULL" || [[$driver getMaster] getName] ni $clock_tree_buffers} break
       set pin_on_net [$driver findITerm A]
     }
   }

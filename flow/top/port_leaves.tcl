@@ -50,7 +50,7 @@ proc clock_source {net} {
     set master [[$driver getMaster] getName]
     if {[info exists ::port_leaves_extracted] && $::port_leaves_extracted} {
       if {![string match BUF* $master]} { return [$driver getName] }
-    } elseif {$master ne $::clock_buffer} {
+    } elseif {$master ni $::clock_tree_buffers} {
       return [$driver getName]
     }
     set net [[$driver findITerm A] getNet]

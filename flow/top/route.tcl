@@ -10,6 +10,9 @@ set_routing_layers -signal $routing_layers -clock $clock_layers
 foreach {layer adjustment} $routing_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
+# The slices' clock branch wires keep to their layers and rule
+source $::env(LEVEL_DIR)/clock_pads.tcl
+slice_branch_routing
 
 # ----------------------------------------------------------------------------
 # Global routing and repair

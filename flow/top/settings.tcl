@@ -95,6 +95,17 @@ set hold_margin   10
 # Clock tree
 # ----------------------------------------------------------------------------
 set clock_max_skew      30
+# The tree takes the larger buffers as well, with the largest at its root.
+# With BUFx12 alone the tree came to 12 levels and reached the registers at
+# 569 to 600 ps at this stage (run top-r34); with these, 11 levels and 509
+# to 531 ps on the same placement.
+set clock_tree_buffers  {BUFx12_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R}
+set clock_tree_root     BUFx24_ASAP7_75t_R
+# Each slice's branch: its driver at the channel mouth, and the layers of
+# the wire from it to the slice's clk pin, which crosses up to 170 um of
+# channel without a cell
+set clock_branch_driver BUFx24_ASAP7_75t_R
+set clock_branch_layers M6-M7
 set memory_buffer_delay 60.0
 set memory_clock_advance 40.0
 set clock_pad_cell      BUFx2_ASAP7_75t_R
