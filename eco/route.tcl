@@ -62,6 +62,17 @@ proc route_in_detail {report} {
   }
 }
 route_in_detail $out/drc.rpt
+# The constraints pick the port budgets' reference register by the clock
+# arrivals, so the repair reads them again on the extracted wires, as the
+# final stage and sign-off pick it. Read at load, before any wire, the
+# reference took the inputs' hold repair elsewhere, and the final stage
+# read -3.4 ps of hold on smem_rdata[919] (run eco-r9, first trial).
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $out/route_first.spef
+read_spef $out/route_first.spef
+set ::SIGNOFF_MODE func
+read_sdc $::env(SDC)
 run_hook eco_routed_repair
 
 # ----------------------------------------------------------------------------
