@@ -442,9 +442,12 @@ edges most reach the pins within their limit of about 320 ps. A channel
 wire that the closure stage finds above 280 ps or its limit, read with
 ``scan_en`` free, gets a BUFx24 driver in place of the BUFx12f and is
 routed again on M4 to M7, and a wire still slow after that on M6 and M7
-only, in rounds until none is slow, five at most. In run top-r34 the
-rounds found 24, 17, 18, 8 and 3 such wires and left 47 BUFx24 drivers,
-with no pin over its limit and no router marker.
+only. A wire that the router leaves a marker on is routed again on M4 and
+M5 alone, its pin's layers: in a trial of run top-r35 two wires to S1's
+west pins ended M6 inside the slice's edge and kept a short each through
+every round. The rounds go on until no wire is slow and no marker is left,
+five at most. In run top-r35 the first round found 10 slow wires and the
+second none, which left 10 BUFx24 drivers and no router marker.
 
 12 Top pins
 ===========
@@ -526,55 +529,62 @@ VDD and 1.50% on VSS.
 ============
 
 The slices' registers lie behind their own tree, whose insertion delay the
-slice's slow view gives as ``max_clock_tree_path`` (396.6 ps at its middle
-entry in the view of run slice-r11). Every register of the unit must sit
-within 120 ps of the others and within 650 ps of the ``clk`` port at SS, so
-each slice's ``clk`` pin is reached that much earlier than the top's
-registers.
+slice's slow view gives as ``max_clock_tree_path``, by the transition at
+its ``clk`` pin (302.6 ps at 10 ps, 313.7 ps at 40 ps and 326.1 ps at 80 ps
+in the view of run slice-r22). Every register of the unit must sit within
+120 ps of the others and within 650 ps of the ``clk`` port at SS, so each
+slice's ``clk`` pin is reached that much earlier than the top's registers.
 
 The top's tree is built by the tree builder from the ``clk`` port over the
-top's registers and clock gates alone. The slices' ``clk`` pins and the
-memories' clock pins leave the net before it is built. Each slice then gets
-a branch of its own from the port's net: a buffer at the mouth of the
-channel that leads to its pin (at the east edge of the west column, at the
-pin's height), and ahead of it as many buffers as bring the slice's pin
-arrival plus its insertion delay to the mean arrival of the sector
-registers of its own line assembly, in three rounds. Those registers take
+top's registers and clock gates alone, of ``BUFx12``, ``BUFx16f`` and
+``BUFx24`` cells with a ``BUFx24`` at its root. The slices' ``clk`` pins and
+the memories' clock pins leave the net before it is built. Each slice then
+gets a branch of its own from the port's net: a ``BUFx24`` driver at the
+mouth of the channel that leads to its pin (at the east edge of the west
+column, at the pin's height), and ahead of it as many pad buffers as bring
+the slice's latency to the mean arrival of the sector registers of its own
+line assembly, in three rounds. A slice's latency is its pin's arrival and
+its view's insertion delay at the pin's transition. Those registers take
 the slice's widest output, whose arc is only about 50 ps longer than the
-insertion delay, and sit behind the combiner's clock gate (run top-r7). The wire from that buffer to a pin runs
-unbuffered through a channel, about 65 um for S0 and S2 and 165 um for S1
-and S3. Each memory gets one clock buffer beside its pins, fed from the tree net of a register that
+insertion delay, and sit behind the combiner's clock gate (run top-r7).
+The wire from the driver to a pin crosses a channel, where no cell may
+stand, about 50 um for S0 and S2 and 165 um for S1 and S3, and keeps to M6
+and M7, whose resistance is the lowest of the signal layers. Each memory
+gets one clock buffer beside its pins, fed from the tree net of a register that
 shared its clock net before the tree, so that the gating stays as written,
 at the level whose arrival plus the buffer comes 40 ps ahead of the
 registers' mean. The banks' inputs need about 50 ps of hold, and their
 address and write data nets fan out to many banks, where hold buffers cost
 setup.
 
-Table 13 gives the balance at SS after the tree of run top-r5.
+Table 13 gives the balance at SS after the tree of run top-r35.
 
-.. table:: Table 13. Clock balance at SS (run top-r16)
+.. table:: Table 13. Clock balance at SS after the tree (run top-r35)
 
    ========================================  ================
    Item                                      Value
    ========================================  ================
-   top registers, mean latency               518.8 ps
-   slice insertion delay (view)              372.7 ps
-   slice clk pins, arrival                   146.0 to 156.9 ps
-   slice registers, pin plus insertion       518.7 to 529.6 ps
-   slices against their sector registers     +1.2 to +11.4 ps
+   top registers, mean latency               549.3 ps
+   slice clk pins, arrival                   213.4 to 236.5 ps
+   slice clk pins, transition                33.9 to 101.9 ps
+   slice latency, pin and view               538.3 to 557.6 ps
+   slices against their sector registers     -8.9 to +10.0 ps
+   pad buffers on the branches               15
    ========================================  ================
 
-The flat timing run on the routed unit (run top-r16) reads the flops'
-mid arrivals from 479.4 to 598.3 ps, a spread of 119.0 ps against the
-limit of 120 ps, with the slices' means between 498.9 and 582.2 ps.
+The tree reaches the top's registers at 509.0 to 531.1 ps at its stage, 11
+levels deep with 800 buffers (run top-r35). Built of ``BUFx12`` alone on
+the same placement it was 12 levels deep with 1,145 buffers and reached
+them at 569.4 to 599.6 ps (run top-r34): its upper levels wind round the
+ring of the top's logic, about 100 um a level, and the largest buffers
+drive those spans faster. Behind the tree's clock gates lie whole
+sub-trees, 7,988 registers behind the line combiner's gate alone, so the
+tree's latency is that of its longest gated path.
 
-The tree is 9 to 12 levels deep: the tree builder spreads its upper levels
-round the ring of the top's logic. In run top-r5 its latency left only
-about 80 ps under the 650 ps limit, and the view's insertion delay of
-396.6 ps put the slices' pins about 150 ps after the port. The unpadded branches came
-within 50 ps of that and took four pad buffers in all, so a top tree more
-than about 40 ps shorter would leave the slices late, which padding cannot
-mend: the branch buffer would then have to move closer to the pins.
+With BUFx12 branch drivers and the view's middle entry (run top-r34), S1's
+and S3's pins saw their 165 um channel wires' full slope, and the unit's
+flat timing put S1's flops 60 ps after the balance's reckoning, its
+latest sinks at 707.5 ps against the limit of 650 ps.
 
 The APB clock has its own tree of 62 registers (156 to 161 ps).
 
@@ -584,11 +594,13 @@ stage judges only by the placement's estimates. A port register more than
 gate whose buffer stands within 45 um and whose arrival lies within 20 ps
 of the mean; the registers behind a port's logic count too, as sign-off
 counts them (``fab_valid_q`` and the ``fab_credit`` register in run
-top-r30, 27.6 ps from the mean at sign-off against 33.3 ps). And a slice's
-branch more than 10 ps behind the latest slice's clock pin gets one pad
-buffer per 22 ps: each slice's tree starts from its own input slew, so the
-flops' spread is about twice the pins' (S0, S1 and S2 padded in run
-top-r29; the unit's skew 106.2 ps at SS, was 121.2 ps).
+top-r30, 27.6 ps from the mean at sign-off against 33.3 ps). And each
+slice's latency, on the extracted wires, is held against its sector
+registers again: a branch more than 10 ps early gets one pad buffer per
+22 ps, and one more than 10 ps late loses as many of the tree stage's pads
+as bring it nearest, since the tree's stage reckons the channel wires by
+the placement's estimates (run top-r35: S1 21.8 ps late with a pin
+transition of 131.0 ps, one pad taken out).
 
 After its repair on exact parasitics, the closure stage trades hold pads on
 setup-critical paths. The inputs' hold pads are put in against the clock
