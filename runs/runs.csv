@@ -234,3 +234,12 @@ top-r34,top,ae9b04a,final,-10.9,-35.7,13.2,,0,57984.6,93787
 eco-r8,top,ae9b04a,global_route,-44.8,-488.3,10.5,,,58434.0,97255
 eco-r8,top,ae9b04a,route,-7.7,-91.6,13.2,,0,58419.2,97256
 eco-r8,top,ae9b04a,final,-4.5,-81.4,13.2,,0,58419.2,97256
+top-r35,top,ae1423d,place,17.6,0.0,-8.1,,,56159.8,71084
+top-r35,top,ae1423d,cts,-15.3,-230.3,10.1,,,57085.9,79521
+top-r35,top,ae1423d,route,2.5,0.0,14.6,,0,58202.3,94709
+top-r35,top,ae1423d,repair,-49.4,-29953.4,-9.6,,,58202.3,94709
+top-r35,top,ae1423d,close,2.6,0.0,14.6,,0,58232.4,95066
+top-r35,top,ae1423d,final,2.5,0.0,14.6,,0,58232.4,95066
+eco-r9,top,ae1423d,global_route,-2.8,-8.7,14.2,,,58719.7,97951
+eco-r9,top,ae1423d,route,-2.0,-9.9,10.3,,0,58722.3,97952
+eco-r9,top,ae1423d,final,-2.0,-7.6,10.2,,0,58722.3,97952
