@@ -274,8 +274,18 @@ run_hook close_timing
 # the hold through them stays 10 ps above the repair's own margin, about
 # what this stage and sign-off differed by on that path; the cells that
 # changed are legalised alone and their nets routed again.
-set pad_trim_window 15.0
+#
+# The constraints pick the port budgets' reference register by the clock
+# arrivals, and a small change can move that pick: on run top-r35 the
+# descriptor inputs read over 15 ps of setup here, +2.5 ps at the final
+# stage and -0.9 ps at sign-off (desc_data[110], four endpoints), with
+# 35 ps of hold at FF through five BUFx2 pads. The trade therefore reads
+# the constraints again on the repaired wires, looks 25 ps deep, and steps
+# BUFx2 pads on to LVT and SLVT, as the ECO stage's trade does.
+read_sdc $::env(SDC)
+set pad_trim_window 25.0
 set pad_trim_hold_floor [expr {$hold_margin + 10.0}]
+set pad_trim_extra {BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL}
 global_route -start_incremental
 source $::env(LEVEL_DIR)/pad_trim.tcl
 if {[llength $pad_trim_insts]} {
