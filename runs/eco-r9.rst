@@ -40,3 +40,33 @@ pending list. 8.25% of the top's instances are disturbed (2,886 added,
 In the work build the unit's clock on the revision reads 601.5 ps of
 insertion at SS and a skew of 108.7 ps at SS and 86.9 ps at FF
 (check-clock-eco passes).
+
+3 Release run
+=============
+
+The release run of commit ae1423d built this layout (the same final DEF
+checksum as the work build), and its whole sign-off failed on the base's
+item (runs/signoff/tsu_top_eco.txt)::
+
+  fail setup/func/SS: -0.001072 ns (at least 0), desc_data[110] to
+    u_descriptor_queue.input_data[110]$_DFF_P_/D; 4 of 22300 endpoints
+    miss, by 0.002942 ns in all
+
+28 of its 29 checks passed, frozen among them (no change to ports, logic,
+clock tree, pins, pin order or outline): the fabric outputs +22.8 ps
+under their budget (``fab_data[414]``), hold +6.9 ps at FF in ``shift``
+and +8.1 ps in ``func`` (``smem_rdata[881]``), port skew 28.7 ps, clock
+slew 50.4 ps, static IR drop 1.71%. The project's checks of the revision
+in that run: the unit's clock insertion 601.5 ps and skew 108.7 ps at SS
+and 86.9 ps at FF (check-clock-eco), SLVT 7.27%, scan through every chain
+and the four-state netlist run, each with its fault seen; the unit's flat timing
+failed hold at FF by 5.7 ps on 36 shared-memory inputs
+(``smem_rdata[881]`` to ``u_return_router.west_data[881]``, the worst;
+setup +7.9 ps at SS), where the revision's sign-off read +8.1 ps of hold
+on the same path, and its fault was seen.
+
+The revision's idle power, measured on the work build of the same layout
+(``make POWER_REVISION=eco check-idle-power``), is 12.07% of the sustained
+standard-cell power (25.34 mW against 209.92 mW at TT), within 15%, and
+its hand-off folder reads back in every corner and mode (integration
+notes, Table 7).

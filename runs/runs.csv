@@ -243,3 +243,8 @@ top-r35,top,ae1423d,final,2.5,0.0,14.6,,0,58232.4,95066
 eco-r9,top,ae1423d,global_route,-2.8,-8.7,14.2,,,58719.7,97951
 eco-r9,top,ae1423d,route,-2.0,-9.9,10.3,,0,58722.3,97952
 eco-r9,top,ae1423d,final,-2.0,-7.6,10.2,,0,58722.3,97952
+top-r36,top,e71420e,close,9.8,0.0,14.6,,0,58229.0,95066
+top-r36,top,e71420e,final,9.8,0.0,14.6,,0,58229.0,95066
+eco-r10,top,e71420e,global_route,-2.3,-13.0,13.9,,,58625.3,97592
+eco-r10,top,e71420e,route,-1.7,-2.7,10.2,,0,58636.9,97594
+eco-r10,top,e71420e,final,4.3,0.0,10.3,,0,58636.9,97594

@@ -115,3 +115,31 @@ to 541.8 ps. Flat timing at SS in ``func``: setup +11.4 ps
 The slice's final stage reads the constraints again as well, and reads
 +10.0 ps of setup and +13.5 ps of hold on the slice of run slice-r22,
 whose layout is unchanged (+14.5 ps before).
+
+5 Release run
+=============
+
+``make signoff SIGNOFF_RECORD=1`` in a fresh clone of commit ae1423d built
+the same layouts as the work build (the same final DEF checksums of the
+slice, the top and the ECO revision), and the whole sign-off of this top
+failed on one item (runs/signoff/tsu_top.txt)::
+
+  fail setup/func/SS: -0.000892 ns (at least 0), desc_data[110] to
+    u_descriptor_queue.input_data[110]$_DFF_P_/D; 4 of 22300 endpoints
+    miss, by 0.002234 ns in all
+
+27 of its 28 checks passed: hold +6.2 ps at FF in ``shift`` (+14.7 ps in
+``func``), no pin over its transition limit (the worst S1's
+``rdd_data[9]``, 287 ps against 313 ps), port skew 24.3 ps, clock slew
+35.6 ps at TT, static IR drop 1.71% (VDD) and 1.62% (VSS), and every
+layout, equivalence, gate-level and constraint check. The final stage read
+the failing path at +2.5 ps, and the closure stage's pad trade had passed
+it by at over 15 ps against an earlier pick of the reference register
+(run top-r36).
+
+The project's checks of the release run on this layout: the unit's clock
+insertion 600.7 ps at SS, skew 107.9 ps at SS and 86.4 ps at FF
+(check-clock, the slice 320.2 ps and 33.3 ps); flat timing setup +11.4 ps
+at SS and hold +1.1 ps at FF (``desc_data[21]``); scan through every chain
+of both levels, the four-state netlist run, SLVT 4.20%, the slice's
+utilization 56.15%; each with its fault seen.
