@@ -177,10 +177,25 @@ Table 1 lists the findings of the architecture review.
        * run eco-r8 on the base of run top-r34 (the retry-sequence RTL,
          release run of commit ae9b04a): the pad trade keeps 8 ps over the
          hold repair's margin; 7.84% of the top's instances disturbed and
-         none of the slices'; sign-off's slack and electrical checks pass
-         in a work build of the same layout (hold +0.9 ps, setup +1.8 ps,
-         the fabric outputs +17.2 ps); its whole sign-off ran out of memory
-         in the release run (open)
+         none of the slices'; ``SIGNOFF PASS``, 29 checks, on its third
+         whole sign-off in that release run's build, alone, after the
+         out-of-memory killer had ended two beside other runs (setup
+         +1.8 ps, the fabric outputs +16.8 ps, hold +0.9 ps); the unit's
+         clock insertion and flat timing missed on that base
+       * run eco-r9 on the base of run top-r35 (the top's new clock tree,
+         release run of commit ae1423d): the route stage reads the
+         constraints again on extracted wires before its repair; 8.25% of
+         the top's instances disturbed and none of the slices' (work
+         build); ``SIGNOFF FAIL``, 28 of 29 checks passed, frozen among
+         them: setup -1.1 ps at SS on four descriptor inputs of the base,
+         the fabric outputs +22.8 ps, hold +6.9 ps; the unit's clock
+         insertion (601.5 ps) and flat timing pass (open)
+       * run eco-r10 on the base of run top-r36 (work build of commit
+         e71420e, the closure stage's pad trade on the descriptor
+         inputs): 7.03% of the top's instances disturbed and none of the
+         slices'; final stage +4.3 ps of setup; sign-off's slack check
+         passes in a work build (setup +4.0 ps, hold +6.5 ps), no release
+         run yet (open)
    * - DR-8
      - The 18 line-buffer banks hold exactly the 1,152 data bits, so the
        line address, tag, error and poison marks have no place.

@@ -288,7 +288,7 @@ fabric register in the north-east corner down through the strip. At
 a signal on those two layers, and it brings the outline to 1.1:1, the
 target of the plan.
 
-.. table:: Table 7. Derivation of the top's outline (run top-r34)
+.. table:: Table 7. Derivation of the top's outline (run top-r35)
 
    ==================================  ========  ========  ======================================
    Item                                Set (um)  Got (um)  Reason
@@ -375,7 +375,7 @@ Table 9 lists the placement blockages. Rows are cut out of every one of
 them before the taps go in, so that no tap or endcap lies there and no row
 is left without a tap. Rows are also cut 2 um round every macro.
 
-.. table:: Table 9. Keep-outs (run top-r34)
+.. table:: Table 9. Keep-outs (run top-r35)
 
    ====================  ======================  =======================  =========================================
    Keep-out              x (um)                  y (um)                   Reason
@@ -608,10 +608,16 @@ estimates of earlier stages and stay when the routed tree leaves the path
 more hold margin: in run top-r30 the descriptor inputs kept up to three
 pads (166 ps at SS) with 36 ps of hold at FF, while their setup slack was
 3 to 10 ps, and flat timing missed one by 0.3 ps. Each pad on a path under
-15 ps of setup slack at SS steps down to a faster cell (``HB4xp67`` to
-``HB1xp67``, then ``BUFx2``) while the hold through it at FF stays at
-least 20 ps, 10 ps above the repair's margin (126 pads on 130 endpoints in
-run top-r31; flat timing +6.6 ps, sign-off +12.0 ps).
+25 ps of setup slack at SS steps down to a faster cell (``HB4xp67`` to
+``HB1xp67``, then ``BUFx2``, then ``BUFx2`` in LVT and SLVT) while the
+hold through it at FF stays at least 20 ps, 10 ps above the repair's
+margin. The port budgets count from a reference register that the
+constraints pick by the clock arrivals, so the trade reads them again
+first: on run top-r35 the trade, 15 ps deep against an earlier pick, left
+the descriptor inputs with five ``BUFx2`` pads each and 35 ps of hold,
+and sign-off read -0.9 ps of setup on four of them. On run top-r36 the
+trade took 918 steps on 784 pads, and sign-off's slack check read +5.3 ps
+(work build).
 
 15 Top scan
 ===========

@@ -149,16 +149,16 @@ the revisions.
    ======  =========  ===============================  ==================================
    slice   tsu_slice  the slice's final stage          signed off (run slice-r22), the
                                                        same in both top revisions
-   base    tsu_top    the top's final stage            run top-r34; passes its whole
-                                                       sign-off, but the unit misses
-                                                       its clock insertion and flat
-                                                       timing (README)
+   base    tsu_top    the top's final stage            run top-r35; fails its whole
+                                                       sign-off by 0.9 ps of setup
+                                                       on four descriptor inputs
+                                                       (README)
    eco     tsu_top    the ECO's final stage, built on  write port on the east edge,
                       the base's routed database       tighter port budgets (Table 3);
-                                                       run eco-r8 on the base of run
-                                                       top-r34, passes its whole
-                                                       sign-off, with the base's
-                                                       unit misses; awaits the
+                                                       run eco-r9 on the base of run
+                                                       top-r35; fails its whole
+                                                       sign-off by 1.1 ps on the
+                                                       same inputs; awaits the
                                                        top-level owner's approval
    ======  =========  ===============================  ==================================
 
@@ -238,14 +238,15 @@ corner's SPEF and the mode's SDC, and every driver with a load must be
 annotated by the SPEF. ``make check-handoff-fault`` shows the check
 failing on a timing view with one pin renamed and on a SPEF cut short.
 
-Table 7 gives the worst ``clk`` slack of these checks for the slice and
-base folders, from ``make handoff`` on a work build whose slice and top
-have the same final DEF checksums as the release run of commit ae9b04a
-(runs slice-r22 and top-r34). The ECO folder of run eco-r8 has not been
-read back: that hand-off run was stopped when the release run ran short of
-memory. The figures come from the flow's own extraction and are a check of
-the views, not sign-off figures. Sign-off extracts the same databases
-afresh and read +27.5 ps (slice) and +5.6 ps (base) of setup at SS.
+Table 7 gives the worst ``clk`` slack of these checks for each folder,
+from ``make handoff`` on a work build whose slice, top and ECO revision
+have the same final DEF checksums as the release run of commit ae1423d
+(runs slice-r22, top-r35 and eco-r9). The figures come from the flow's
+own extraction and the folders' constraints, and are a check of the
+views, not sign-off figures: the base and the ECO revision read -1.4 and
+-0.7 ps of setup at SS there. Sign-off extracts the same databases afresh
+and read +27.5 ps (slice), -0.9 ps (base) and -1.1 ps (ECO
+revision) of setup at SS.
 
 .. table:: Table 7. Worst clk slack of the read-back check, in ps
 
@@ -254,8 +255,10 @@ afresh and read +27.5 ps (slice) and +5.6 ps (base) of setup at SS.
    ======  =====  ==========  =========  ==========  ==========  =========  ==========
    slice   func   +21.2       +116.3     +150.4      +25.2       +23.0      +13.5
    slice   shift  +3,430.7    +3,955.1   +4,244.1    +20.3       +20.5      +13.5
-   base    func   +1.8        +110.1     +160.1      +52.1       +27.5      +12.9
-   base    shift  +2,502.8    +3,311.6   +3,746.6    +5.1        +6.2       +5.2
+   base    func   -1.4        +96.6      +148.7      +31.6       +22.1      +14.8
+   base    shift  +2,367.2    +3,225.4   +3,684.8    +31.6       +19.2      +6.5
+   eco     func   -0.7        +84.6      +118.3      +37.8       +23.7      +10.8
+   eco     shift  +2,369.7    +3,226.8   +3,686.0    +35.4       +17.9      +6.9
    ======  =====  ==========  =========  ==========  ==========  =========  ==========
 
 8 Clock-domain crossings

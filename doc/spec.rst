@@ -418,7 +418,7 @@ the slice would be about half that size and would reach only 64 B per cycle,
 so 32 lanes come nearest the estimates and are kept. The RTL implements 32
 lanes only. Table 9 gives the counts.
 
-.. table:: Table 9. Cell counts (runs slice-r22 and top-r34)
+.. table:: Table 9. Cell counts (runs slice-r22 and top-r35)
 
    ==================  ===========  =========  ==========  ========  ========
    Level               Synthesized  Registers  Placed      Macros    Estimate
@@ -438,7 +438,7 @@ follows from it. The slice is a square at 56% of its synthesized area
 channels, the west column, the north band and the east strip in an outline
 of about 1.1:1 (floorplan document, section 8).
 
-.. table:: Table 10. Areas after placement (runs slice-r22 and top-r34)
+.. table:: Table 10. Areas after placement (runs slice-r22 and top-r35)
 
    ==================  ===============  ==========  ==================  ===========
    Level               Standard cells   Macros      Outline             Aspect
