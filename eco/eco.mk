@@ -41,7 +41,7 @@ $(eval $(call eco_stage,move,eco/move.tcl,$(ECO_BASE_DIR)/final.odb,\
   INPUT_DB=$(abspath $(ECO_BASE_DIR)/final.odb) ECO_BASE_DIR=$(abspath $(ECO_BASE_DIR)) \
   ECO_OUTPUT_MARGIN=$(ECO_OUTPUT_MARGIN),word:margin=$(ECO_OUTPUT_MARGIN)))
 $(eval $(call eco_stage,route,eco/route.tcl,$(eco_DIR)/move/done,\
-  $(eco_DIR)/move/move.odb $(eco_DIR)/move/held.txt $(ECO_LATENCY_FILE) tools/eco_hooks.tcl flow/top/pad_trim.tcl,\
+  $(eco_DIR)/move/move.odb $(eco_DIR)/move/held.txt $(ECO_LATENCY_FILE) tools/eco_hooks.tcl flow/top/pad_trim.tcl eco/pad_raise.tcl,\
   INPUT_DB=$(abspath $(eco_DIR)/move/move.odb) ECO_HELD=$(abspath $(eco_DIR)/move/held.txt) \
   ECO_OUTPUT_LATENCY_FILE=$(abspath $(ECO_LATENCY_FILE)) ECO_OUTPUT_MARGIN=$(ECO_OUTPUT_MARGIN) \
   ECO_HOOKS=$(CURDIR)/tools/eco_hooks.tcl,word:margin=$(ECO_OUTPUT_MARGIN)))

@@ -2,6 +2,7 @@
 # route.tcl : detailed route and routed repair of the write-port move
 # ============================================================================
 set ::clock_tree_built 1
+set eco_dir [file dirname [file normalize [info script]]]
 source $::env(LEVEL_DIR)/../common/load.tcl
 source $flow_common/report.tcl
 if {[info exists ::env(ECO_HOOKS)] && $::env(ECO_HOOKS) ne ""} {
@@ -73,6 +74,23 @@ write_spef $out/route_first.spef
 read_spef $out/route_first.spef
 set ::SIGNOFF_MODE func
 read_sdc $::env(SDC)
+# This repair keeps eco_hold_extra more hold than the base's margin. The
+# unit's flat timing takes the mean clock arrival over every register of
+# the unit, the slices' among them, so its reference register for the
+# port budgets is clocked earlier than the one that sign-off and this
+# stage pick among the top's registers: on the shared-memory inputs it
+# read hold at FF 12 to 15 ps below sign-off, and setup at SS 6 to 11 ps
+# above. With the base's margin of 10 ps, the revision's repair left
+# smem_rdata[1088] at +8.2 ps of hold by sign-off and -5.6 ps by the flat
+# timing (run eco-r10), where its setup at SS read +48.6 ps. With 10 ps
+# more, five inputs still missed by up to 2.6 ps in the flat timing, where
+# a whole hold buffer would have cost more setup than they had
+# (smem_rdata[918]); the pad raise below steps their pads. With 16 ps
+# more, the repair's rounds made setup worse and were taken back (run
+# eco-r11, trials 1 and 2).
+set eco_hold_extra   10.0
+set base_hold_margin $hold_margin
+set hold_margin      [expr {$base_hold_margin + $eco_hold_extra}]
 run_hook eco_routed_repair
 
 # ----------------------------------------------------------------------------
@@ -85,7 +103,7 @@ run_hook eco_routed_repair
 # at FF stays 10 ps above the repair's own margin; held cells keep their
 # masters. Only the shared-memory inputs are traded. The changed cells are legalised alone and their nets routed
 # again by the last detailed route below.
-# The floor keeps 8 ps above the repair's margin, where the base's
+# The floor keeps 8 ps above the base's repair margin, where the base's
 # closure stage keeps 10. On these inputs the two timers' hold at FF came
 # within 2 ps on run eco-r4 (smem_rdata[940]: 10.0 ps here, 8.1 ps at
 # sign-off), but on the layout of commit f56cf89 sign-off clocked the
@@ -95,7 +113,7 @@ run_hook eco_routed_repair
 # +0.9 ps, and the shared-memory inputs' setup at sign-off stayed above
 # +14 ps (run eco-r8). At 10 ps the trade had left two inputs up to 1.5 ps
 # short of setup by the layout tool (run eco-r4, trial 6).
-set pad_trim_hold_floor [expr {$hold_margin + 8.0}]
+set pad_trim_hold_floor [expr {$base_hold_margin + 8.0}]
 # The revision's hold repair also pads with BUFx4 (43 ps at SS on
 # smem_rdata[817], which sign-off read at -3.7 ps where the final stage
 # read +1.4 ps; run eco-r6), and those step down to BUFx2. The window
@@ -118,10 +136,22 @@ set pad_trim_starts {smem_*}
 # their nets routed globally, the hold at FF into some inputs reads more
 # room than the pass saw (smem_rdata[448]: 17.4 ps through its last pad,
 # 24.9 ps into its register, -7.8 ps of setup at sign-off; run eco-r6).
-foreach pad_trim_pass {1 2} {
+# A third pass steps up the pads of shared-memory inputs under a target
+# above the trade's floor (eco/pad_raise.tcl): the flat timing reads their
+# hold about 16 ps below this stage, and up to 20 ps below where the last
+# detailed route lengthens the pads' wires, and sign-off their setup about
+# 4 ps above. At the trade's floor two inputs stayed 1.5 ps short in the
+# flat timing (smem_rdata[102], run eco-r11, trial 3).
+set pad_raise_target      [expr {$pad_trim_hold_floor + 4.0}]
+set pad_raise_setup_floor 3.0
+foreach pad_trim_pass {1 2 raise} {
   global_route -start_incremental
-  source $::env(LEVEL_DIR)/pad_trim.tcl
-  file rename -force $out/pad_trim.txt $out/pad_trim_$pad_trim_pass.txt
+  if {$pad_trim_pass eq "raise"} {
+    source $eco_dir/pad_raise.tcl
+  } else {
+    source $::env(LEVEL_DIR)/pad_trim.tcl
+    file rename -force $out/pad_trim.txt $out/pad_trim_$pad_trim_pass.txt
+  }
   if {[llength $pad_trim_insts]} {
     set locked {}
     foreach inst [$block getInsts] {
