@@ -466,6 +466,15 @@ check-idle-power-fault: | $(POWER_DIR)/busy_power.txt
 	  $(PYTHON) $(TARGETS)/idle_report.py --busy $(POWER_DIR)/busy_power.txt --idle $(POWER_DIR)/busy_power.txt \
 	  --limit $(POWER_LIMIT)
 
+# The same check and fault on the ECO revision's final layout, each in a
+# make of its own whose variables follow the revision
+.PHONY: check-idle-power-eco check-idle-power-eco-fault
+check-idle-power-eco:
+	$(MAKE) --no-print-directory POWER_REVISION=eco check-idle-power
+
+check-idle-power-eco-fault:
+	$(MAKE) --no-print-directory POWER_REVISION=eco check-idle-power-fault
+
 # ----------------------------------------------------------------------------
 # Results: IR and idle power figures of each revision, drop maps
 # ----------------------------------------------------------------------------
@@ -520,5 +529,6 @@ check-targets: check-slvt check-util check-xcheck check-clock check-ir check-sca
                check-idle-power
 check-targets-faults: check-slvt-fault check-util-fault check-xcheck-fault check-clock-fault check-ir-fault \
                       check-scan-fault check-idle-power-fault
-check-targets-eco: check-slvt-eco check-xcheck-eco check-clock-eco check-scan-eco
-check-targets-eco-faults: check-slvt-eco-fault check-xcheck-eco-fault check-clock-eco-fault check-scan-eco-fault
+check-targets-eco: check-slvt-eco check-xcheck-eco check-clock-eco check-scan-eco check-idle-power-eco check-ir-eco
+check-targets-eco-faults: check-slvt-eco-fault check-xcheck-eco-fault check-clock-eco-fault check-scan-eco-fault \
+                          check-idle-power-eco-fault

@@ -210,19 +210,20 @@ ci-steps: $(patsubst %,$(CI_DIR)/%.status,$(CI_STEPS))
 # the top and of the ECO revision, never two at once. The scripts lane runs
 # the slice's whole sign-off beside the top's flow, then the project's own
 # checks and their faults, on the base and again on the ECO revision's final
-# layout, and the IR sum once both level reports exist.
+# layout, and the IR sums of both revisions once their reports exist.
 SIGNOFF_STEPS_DIR := $(SIGNOFF_OUT)/steps
 SIGNOFF_STEP_JOBS := 2
 SIGNOFF_LANE_LEVELS := build-slice build-top $(if $(ECO_STAGE),build-eco) \
                        signoff-tsu_top $(if $(ECO_SIGNOFF),signoff-tsu_top_eco)
 SIGNOFF_ECO_CHECKS  := $(if $(ECO_STAGE),check-slvt-eco check-slvt-eco-fault check-scan-eco check-scan-eco-fault \
                          check-xcheck-eco check-xcheck-eco-fault check-clock-eco check-clock-eco-fault \
-                         flat-timing-eco flat-timing-eco-fault)
+                         flat-timing-eco flat-timing-eco-fault check-idle-power-eco check-idle-power-eco-fault)
 SIGNOFF_LANE_CHECKS := check-xcheck check-xcheck-fault check-ir-fault signoff-tsu_slice model-check bench-refusal \
                        check-slvt check-slvt-fault check-util check-util-fault \
                        check-scan check-scan-top check-scan-fault check-xcheck-netlist \
                        check-clock check-clock-fault flat-timing flat-timing-fault \
-                       $(SIGNOFF_ECO_CHECKS) check-idle-power check-idle-power-fault check-ir
+                       $(SIGNOFF_ECO_CHECKS) check-idle-power check-idle-power-fault check-ir \
+                       $(if $(ECO_SIGNOFF),check-ir-eco)
 SIGNOFF_STEPS := build-slice build-top $(if $(ECO_STAGE),build-eco) signoff-tsu_slice signoff-tsu_top \
                  $(if $(ECO_SIGNOFF),signoff-tsu_top_eco) \
                  $(filter-out $(SIGNOFF_LANE_LEVELS) signoff-tsu_slice,$(SIGNOFF_LANE_CHECKS))
@@ -250,7 +251,7 @@ so.wait.signoff-tsu_top        := signoff-tsu_slice
 so.after.signoff-tsu_top_eco   := build-eco
 
 # Scripts read the routed netlists of both levels, check-ir both reports
-$(foreach check,$(filter-out model-check bench-refusal check-xcheck check-xcheck-fault check-ir-fault signoff-tsu_slice check-ir,$(SIGNOFF_LANE_CHECKS)),\
+$(foreach check,$(filter-out model-check bench-refusal check-xcheck check-xcheck-fault check-ir-fault signoff-tsu_slice check-ir check-ir-eco,$(SIGNOFF_LANE_CHECKS)),\
   $(eval so.run.$(check) = $$(STEP_CHECK) THREADS=4 FLAT_THREADS=4 XCHECK_THREADS=2 $(check))\
   $(eval so.after.$(check) := build-slice build-top))
 so.run.model-check       = $(STEP_CHECK) model-check
@@ -261,6 +262,8 @@ so.run.check-ir-fault     = $(STEP_CHECK) check-ir-fault
 so.run.check-ir           = $(STEP_CHECK) check-ir
 $(foreach check,$(SIGNOFF_ECO_CHECKS),$(eval so.after.$(check) := build-slice build-top build-eco))
 so.wait.check-ir          := signoff-tsu_slice signoff-tsu_top $(if $(ECO_SIGNOFF),signoff-tsu_top_eco)
+so.run.check-ir-eco       = $(STEP_CHECK) check-ir-eco
+so.wait.check-ir-eco      := signoff-tsu_slice signoff-tsu_top_eco
 
 $(call lane,so,$(SIGNOFF_LANE_LEVELS))
 $(call lane,so,$(SIGNOFF_LANE_CHECKS))
