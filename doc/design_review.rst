@@ -189,13 +189,23 @@ Table 1 lists the findings of the architecture review.
          build); ``SIGNOFF FAIL``, 28 of 29 checks passed, frozen among
          them: setup -1.1 ps at SS on four descriptor inputs of the base,
          the fabric outputs +22.8 ps, hold +6.9 ps; the unit's clock
-         insertion (601.5 ps) and flat timing pass (open)
+         insertion (601.5 ps) passes, its flat timing misses hold at FF by
+         5.7 ps on 36 shared-memory inputs
        * run eco-r10 on the base of run top-r36 (work build of commit
          e71420e, the closure stage's pad trade on the descriptor
          inputs): 7.03% of the top's instances disturbed and none of the
          slices'; final stage +4.3 ps of setup; sign-off's slack check
-         passes in a work build (setup +4.0 ps, hold +6.5 ps), no release
-         run yet (open)
+         passes in a work build (setup +4.0 ps, hold +6.5 ps); not run
+         in a release, replaced by run eco-r11
+       * run eco-r11 on the base of run top-r36, in the release run of
+         commit ef0d9ab (release 1.2): the route stage's repair keeps
+         10 ps more hold and steps up the shared-memory inputs' pads to
+         22 ps of hold where setup keeps 3 ps; 7.73% of the top's
+         instances disturbed and none of the slices' (work build);
+         ``SIGNOFF PASS``, 29 checks: setup +2.7 ps, the fabric outputs
+         +25.6 ps, hold +7.5 ps, frozen, equivalence, DRC and LVS; the
+         unit's clock insertion (601.5 ps), skew (108.9 ps) and flat
+         timing (+7.4 ps setup, +1.0 ps hold) pass (closed)
    * - DR-8
      - The 18 line-buffer banks hold exactly the 1,152 data bits, so the
        line address, tag, error and poison marks have no place.

@@ -616,8 +616,8 @@ constraints pick by the clock arrivals, so the trade reads them again
 first: on run top-r35 the trade, 15 ps deep against an earlier pick, left
 the descriptor inputs with five ``BUFx2`` pads each and 35 ps of hold,
 and sign-off read -0.9 ps of setup on four of them. On run top-r36 the
-trade took 918 steps on 784 pads, and sign-off's slack check read +5.3 ps
-(work build).
+trade took 918 steps on 784 pads, and sign-off read +5.3 ps of setup
+(``desc_data[43]``) in the release run of commit ef0d9ab.
 
 15 Top scan
 ===========

@@ -149,17 +149,12 @@ the revisions.
    ======  =========  ===============================  ==================================
    slice   tsu_slice  the slice's final stage          signed off (run slice-r22), the
                                                        same in both top revisions
-   base    tsu_top    the top's final stage            run top-r35; fails its whole
-                                                       sign-off by 0.9 ps of setup
-                                                       on four descriptor inputs
-                                                       (README)
+   base    tsu_top    the top's final stage            signed off (run top-r36)
    eco     tsu_top    the ECO's final stage, built on  write port on the east edge,
                       the base's routed database       tighter port budgets (Table 3);
-                                                       run eco-r9 on the base of run
-                                                       top-r35; fails its whole
-                                                       sign-off by 1.1 ps on the
-                                                       same inputs; awaits the
-                                                       top-level owner's approval
+                                                       signed off (run eco-r11 on the
+                                                       base of run top-r36); awaits
+                                                       the top-level owner's approval
    ======  =========  ===============================  ==================================
 
 The ECO revision is delivered beside the base because the write-port move
@@ -240,12 +235,12 @@ failing on a timing view with one pin renamed and on a SPEF cut short.
 
 Table 7 gives the worst ``clk`` slack of these checks for each folder,
 from ``make handoff`` on a work build whose slice, top and ECO revision
-have the same final DEF checksums as the release run of commit ae1423d
-(runs slice-r22, top-r35 and eco-r9). The figures come from the flow's
+have the same final DEF checksums as the release run of commit ef0d9ab
+(runs slice-r22, top-r36 and eco-r11). The figures come from the flow's
 own extraction and the folders' constraints, and are a check of the
-views, not sign-off figures: the base and the ECO revision read -1.4 and
--0.7 ps of setup at SS there. Sign-off extracts the same databases afresh
-and read +27.5 ps (slice), -0.9 ps (base) and -1.1 ps (ECO
+views, not sign-off figures: the ECO revision reads -3.1 ps of setup at
+SS there, on shared-memory inputs. Sign-off extracts the same databases
+afresh and read +27.5 ps (slice), +5.3 ps (base) and +2.7 ps (ECO
 revision) of setup at SS.
 
 .. table:: Table 7. Worst clk slack of the read-back check, in ps
@@ -255,10 +250,10 @@ revision) of setup at SS.
    ======  =====  ==========  =========  ==========  ==========  =========  ==========
    slice   func   +21.2       +116.3     +150.4      +25.2       +23.0      +13.5
    slice   shift  +3,430.7    +3,955.1   +4,244.1    +20.3       +20.5      +13.5
-   base    func   -1.4        +96.6      +148.7      +31.6       +22.1      +14.8
+   base    func   +5.8        +102.2     +152.7      +31.6       +22.1      +14.8
    base    shift  +2,367.2    +3,225.4   +3,684.8    +31.6       +19.2      +6.5
-   eco     func   -0.7        +84.6      +118.3      +37.8       +23.7      +10.8
-   eco     shift  +2,369.7    +3,226.8   +3,686.0    +35.4       +17.9      +6.9
+   eco     func   -3.1        +83.7      +114.7      +39.1       +25.2      +15.6
+   eco     shift  +2,366.6    +3,225.0   +3,684.5    +35.1       +19.2      +7.6
    ======  =====  ==========  =========  ==========  ==========  =========  ==========
 
 8 Clock-domain crossings

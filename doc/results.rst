@@ -17,11 +17,10 @@ and the write-port move (the ECO revision).
 
 The IR figures and drop maps of the slice, the top and the ECO revision,
 the unit's sums and the base's idle power come from the release run of
-commit ae1423d (``make signoff`` in a fresh clone: runs slice-r22, top-r35
-and eco-r9), the maps drawn by the drop-map rule of ``make results`` on
-that run's reports. The top and the ECO revision failed their whole
-sign-off there on setup alone (README); their ir checks passed. The ECO
-revision's idle power comes from a work build of the same layouts.
+commit ef0d9ab (``make signoff`` in a fresh clone: runs slice-r22, top-r36
+and eco-r11), which signed off every level and the ECO revision, the maps
+drawn by the drop-map rule of ``make results`` on that run's reports. The
+ECO revision's idle power comes from a work build of the same layouts.
 
 2 Static IR drop
 ================
@@ -55,10 +54,10 @@ Table 1 gives sign-off's items ``drop/VDD`` and ``drop/VSS`` of each level.
    =========  ==========  ====  ========  ======  =========  ===============================================  =======
    tsu_slice  slice-r22   VDD   0.457     3.20    1.0        output685 (67.45, 97.47)                         pass
    tsu_slice  slice-r22   VSS   0.467     3.27    1.0        output688 (64.58, 96.66)                         pass
-   tsu_top    top-r35     VDD   1.707     12.0    2.0        u_slice0 (100.99, 171.43)                        pass
-   tsu_top    top-r35     VSS   1.623     11.4    2.0        u_slice1 (212.24, 171.04)                        pass
-   ECO top    eco-r9      VDD   1.707     12.0    2.0        u_slice0 (100.99, 171.43)                        pass
-   ECO top    eco-r9      VSS   1.623     11.4    2.0        u_slice1 (212.24, 171.04)                        pass
+   tsu_top    top-r36     VDD   1.707     12.0    2.0        u_slice0 (100.99, 171.43)                        pass
+   tsu_top    top-r36     VSS   1.623     11.4    2.0        u_slice1 (212.24, 171.04)                        pass
+   ECO top    eco-r11     VDD   1.707     12.0    2.0        u_slice0 (100.99, 171.43)                        pass
+   ECO top    eco-r11     VSS   1.623     11.4    2.0        u_slice1 (212.24, 171.04)                        pass
    =========  ==========  ====  ========  ======  =========  ===============================================  =======
 
 Table 2 gives the unit's sum of each rail.
@@ -84,8 +83,8 @@ between two M5 straps 5.4 um apart; with the top's M5 straps every 2.7 um
 and 0.216 um memory straps every 1.08 um (the floorplan document, section
 13) the worst node is the supply pins of S0, whose model the solver feeds
 as one node, and the two revisions read alike. The unit stays within 3% on
-both rails, with 0.84 points to spare on VDD (runs slice-r22 and
-top-r35).
+both rails, with 0.84 points to spare on VDD (runs slice-r22, top-r36
+and eco-r11).
 
 2.3 Drop maps
 -------------
@@ -103,12 +102,12 @@ circle marks the worst node of the rail.
 .. figure:: images/ir_tsu_top.png
    :width: 640
 
-   Figure 2. Static drop of the top, run top-r35 (estimate)
+   Figure 2. Static drop of the top, run top-r36 (estimate)
 
 .. figure:: images/ir_tsu_top_eco.png
    :width: 640
 
-   Figure 3. Static drop of the ECO revision's top, run eco-r9 (estimate)
+   Figure 3. Static drop of the ECO revision's top, run eco-r11 (estimate)
 
 3 Idle standard-cell power
 ==========================
@@ -133,26 +132,26 @@ estimate.
 3.2 Figures
 -----------
 
-The base's idle power comes from the release run of commit ae1423d (runs
-top-r35 with slice-r22). The ECO revision's comes from
-``make POWER_REVISION=eco check-idle-power`` on a work build of the same
-layouts (run eco-r9 on the base of run top-r35; the same final DEF
-checksums as the release run).
+The base's idle power comes from the release run of commit ef0d9ab (runs
+top-r36 with slice-r22). The ECO revision's comes from
+``make check-idle-power-eco`` on a work build of the same layouts (run
+eco-r11 on the base of run top-r36; the same final DEF checksums as the
+release run).
 
 The gate-level runs of the base and of the ECO revision passed
 (``BENCH PASS``) with the same figures as the RTL: 128 B per cycle sustained, a first-line latency of 20 cycles,
 and the windows at 483 to 1,548 ns and 4,899 to 6,999 ns. Table 3 gives the
 power of each window.
 
-.. table:: Table 3. Power of the base (run top-r35 with slice-r22) and the ECO revision (run eco-r9 on top-r35), TT
+.. table:: Table 3. Power of the base (run top-r36 with slice-r22) and the ECO revision (run eco-r11 on top-r36), TT
 
    ========  ==========  ==============  ==========  =============  =====  ==============  =================
    Revision  Window      Time (ns)       Sequential  Combinational  Clock  Standard cells  Macros (estimate)
    ========  ==========  ==============  ==========  =============  =====  ==============  =================
-   base      sustained   483 to 1,548    71.76       88.20          36.37  196.32          419.14
-   base      idle        4,899 to 6,999  6.28        9.33           6.58   22.19           160.03
-   ECO       sustained   483 to 1,548    72.44       100.96         36.54  209.92          419.14
-   ECO       idle        4,899 to 6,999  6.28        12.47          6.59   25.34           160.03
+   base      sustained   483 to 1,548    71.76       88.22          36.37  196.34          419.14
+   base      idle        4,899 to 6,999  6.28        9.35           6.58   22.21           160.03
+   ECO       sustained   483 to 1,548    72.04       100.15         36.52  208.69          419.14
+   ECO       idle        4,899 to 6,999  6.28        11.95          6.59   24.83           160.03
    ========  ==========  ==============  ==========  =============  =====  ==============  =================
 
 Power is given in mW.
@@ -164,20 +163,20 @@ Table 4 gives the ratio of each revision.
    ========  ==============  ======  =====  ==========================
    Revision  Layout          Ratio   Limit  Check
    ========  ==============  ======  =====  ==========================
-   base      top-r35         11.30%  15%    check-idle-power, pass
-   ECO       eco-r9          12.07%  15%    check-idle-power, pass
+   base      top-r36         11.31%  15%    check-idle-power, pass
+   ECO       eco-r11         11.90%  15%    check-idle-power-eco, pass
    ========  ==============  ======  =====  ==========================
 
-Idle standard-cell power is 11.30% of the sustained load on the base of
-run top-r35 (10.99% on run top-r34, 11.68% on runs top-r29 to top-r31 of
-release 1.1) and 12.07% on the ECO revision of run eco-r9 (11.88% on run
-eco-r5 of release 1.1), within the limit of 15%. These figures
+Idle standard-cell power is 11.31% of the sustained load on the base of
+run top-r36 (11.30% on run top-r35, 11.68% on runs top-r29 to top-r31 of
+release 1.1) and 11.90% on the ECO revision of run eco-r11 (12.07% on run
+eco-r9, 11.88% on run eco-r5 of release 1.1), within the limit of 15%. These figures
 replace the estimate of 7.7% of run top-r5, which was taken on the placed
 top without parasitics, and the 10.04% measured the same way on run
 top-r16. On release 1.1 the ECO revision's changes (the data buffers to the
 east-edge pins, the resized port cells and the traded pads) added 12.5 mW
 to the sustained and 1.9 mW to the idle window (run eco-r5); on runs
-top-r35 and eco-r9 they add 13.6 and 3.2 mW.
+top-r36 and eco-r11 they add 12.4 and 2.6 mW.
 Filler, decap and tap cells have
 no view in the timer's libraries, so their leakage is left out of both
 windows.
@@ -187,16 +186,15 @@ windows.
 
 The following checks were not run or are not met:
 
-* On the layouts of the current flow (runs top-r36 and eco-r10): every
-  figure of this document. They differ from runs top-r35 and eco-r9 only
-  in the closure stage's pad trade.
 * The activity comes from a run without cell delays, so glitch power is left
   out of both windows. One seed was run.
 * The drop of the unit is a bound from the two levels' worst nodes. No flat
   solve of the unit with the slices' grids was made.
-* The ECO revision's idle power was measured on the work build of run
-  eco-r9 by ``make check-idle-power POWER_REVISION=eco``, which
-  ``make signoff`` does not run.
+* The ECO revision's idle power and its IR sum were not steps of the
+  release run's ``make signoff`` (commit ef0d9ab): the sum was read by
+  ``make check-ir-eco`` from that run's reports and the idle power was
+  measured on a work build of the same layouts. ``make signoff`` runs
+  both since commit 3a1690c; no release run of that commit was made.
 
 5 Regenerating the results
 ==========================
@@ -214,8 +212,9 @@ from ``build/top/final`` and ``build/slice/final``.
    ``make check-ir-eco``                           the same with the ECO revision's sign-off report
    ``make check-ir-fault``                         one sum above the limit and one unread item, each seen to fail
    ``make check-idle-power``                       runs the workload on the routed base and judges the ratio
-   ``make check-idle-power POWER_REVISION=eco``    the same on the ECO revision's netlist (``ECO_BUILD``)
-   ``make check-idle-power-fault``                 the sustained window read as the idle one, seen to fail
+   ``make check-idle-power-eco``                   the same on the ECO revision's netlist (``ECO_BUILD``)
+   ``make check-idle-power-fault``                 the sustained window read as the idle one, seen to fail;
+                                                   ``check-idle-power-eco-fault`` on the ECO revision
    ``make results``                                both revisions' figures under ``build/targets/results`` and
                                                    the drop maps in doc/images
    ==============================================  ==============================================================

@@ -248,3 +248,6 @@ top-r36,top,e71420e,final,9.8,0.0,14.6,,0,58229.0,95066
 eco-r10,top,e71420e,global_route,-2.3,-13.0,13.9,,,58625.3,97592
 eco-r10,top,e71420e,route,-1.7,-2.7,10.2,,0,58636.9,97594
 eco-r10,top,e71420e,final,4.3,0.0,10.3,,0,58636.9,97594
+eco-r11,top,ef0d9ab,global_route,-2.3,-13.0,13.9,,,58625.3,97592
+eco-r11,top,ef0d9ab,route,-10.3,-26.8,14.6,,0,58640.1,97691
+eco-r11,top,ef0d9ab,final,-3.1,-7.6,14.6,,0,58640.1,97691

@@ -85,7 +85,7 @@ tsu_top,bench_refusal_bank8_mod2_phase0_cycles,1043
 tsu_top,bench_refusal_bank8_mod2_phase1_cycles,964
 tsu_top,bench_refusal_worst_cycles,1672
 tsu_top,bench_sustained_bytes_per_cycle,128
-tsu_top,cell_area_um2,14021.4
+tsu_top,cell_area_um2,14017.9
 tsu_top,core_area_um2,104656
 tsu_top,die_area_um2,104656
 tsu_top,excepted_endpoints,19772
@@ -93,11 +93,11 @@ tsu_top,exceptions,12
 tsu_top,hold_slack_ns,0.006242
 tsu_top,max_delays_ns,10.6667
 tsu_top,period_ns,0.6667
-tsu_top,power_mw,743.483
-tsu_top,setup_slack_ns,-0.000892
+tsu_top,power_mw,743.504
+tsu_top,setup_slack_ns,0.005276
 tsu_top,synth_cells,41501
 tsu_top,timed_endpoints,86354
-tsu_top,wire_length_um,1.37593e+06
+tsu_top,wire_length_um,1.37599e+06
 tsu_top_eco,bench_busy_end_ns,1548
 tsu_top_eco,bench_busy_start_ns,483
 tsu_top_eco,bench_first_line_latency_cycles,20
@@ -135,16 +135,16 @@ tsu_top_eco,bench_refusal_bank8_mod2_phase0_cycles,1043
 tsu_top_eco,bench_refusal_bank8_mod2_phase1_cycles,964
 tsu_top_eco,bench_refusal_worst_cycles,1672
 tsu_top_eco,bench_sustained_bytes_per_cycle,128
-tsu_top_eco,cell_area_um2,14511.3
+tsu_top_eco,cell_area_um2,14429
 tsu_top_eco,core_area_um2,104656
 tsu_top_eco,die_area_um2,104656
 tsu_top_eco,excepted_endpoints,19772
 tsu_top_eco,exceptions,12
-tsu_top_eco,hold_slack_ns,0.006947
+tsu_top_eco,hold_slack_ns,0.007517
 tsu_top_eco,max_delays_ns,10.6667
 tsu_top_eco,period_ns,0.6667
-tsu_top_eco,power_mw,756.828
-tsu_top_eco,setup_slack_ns,-0.001072
+tsu_top_eco,power_mw,755.582
+tsu_top_eco,setup_slack_ns,0.002729
 tsu_top_eco,synth_cells,41501
 tsu_top_eco,timed_endpoints,86354
-tsu_top_eco,wire_length_um,1.55672e+06
+tsu_top_eco,wire_length_um,1.55604e+06

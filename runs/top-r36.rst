@@ -48,6 +48,15 @@ work build; the clocks group was stopped unfinished) passed: setup
 +5.3 ps at SS in ``func`` (``desc_data[43]``), hold +14.7 ps at FF in
 ``func`` and +6.2 ps in ``shift``, no pin over its transition limit.
 
-No release run has been made of this layout, and the project's checks
-(the unit's clock and flat timing, scan, SLVT, the four-state run, idle
-power, IR sum) have not been run on it.
+4 Release run
+=============
+
+The release run of commit ef0d9ab (``make signoff SIGNOFF_RECORD=1`` in a
+fresh clone) built this layout again, with the final DEF checksums of the
+work build (slice and top), and its whole sign-off gave ``SIGNOFF PASS``:
+28 checks passed, lock, frozen, antenna, rebuilt, faults and record not
+applicable (runs/signoff/tsu_top.txt). Setup +5.3 ps at SS in ``func``
+(``desc_data[43]``), hold +14.7 ps at FF in ``func`` and +6.2 ps in
+``shift``, port skew 24.7 ps at most (FF), clock slew 35.6 ps, no pin over
+its transition limit, IR drop 1.71% (VDD) and 1.62% (VSS). The project's
+checks of that run are in the README.

@@ -489,8 +489,8 @@ LEVEL_eco         := tsu_top_eco
 
 # Runs named in the pictures' titles
 RUN_tsu_slice     ?= slice-r22
-RUN_tsu_top       ?= top-r35
-RUN_tsu_top_eco   ?= eco-r9
+RUN_tsu_top       ?= top-r36
+RUN_tsu_top_eco   ?= eco-r11
 
 # A check that fails still leaves its figures; one that cannot run stops here
 record = { $(1) > $(2).part; status=$$?; cat $(2).part; \
